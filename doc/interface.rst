@@ -313,8 +313,10 @@ Each operand is one of these accesses.
 
 The rules for one request are these.
 
-- Operands a and b with the same 13-bit address (both valid) are one access.
-  The word is read, consumed or popped once and returned on both operands.
+- Operands a and b (both valid) that name the same data word, the same
+  inter-thread entry or the same mailbox are one access, whatever their ignored
+  address bits. The word is read, consumed or popped once and returned on both
+  operands.
 - Data-word operands may be granted in different cycles. Operand a goes before
   b when both name one bank with different words.
 - An inter-thread or mailbox operand is granted only in the cycle in which every

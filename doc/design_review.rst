@@ -1,0 +1,186 @@
+Design review of the local memory tile
+======================================
+
+The tile's specification was reviewed before design work by working concrete
+cases through it. Findings R1 to R15 come from that review and S1 to S6 from a
+second reading of the specification. Every fix is now part of the Specification
+of the local memory tile and the Interface of the local memory tile. A critical
+finding loses data or deadlocks, a major one breaks a rule or a target in some
+case, and a minor one loses margin.
+
+Bench runs are runs of the testbench, and the two Murphi models run with
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 17 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A refused operand was reported only with the return, after its thread had
+       issued more requests, and the replay popped a second mailbox word.
+     - critical
+     - Every outcome is decided in cycle t+1, and a refusal raises
+       ``pe_op_blocked`` with the stall.
+     - bench run refuse, operand pipeline model
+     - open
+   * - R2
+     - A refused writeback made the PE execute its instruction again, and the
+       repeated operand read popped a second mailbox word.
+     - critical
+     - A refused writeback is presented again as it was, and it is refused in
+       cycle t+1.
+     - bench run refuse
+     - open
+   * - R3
+     - A request pairing a mailbox pop with an empty entry popped the word and
+       was then refused, so the word was lost.
+     - critical
+     - Inter-thread and mailbox operands are granted only when all operands
+       are, and a refusal discards bank data already read.
+     - bench run refuse, operand pipeline model
+     - open
+   * - R4
+     - A BIST start toggle across two resets started BIST when either side was
+       reset alone, and BIST overwrote the banks in traffic.
+     - critical
+     - Crossings are four-phase levels, acted on only at a rising edge seen low
+       since the receiver's own reset.
+     - bench runs bist and resets
+     - open
+   * - R5
+     - Two threads each writing the other's entry before reading their own
+       deadlock when writes need an awaited entry.
+     - critical
+     - A write is accepted whenever full is clear. Empty only records the wait.
+     - bench run handshake, message model
+     - open
+   * - R6
+     - Two writebacks to one awaited entry in one cycle were both accepted, and
+       one value was lost.
+     - major
+     - Two writes to one thread's entries in one cycle are a conflict.
+     - bench run conflicts, message model
+     - open
+   * - R7
+     - A read was granted ahead of an earlier write to its word that had lost
+       the write port, and returned the old word.
+     - major
+     - A read waits for earlier held writes to its word, and a read and write
+       of one word in one cycle forward the data.
+     - bench run ordering
+     - open
+   * - R8
+     - A 128-word program load stalled the fetch lane of the same bank for
+       128 cycles, and a writeback met the same on a data bank.
+     - major
+     - The loader and the other side take turns, behind a two-entry buffer.
+     - bench run loader
+     - open
+   * - R9
+     - A neighbor's asynchronous reset dropped a link valid inside this tile's
+       setup window, and the FIFO pointer and count disagreed.
+     - major
+     - Link outputs change only at edges of ``clk`` (see S4).
+     - bench runs resets and mailbox
+     - open
+   * - R10
+     - The block's GDS had no TopMetal2, so the 25% TopMetal2 density rule
+       failed.
+     - major
+     - TopMetal2 fill between the chip's reserved bands, and no fill below
+       TopMetal2 in the keep-out.
+     - sign-off drc with density
+     - open
+   * - R11
+     - About 360 nets passed a 120 um channel mouth with about 385 usable
+       tracks, before pin escape.
+     - major
+     - Channels at least 140 um high and a gap of at least 40 um between
+       the macro columns.
+     - flow run to global route with no overflow
+     - open
+   * - R12
+     - The area was sized with plain flops, and with scan flops 52% start
+       utilization became 53.5%.
+     - major
+     - The core is sized from the area after scan replacement, so the core
+       less the keep-out is about 4.06 mm2.
+     - utilization script
+     - open
+   * - R13
+     - The macro input hold of up to 1.02 ns at the slow corner was not
+       budgeted, and the data pins failed hold by 0.75 ns.
+     - major
+     - Each macro is clocked 0.5 to 0.75 ns ahead of its bank-port registers,
+       and delay cells pad the rest.
+     - sign-off timing, hold in every mode at both corners
+     - open
+   * - R14
+     - The power grid took the whole limit for the block (1.56% estimated) and
+       left nothing for the chip grid.
+     - major
+     - The block grid is designed for 1% at the workload's power, with a
+       TopMetal1 ring and 10% of Metal5 for each rail.
+     - sign-off ir
+     - open
+   * - R15
+     - On a 280 um grid a spare group moved off a macro left flops 244 um away.
+     - minor
+     - Spare groups on a 240 um grid.
+     - spare-cell reach script
+     - open
+   * - S1
+     - A read of word X presented one cycle after lane 3's write to X, which
+       waited on the PE's inputs behind a stalled bank 0 write, saw no held
+       write for bank 5 and returned the old word.
+     - major
+     - A presented shadow of each lane's held writeback is counted in the
+       read-after-write check.
+     - bench run ordering
+     - open
+   * - S2
+     - Operands a and b naming one entry or one mailbox stalled the lane
+       forever, since b could not be granted once a had consumed the entry.
+     - critical
+     - Operands a and b naming one word, entry or mailbox are one access,
+       returned on both.
+     - bench run conflicts, operand pipeline model
+     - open
+   * - S3
+     - Two lanes each reading the same two mailboxes each won one of them under
+       round robin kept per resource, and neither ever completed.
+     - critical
+     - One rotating head lane for all read resources, moved on when the head's
+       request completes or is refused.
+     - bench run conflicts, message model with two mailboxes
+     - open
+   * - S4
+     - An asynchronous core reset could send a torn word to a neighbor and
+       accept inbound words while in reset.
+     - major
+     - The core reset is synchronous in assertion, and the ports are forced
+       quiet one edge before the rest of the core resets.
+     - bench run resets
+     - open
+   * - S5
+     - An APB reset in mid-write could clear the payload while the core sampled
+       it and write a wrong value, and a TAP reset could change the BIST mask.
+     - major
+     - Payload registers are not cleared by the source reset and change only
+       while request and acknowledge are low.
+     - bench runs apb and bist
+     - open
+   * - S6
+     - A steady stream of writes to one bank starved a read of that bank, since
+       the read stalled whenever its bank had a held write.
+     - major
+     - Writes are compared by word, and the set a read waits for is fixed in
+       its first cycle.
+     - bench run ordering
+     - open
