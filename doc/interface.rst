@@ -538,7 +538,10 @@ TAP and memory BIST
 -------------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0101 in Capture-IR. Test-Logic-Reset selects IDCODE.
+0101 in Capture-IR. Test-Logic-Reset selects IDCODE. The release of
+``tap_trst_n`` passes through a two-stage synchronizer, so the controller stays
+in Test-Logic-Reset for the first two rising edges of TCK after ``tap_trst_n``
+rises, whatever TMS is. Test-Logic-Reset also clears the BIST start bit.
 
 .. list-table::
    :header-rows: 1
