@@ -40,7 +40,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=conflicts", "+test=handshake", "+test=mailbox", "+test=ordering", "+test=loader", "+test=refuse", "+test=apb", "+test=bist", "+test=resets", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lmem_ref_model.sv",

@@ -492,7 +492,11 @@ and back by a four-phase handshake, so it takes about 2 APB cycles plus 3 core
 cycles plus 2 APB cycles. ``apb_pready`` rises when the core has answered.
 Addresses not listed below answer with ``apb_pslverr`` 1, read 0 and write
 nothing. While the core domain is in reset, every access answers at once with
-``apb_pslverr`` 1.
+``apb_pslverr`` 1. The APB side learns that the core's ports are open through a
+two-stage synchronizer on ``apb_pclk``, so an access whose setup phase starts
+less than 3 rising edges of ``apb_pclk`` after the first cycle in which
+``pe_op_stall`` reads 0 may also answer that way. Software polls ID until it
+answers without an error.
 
 .. list-table::
    :header-rows: 1
