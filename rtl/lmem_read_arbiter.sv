@@ -79,12 +79,18 @@ module lmem_read_arbiter
   logic [LANES-1:0][DBANKS+LINKS-1:0] lane_need;
   logic [LANES-1:0][DBANKS+LINKS-1:0] ahead_need;
   logic [LANES-1:0][LANES-1:0]       ahead;
+  logic [LANES-1:0][1:0]             distance;
 
   // lane order from the head
+  // The distance must stay unsigned. A signed 2-bit distance sorts lanes two
+  // and three places past the head in front of it.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
+      distance[i] = 2'(i) - head;
+    end
+    for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
-        ahead[i][j] = (2'(j - int'(head)) < 2'(i - int'(head)));
+        ahead[i][j] = distance[j] < distance[i];
       end
     end
   end
