@@ -7,6 +7,10 @@ module lmem_tile_tb;
   localparam int OP_BOUND = 8;
   localparam int WB_BOUND = 8;
   localparam int LOADER_DRAIN = 12;
+  localparam int APB_OPEN_EDGES = 3;
+  // about 5 wait states for an access, plus an abandoned handshake and two
+  // synchronizers after apb_presetn
+  localparam int APB_RESET_WAIT = 16;
 
   typedef enum int { GEN_NONE, GEN_WORKLOAD, GEN_RANDOM } generator_e;
   typedef enum int { PHASE_NORMAL, PHASE_ENTER, PHASE_FORCED, PHASE_OPENING } phase_e;
@@ -201,6 +205,8 @@ module lmem_tile_tb;
   int fall_cycle = 0;
   int rise_cycle = 0;
   int open_cycle = -1;
+  bit open_mark = 0;
+  int apb_rises_open = 0;
   bit open_presented = 0;
   bit bist_relax = 0;
   bit expect_closed = 0;
@@ -316,6 +322,7 @@ module lmem_tile_tb;
   bit snap_abnormal = 0;
   bit snap_all_forced = 1;
   int snap_start = 0;
+  int snap_rises = 0;
 
   // Failure report
 
@@ -834,6 +841,7 @@ module lmem_tile_tb;
         in_reset = 0;
         phase = PHASE_NORMAL;
         open_cycle = cycle;
+        open_mark = 1;
         open_presented = loader_valid && neighbor_valid[0];
         for (int lane = 0; lane < LANES; lane++)
           open_presented &= op_in_valid[lane] && wb_in_valid[lane] && if_in_valid[lane];
@@ -1233,7 +1241,21 @@ module lmem_tile_tb;
 
   // APB master
 
+  // Rising edges of apb_pclk since the end of the first open cycle. An access
+  // whose setup phase starts before edge APB_OPEN_EDGES may still answer with
+  // pslverr, because core_ready reaches the bridge through two flip-flops.
+  always @(posedge clk)
+    if (open_mark) begin
+      apb_rises_open = 0;
+      open_mark = 0;
+    end
+
+  always @(posedge apb_pclk)
+    if (apb_rises_open < 1000)
+      apb_rises_open++;
+
   bit apb_reset_seen = 0;
+  int apb_waited = 0;
   always @(negedge apb_pclk) begin
     bit was_low;
     was_low = apb_presetn === 1'b0;
@@ -1257,6 +1279,7 @@ module lmem_tile_tb;
     snap_all_forced = 1;
     snap_listed = 1;
     snap_start = cycle;
+    snap_rises = apb_rises_open;
     snap_on = 1;
     @(negedge apb_pclk);
     apb_penable = 1;
@@ -1284,6 +1307,7 @@ module lmem_tile_tb;
     apb_psel = 0;
     apb_penable = 0;
     snap_on = 0;
+    apb_waited = waited;
   endtask
 
   // A read checked against the model in some cycle of the access.
@@ -1300,6 +1324,8 @@ module lmem_tile_tb;
         fail($sformatf("APB read of %03h during core reset answered without pslverr", addr));
       return;
     end
+    if (slverr && snap_rises < APB_OPEN_EDGES)
+      return;
     if (!snap_listed) begin
       if (!slverr || value !== 32'h0)
         fail($sformatf("APB read of unlisted %03h gave %08h, pslverr %b", addr, value, slverr));
@@ -1326,8 +1352,10 @@ module lmem_tile_tb;
     logic [31:0] rdata;
     logic [11:0] offset;
     logic [2:0] ctrl_before;
+    logic [2:0] other_before;
     offset = {addr[11:2], 2'b00};
     ctrl_before = model.ctrl;
+    other_before = model.ctrl_other;
     if (offset == REG_CTRL)
       model.ctrl_other = value[2:0];
     model.error_events = '0;
@@ -1347,6 +1375,11 @@ module lmem_tile_tb;
       end
       return;
     end
+    // refused while core_ready is still on its way to the bridge
+    if (slverr && snap_rises < APB_OPEN_EDGES) begin
+      model.ctrl_other = other_before;
+      return;
+    end
     if (slverr !== !(snap_listed && model.writable(addr)))
       fail($sformatf("APB write of %03h answered with pslverr %b", addr, slverr));
     if (offset == REG_CTRL) begin
@@ -1357,6 +1390,38 @@ module lmem_tile_tb;
       model.error &= ~value[4:0];
       model.error_unsure = (model.error_unsure & ~value[4:0]) | (model.error_events & value[4:0]);
     end
+  endtask
+
+  // The bridge answers the first access after apb_presetn once its own
+  // synchronizers have settled, which takes longer than a normal access.
+  function automatic void check_reset_wait();
+    note($sformatf("first access after an APB reset waited %0d APB cycles", apb_waited));
+    if (apb_waited > APB_RESET_WAIT)
+      fail($sformatf("first access after an APB reset waited %0d APB cycles, more than %0d", apb_waited,
+                     APB_RESET_WAIT));
+  endfunction
+
+  // ID poll after rst_n
+  task automatic apb_poll_id();
+    logic [31:0] value;
+    bit slverr;
+    bit completed;
+    int waited;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      apb_access(0, REG_ID, '0, value, slverr, completed, waited);
+      if (completed && !slverr) begin
+        if (value !== ID_VALUE)
+          fail($sformatf("ID reads %08h", value));
+        note($sformatf("ID answered on poll %0d, set up %0d APB edges after the ports opened", attempt + 1,
+                       snap_rises));
+        return;
+      end
+      if (completed && !snap_abnormal && snap_rises >= APB_OPEN_EDGES) begin
+        fail($sformatf("ID answered with pslverr %0d APB edges after the ports opened", snap_rises));
+        return;
+      end
+    end
+    fail("ID never answered without pslverr");
   endtask
 
   task automatic wait_loader_empty(int limit = 3000);
@@ -1443,6 +1508,31 @@ module lmem_tile_tb;
     tap_cycle(0, 0, tdo);
   endtask
 
+  // Releases tap_trst_n and drives TMS through the two TCK rising edges in
+  // which the TAP stays in Test-Logic-Reset. The first rising edge takes the
+  // TMS set here when TCK is low, or one from tap_cycle when it is high.
+  task automatic tap_release(bit tms);
+    bit tdo;
+    tap_tms = tms;
+    tap_trst_n = 1;
+    repeat (tap_tck === 1'b0 ? 1 : 2)
+      tap_cycle(tms, 0, tdo);
+  endtask
+
+  // TMS 0 on both edges would move a TAP that is not held to Run-Test/Idle,
+  // and the TMS 1 that follows keeps only Test-Logic-Reset where it is, so
+  // only a held TAP then shifts IDCODE.
+  task automatic tap_check_held();
+    bit tdo;
+    logic [31:0] captured;
+    tap_release(0);
+    tap_cycle(1, 0, tdo);
+    tap_idle();
+    tap_dr(32, '0, captured);
+    if (captured !== IDCODE_VALUE)
+      fail($sformatf("TAP left Test-Logic-Reset within two TCK edges of tap_trst_n rising (IDCODE %08h)", captured));
+  endtask
+
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
@@ -1465,6 +1555,7 @@ module lmem_tile_tb;
     wait_cycles(4);
     rst_n = 1;
     wait_open();
+    apb_poll_id();
   endtask
 
   task automatic wait_open();
@@ -2093,6 +2184,18 @@ module lmem_tile_tb;
     int waited;
     logic [11:0] unlisted[6] = '{12'h014, 12'h020, 12'h03C, 12'h060, 12'h400, 12'hFFC};
 
+    // after rst_n, the first access whose setup phase starts APB_OPEN_EDGES
+    // edges after the ports open must answer without pslverr
+    core_reset_pulse(8, 0.0);
+    wait_open();
+    while (apb_rises_open < APB_OPEN_EDGES - 1)
+      @(negedge apb_pclk);
+    apb_access(0, REG_ID, '0, rdata, slverr, completed, waited);
+    if (snap_rises != APB_OPEN_EDGES)
+      fail($sformatf("bench started the ID read %0d APB edges after the ports opened", snap_rises));
+    if (!completed || slverr || rdata !== ID_VALUE)
+      fail($sformatf("ID read %0d APB edges after the ports opened: pslverr %b, %08h", snap_rises, slverr, rdata));
+
     apb_read(REG_ID, value);
     apb_read(REG_CTRL, value);
     apb_read(REG_STATUS, value);
@@ -2167,6 +2270,7 @@ module lmem_tile_tb;
       join
       // first access right after the reset ends
       apb_read(REG_CTRL, value);
+      check_reset_wait();
       if (value[2:0] !== written[2:0] && value[2:0] !== ctrl_old)
         fail($sformatf("CTRL reads %0d after an abandoned write of %0d over %0d", value[2:0], written[2:0], ctrl_old));
       apb_write(REG_CTRL, 32'h7);
@@ -2291,12 +2395,19 @@ module lmem_tile_tb;
       fail("BIST running or done after rst_n alone");
     check_data_words(0, 8);
 
+    // Test-Logic-Reset reached through TMS clears the start bit as well
+    tap_reset();
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(13, '0, captured);
+    if (captured[0] !== 1'b0)
+      fail("Test-Logic-Reset through TMS did not clear the BIST start bit");
+
     // run 2 on data banks 0 to 3, with a TAP reset in the middle of it
     bist_start(12'h00F);
     wait_cycles(1000);
     tap_trst_n = 0;
     repeat (3) @(negedge tap_tck);
-    tap_trst_n = 1;
+    tap_release(1);
     tap_idle();
     tap_ir(IR_IDCODE);
     tap_dr(32, '0, captured);
@@ -2318,8 +2429,7 @@ module lmem_tile_tb;
     wait_cycles(10);
     tap_trst_n = 0;
     repeat (2) @(negedge tap_tck);
-    tap_trst_n = 1;
-    tap_idle();
+    tap_check_held();
     wait_cycles(30);
     stop_generators();
     wait_quiet();
@@ -2422,6 +2532,7 @@ module lmem_tile_tb;
       wait_open();
       if (!open_presented)
         fail("bench had no request on some port in the first open cycle");
+      apb_poll_id();
       wait_quiet(3000);
       apb_read(REG_CTRL, value);
       apb_read(REG_ERROR, value);
@@ -2448,6 +2559,7 @@ module lmem_tile_tb;
         end
       join
       apb_read(REG_ID, value);
+      check_reset_wait();
       apb_read(REG_STATUS, value);
       wait_cycles(30);
     end
@@ -2465,8 +2577,8 @@ module lmem_tile_tb;
         tap_abort = 1;
         repeat (2) @(negedge tap_tck);
         #(5.0);
-        tap_trst_n = 1;
         tap_abort = 0;
+        tap_release(1);
       end
     join
     tap_idle();
@@ -2477,6 +2589,11 @@ module lmem_tile_tb;
     tap_dr(8, 32'h3C, captured);
     if (captured[7:0] !== 8'h78)
       fail($sformatf("BYPASS after tap_trst_n shifted %02h", captured[7:0]));
+
+    // once more from BYPASS, with TMS 0 while the TAP must hold Test-Logic-Reset
+    tap_trst_n = 0;
+    repeat (2) @(negedge tap_tck);
+    tap_check_held();
     wait_cycles(50);
     drain_random();
     apb_read(REG_STATUS, value);
