@@ -350,7 +350,10 @@ granted. The set of writebacks that a read waits for is fixed in the first
 cycle in which the read is in its register, so later writebacks never delay it.
 A read and a writeback of one word granted in the same cycle both go ahead, and
 the read returns the written data. Whether a read sees a writeback presented
-after the read was presented is free.
+after the read was presented is free. When the writeback ahead of a held one is
+refused, the PE may withdraw the held writeback. A read that waited for it then
+waits at most for the next writeback that this lane's register takes, so it is
+never held by a writeback that is not presented any more.
 
 Writebacks
 ~~~~~~~~~~

@@ -1,7 +1,9 @@
 -- Inter-thread register handshake and mailboxes at message level.
--- Left out: data words, the bank and writeback pipelines, return latency,
--- link enables and decode errors other than a non-owner read. Each tile
--- cycle is one atomic step, and threads and neighbors act between cycles.
+-- Left out: data words and banks, the stages between a grant and its reply,
+-- link enables and error bits, decode errors other than a read of another
+-- thread's entry, and all but three threads on two lanes. A thread has one
+-- request out at a time. Each tile cycle is one atomic step, and threads and
+-- neighbors act between cycles, in any order.
 
 const
   -- size and case
@@ -9,7 +11,7 @@ const
   MAILBOXES : 1;
   FIFO_DEPTH : 2;
 
-  -- design rules, set to false or true to reproduce a review finding
+  -- design rules, each flipped to reproduce a known failing case
   SHARED_HEAD : true;
   REFERENCE_WRITE_RULE : false;
   ENTRY_PORT_CONFLICT : true;
@@ -191,7 +193,9 @@ begin
 end;
 
 -- Threads 0 and 1 exchange through each other's entries, and thread 2 is a
--- second writer on entry 0 of thread 0.
+-- second writer on entry 0 of thread 0. Thread 0 pairs a pop with its own
+-- entry in one request, and thread 1 reads an entry of thread 0, which is a
+-- decode error that returns 0.
 function exchange_program(t : thread_t; p : pc_t) : op_t;
 begin
   switch t

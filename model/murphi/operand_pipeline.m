@@ -1,11 +1,14 @@
 -- Operand and writeback pipeline of the tile, cycle by cycle, against a
 -- sequential reference kept as ghost state.
 -- Left out: the loader, fetch, link enables and error bits, decode errors,
--- the return stages after the macro (a pure 2-cycle delay), and more than one
--- thread a lane. The processing element presents at most READS operand
--- requests and WRITES writebacks in all. A bank is reduced to its write command
--- register and its array, and reads sample at the edge where a write granted
--- in the same cycle lands.
+-- lanes 2 and 3, the second thread of a lane, and the capture and return
+-- registers after the macro, which only delay the data. A bank is its write
+-- command register and its array, and a read takes its word at the edge where
+-- a write granted in the same cycle lands. The neighbor offers its words back
+-- to back. The processing element presents at most READS operand requests and
+-- WRITES writebacks in all, so a run covers every order and timing of those.
+-- Two requests with three writebacks take about 17 million states, so make
+-- runs them as 2 with 2 and as 1 with 3.
 
 const
   -- size
@@ -14,11 +17,12 @@ const
   FIFO_DEPTH : 1;
   MAILBOX_WORDS : 2;
   READS : 2;
-  WRITES : 3;
-  READ_BOUND : 5;
+  WRITES : 2;
+  -- 5 is enough unless a refused writeback and a bank conflict delay one read
+  READ_BOUND : 6;
   WRITE_BOUND : 2;
 
-  -- design rules, set to false to reproduce a finding
+  -- design rules, each turned off to reproduce a known failing case
   REFIX_AFTER_REFUSAL : true;
   FORWARDING : true;
   ALL_OR_NOTHING : true;
@@ -29,7 +33,7 @@ const
   ENTRY_CHOICE : WORDS + 1;
   KEEP_CHOICE : WORDS + 3;
 
-  -- count value for a read whose wait is fixed again at the next edge
+  -- count of a read whose wait is fixed again at the next edge
   REFIX : 3;
 
 
@@ -67,7 +71,6 @@ type
   op_register_t : record
     valid : boolean;
     operand : array [operand_t] of address_t;
-    same_address : boolean;
     granted : array [operand_t] of boolean;
     count : array [operand_t] of array [lane_t] of count_t;
     age : age_t;
@@ -160,7 +163,7 @@ begin
   return x.kind = DATA & x.word = w;
 end;
 
--- read resources are numbered: banks first, then the mailbox, and NO_RESOURCE
+-- read resources: the banks, then the mailbox, then BANKS + 1 for none
 function read_resource(x : address_t) : 0..BANKS+1;
 begin
   switch x.kind
@@ -170,15 +173,14 @@ begin
   return BANKS + 1;
 end;
 
--- write resources: banks, the entry port, the link, and NO_RESOURCE
-function write_resource(x : address_t) : 0..BANKS+2;
+-- write resources: the banks, the entry's write port, then the link
+function write_resource(x : address_t) : 0..BANKS+1;
 begin
   switch x.kind
   case DATA: return bank_of(x.word);
   case ENTRY: return BANKS;
-  case MAILBOX: return BANKS + 1;
   endswitch;
-  return BANKS + 2;
+  return BANKS + 1;
 end;
 
 function side_effect(x : address_t) : boolean;
@@ -194,7 +196,6 @@ end;
 procedure clear_op_register(l : lane_t);
 begin
   op_register[l].valid := false;
-  op_register[l].same_address := false;
   undefine op_register[l].operand;
   undefine op_register[l].granted;
   undefine op_register[l].count;
@@ -338,7 +339,6 @@ var
   ahead : lane_t;
   x : address_t;
   value : value_t;
-  expected : value_t;
   old_register : array [lane_t] of wb_register_t;
   new_command : array [bank_t] of write_command_t;
   popped : boolean;
@@ -364,8 +364,7 @@ begin
       for j : lane_t do
         ahead := (write_head + j) % LANES;
         if j < position(l, write_head) & wb_register[ahead].valid & !wb_refused[ahead]
-           & write_resource(wb_register[ahead].address) = write_resource(wb_register[l].address)
-           & write_resource(wb_register[l].address) != BANKS + 2 then
+           & write_resource(wb_register[ahead].address) = write_resource(wb_register[l].address) then
           wb_granted[l] := false;
         endif;
       end;
@@ -478,6 +477,7 @@ begin
           for v : write_t do
             assert !op_register[l].must_see[o][v] "read does not see an earlier writeback";
           end;
+          -- word at the sample edge
           value := memory[x.word];
           if write_command[bank_of(x.word)].valid then
             if write_command[bank_of(x.word)].word = x.word then
@@ -623,7 +623,10 @@ begin
     endif;
   end;
 
-  -- counts of reads already in their registers
+  -- Counts of reads already in their registers. A writeback held behind one
+  -- that is refused may be withdrawn, so the wait against that lane is fixed
+  -- again from what its register takes at the next edge. Counting grants
+  -- alone leaves such a read waiting for a write that never comes.
   for l : lane_t do
     if op_register[l].valid & !op_complete[l] & !op_refused[l] then
       for o : operand_t do
@@ -660,13 +663,14 @@ begin
     if op_input[l].valid & op_taken[l] then
       op_register[l].valid := true;
       op_register[l].operand := op_input[l].operand;
-      op_register[l].same_address := false;
+
+      -- a and b with one address are one access, returned on both
       if op_input[l].operand[0].kind = op_input[l].operand[1].kind
          & op_input[l].operand[0].word = op_input[l].operand[1].word then
-        op_register[l].same_address := true;
         op_register[l].operand[1].kind := NONE;
         op_register[l].operand[1].word := 0;
       endif;
+
       op_register[l].age := 1;
       op_register[l].effect := false;
       for o : operand_t do
@@ -738,8 +742,7 @@ ruleset l : lane_t; c : choice_t do
   end;
 end;
 
--- The neighbor offers its words back to back, so the FIFO runs empty only
--- through pops, and it takes the outbound word whenever it likes.
+-- The neighbor takes the outbound word at any edge it likes.
 ruleset c : choice_t; ready : boolean do
   rule "last lane presents a writeback, and the clock edge"
     phase = 2 * LANES - 1 & writeback_allowed(LANES - 1, c)
