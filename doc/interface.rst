@@ -345,12 +345,14 @@ Read after write
 A read of a data word sees every writeback to that word presented by any lane
 in the same cycle as the read or earlier. This includes a writeback that the PE
 still holds on its inputs because its lane's writeback register is occupied. A
-read stalls (conflict) while such an earlier writeback to its word is not yet
-granted. The set of writebacks that a read waits for is fixed in the first
-cycle in which the read is in its register, so later writebacks never delay it.
-A read and a writeback of one word granted in the same cycle both go ahead, and
-the read returns the written data. Whether a read sees a writeback presented
-after the read was presented is free. When the writeback ahead of a held one is
+read stalls (conflict) until the cycle after every such earlier writeback to its
+word has been granted. The set of writebacks that a read waits for is fixed when
+the read enters its register, so later writebacks never delay it. For example,
+a read and a writeback of one word presented in the same cycle enter their
+registers together, the writeback is granted in the next cycle and the read one
+cycle later. Whether a read sees a writeback presented after the read was
+presented is free. When such a later writeback and the read are granted in the
+same cycle, both go ahead and the read returns the written data. When the writeback ahead of a held one is
 refused, the PE may withdraw the held writeback. A read that waited for it then
 waits at most for the next writeback that this lane's register takes, so it is
 never held by a writeback that is not presented any more.
