@@ -20,6 +20,7 @@ module lmem_fetch
   output logic [LANES*48-1:0]     if_rdata,
 
   output logic [LANES-1:0]        fetch_need,
+  input  logic [LANES-1:0]        ldr_take,
   input  logic [LANES-1:0]        ldr_grant,
   input  logic [7:0]              ldr_row,
   input  logic [47:0]             ldr_data,
@@ -42,7 +43,9 @@ module lmem_fetch
       logic        request_clk;
 
       // request register
-      assign grant = open & valid & ~ldr_grant[lane];
+      // With a fetch waiting here, the loader takes the bank exactly when
+      // ldr_take is set, so the loader's grant stays out of the stall.
+      assign grant = open & valid & ~ldr_take[lane];
       assign if_stall[lane] = ~open | (valid & ~grant);
       assign load = ~if_stall[lane];
       assign fetch_need[lane] = valid;

@@ -28,6 +28,7 @@ module lmem_itr
   input  logic [THREADS*32-1:0]    wr_data,
 
   output logic [63:0]              full,
+  output logic [63:0]              full_next,
   output logic [63:0]              empty
 );
 
@@ -59,12 +60,14 @@ module lmem_itr
           end
 
           // state bits
+          assign full_next[8*thread + index] = (full_bit & ~consume[8*thread + index]) | write;
+
           always_ff @(posedge clk or negedge core_rst_n) begin
             if (!core_rst_n) begin
               full_bit <= 1'b0;
               empty_bit <= 1'b0;
             end else begin
-              full_bit <= (full_bit & ~consume[8*thread + index]) | write;
+              full_bit <= full_next[8*thread + index];
               empty_bit <= (empty_bit | set_empty[8*thread + index]) & ~consume[8*thread + index];
             end
           end
@@ -74,6 +77,7 @@ module lmem_itr
           assign empty[8*thread + index] = empty_bit;
         end else begin : g_absent
           assign full[8*thread + index] = 1'b0;
+          assign full_next[8*thread + index] = 1'b0;
           assign empty[8*thread + index] = 1'b0;
         end
       end

@@ -17,8 +17,11 @@ module lmem_loader
   input  logic [47:0]         ldr_data,
   output logic                idle,
 
-  input  logic [DBANKS-1:0]   wb_bank_need,
+  input  logic                wb_meet,
   input  logic [LANES-1:0]    fetch_need,
+  output logic                turn,
+  output logic [DBANKS-1:0]   head_dbank_next,
+  output logic [LANES-1:0]    fetch_take,
 
   output logic [DBANKS-1:0]   dbank_grant,
   output logic [LANES-1:0]    ibank_grant,
@@ -34,27 +37,30 @@ module lmem_loader
   logic                   head;
   logic                   tail;
   logic                   room;
-  logic                   turn;
   logic                   push;
   logic                   grant;
   logic                   meet;
   logic [1:0]             occupancy_next;
+  logic [DBANKS-1:0]      in_dbank;
+  logic [LANES-1:0]       in_ibank;
+  logic [LANES-1:0]       head_ibank;
+  logic [LANES-1:0]       head_ibank_next;
 
   assign ldr_ready = room & open;
   assign push = ldr_valid & ldr_ready;
+
+  assign in_dbank = ldr_ibank ? '0 : data_bank({1'b0, ldr_addr});
+  assign in_ibank = ldr_ibank ? (LANES'(1) << ldr_addr[10:9]) : '0;
 
   // buffer entries
   genvar index;
   generate
     for (index = 0; index < 2; index++) begin : g_entry
       logic              gated_clk;
-      logic [12:0]       word_addr;
       logic [DBANKS-1:0] held_dbank;
       logic [LANES-1:0]  held_ibank;
       logic [8:0]        held_row;
       logic [47:0]       held_data;
-
-      assign word_addr = {1'b0, ldr_addr};
 
       lmem_clock_gate u_gate (
         .clk      (clk),
@@ -65,9 +71,9 @@ module lmem_loader
 
       // Instruction rows use pc bits 6:0, data rows the word address.
       always_ff @(posedge gated_clk) begin
-        held_dbank <= ldr_ibank ? '0 : data_bank(word_addr);
-        held_ibank <= ldr_ibank ? (LANES'(1) << ldr_addr[10:9]) : '0;
-        held_row <= ldr_ibank ? {1'b0, ldr_addr[11], ldr_addr[6:0]} : data_row(word_addr);
+        held_dbank <= in_dbank;
+        held_ibank <= in_ibank;
+        held_row <= ldr_ibank ? {1'b0, ldr_addr[11], ldr_addr[6:0]} : data_row({1'b0, ldr_addr});
         held_data <= ldr_data;
       end
 
@@ -79,7 +85,7 @@ module lmem_loader
   endgenerate
 
   // grant and turn
-  assign meet = |(dbank[head] & wb_bank_need) | |(ibank[head] & fetch_need);
+  assign meet = wb_meet | |(head_ibank & fetch_need);
   assign grant = open & valid[head] & (~meet | turn);
 
   assign occupancy_next = {1'b0, valid[0]} + {1'b0, valid[1]} + {1'b0, push} - {1'b0, grant};
@@ -118,5 +124,38 @@ module lmem_loader
   end
 
   assign idle = ~|valid;
+
+  // head banks for the arbiters
+  // Both are zero while the head entry is empty. The write router registers its
+  // own compare against the data bank, and the binary head above steers only
+  // the row and data.
+  always_comb begin
+    logic       head_after;
+    logic [1:0] valid_after;
+    head_after = head ^ grant;
+    for (int e = 0; e < 2; e++) begin
+      valid_after[e] = (push & (tail == 1'(e))) | (valid[e] & ~(grant & (head == 1'(e))));
+    end
+    if (!valid_after[head_after]) begin
+      head_dbank_next = '0;
+      head_ibank_next = '0;
+    end else if (push & (tail == head_after)) begin
+      head_dbank_next = in_dbank;
+      head_ibank_next = in_ibank;
+    end else begin
+      head_dbank_next = dbank[head_after];
+      head_ibank_next = ibank[head_after];
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head_ibank <= '0;
+    end else begin
+      head_ibank <= head_ibank_next;
+    end
+  end
+
+  assign fetch_take = head_ibank & {LANES{turn}};
 
 endmodule

@@ -1,7 +1,7 @@
 // One neighbor link: eight-word inbound FIFO and the outbound register.
-// A granted read pops one word. in_ready comes from a register that already
-// counts this edge's push and pop, and both link outputs are held low while
-// the core ports are closed.
+// A granted read pops one word. in_ready comes from a room register that counts
+// this edge's push, ORed with a register of this edge's pop, and both link
+// outputs are held low while the core ports are closed.
 module lmem_mailbox (
   input  logic        clk,
   input  logic        core_rst_n,
@@ -16,7 +16,7 @@ module lmem_mailbox (
   input  logic        out_ready,
 
   input  logic        pop,
-  output logic        nonempty,
+  output logic        nonempty_next,
   output logic [31:0] head_data,
   output logic [3:0]  count,
 
@@ -29,10 +29,13 @@ module lmem_mailbox (
   logic [2:0]  wr_ptr;
   logic [2:0]  rd_ptr;
   logic        room;
+  logic        popped;
   logic        push;
   logic [3:0]  count_next;
 
-  assign in_ready = room & open;
+  // The pop comes late from the read grant, so it reaches in_ready through its
+  // own flop. A pop always leaves room, and without one the room flop is exact.
+  assign in_ready = (room | popped) & open;
   assign push = in_valid & in_ready;
   assign count_next = count + {3'b0, push} - {3'b0, pop};
 
@@ -66,15 +69,17 @@ module lmem_mailbox (
       rd_ptr <= '0;
       count <= '0;
       room <= 1'b0;
+      popped <= 1'b0;
     end else begin
       wr_ptr <= wr_ptr + {2'b0, push};
       rd_ptr <= rd_ptr + {2'b0, pop};
       count <= count_next;
-      room <= (count_next != 4'd8);
+      room <= (count + {3'b0, push} != 4'd8);
+      popped <= pop;
     end
   end
 
-  assign nonempty = (count != 4'd0);
+  assign nonempty_next = (count_next != 4'd0);
   assign head_data = slot[rd_ptr];
 
   // outbound register

@@ -1,10 +1,9 @@
 // Operand request registers and the read arbitration of the four lanes.
-// Each lane's request is decoded once as it enters its register, into one-hot
-// bank, link and entry vectors, so the grant cycle only masks and ORs them.
-// Lanes are ordered from a rotating head, and an operand wins its bank or link
-// unless a lane ahead still needs that resource. A read that must wait for an
-// earlier writeback keeps one small counter per writeback lane, loaded with
-// the request from compares made at the input.
+// The grant cycle looks only at registered flags, so each stall output is a few
+// gates behind its flops. Whether two operands of different lanes need the same
+// bank or mailbox, whether an operand will be refused, and whether a read still
+// waits for an earlier writeback are all worked out at the edge where a request
+// enters its register, and kept up to date at every later edge.
 module lmem_read_arbiter
   import lmem_pkg::*;
 #(
@@ -31,8 +30,8 @@ module lmem_read_arbiter
   input  logic [LANES-1:0]          wb_refuse,
   input  logic [LANES-1:0]          wb_grant,
 
-  input  logic [63:0]               itr_full,
-  input  logic [LINKS-1:0]          mbx_nonempty,
+  input  logic [63:0]               itr_full_next,
+  input  logic [LINKS-1:0]          mbx_nonempty_next,
   input  logic [LINKS-1:0]          link_enable,
 
   output logic [OPERANDS*9-1:0]     rd_row,
@@ -55,31 +54,45 @@ module lmem_read_arbiter
   output logic [LINKS-1:0]          err_link
 );
 
-  // registered request, operand 2*lane + (0 for a, 1 for b)
-  logic [OPERANDS-1:0]               need;
-  logic [OPERANDS-1:0][DBANKS-1:0]   bank;
-  logic [OPERANDS-1:0][8:0]          row;
-  logic [OPERANDS-1:0][7:0]          entry;
-  logic [OPERANDS-1:0][LINKS-1:0]    link;
-  logic [OPERANDS-1:0]               decode_error;
-  logic [LANES-1:0]                  thread_bit;
-  logic [LANES-1:0]                  alias_b;
-  logic [LANES-1:0][LANES-1:0][1:0]  raw_count;
-  logic [1:0]                        head;
+  localparam int RESOURCES = DBANKS + LINKS;
 
-  logic [LANES-1:0]                  load;
-  logic [LANES-1:0]                  request;
-  logic [LANES-1:0]                  refuse;
-  logic [LANES-1:0]                  wait_write;
-  logic [LANES-1:0]                  complete;
-  logic [OPERANDS-1:0]               data_grant;
-  logic [OPERANDS-1:0]               local_grant;
-  logic [OPERANDS-1:0]               win;
-  logic [OPERANDS-1:0]               entry_full;
-  logic [LANES-1:0][DBANKS+LINKS-1:0] lane_need;
-  logic [LANES-1:0][DBANKS+LINKS-1:0] ahead_need;
-  logic [LANES-1:0][LANES-1:0]       ahead;
-  logic [LANES-1:0][1:0]             distance;
+  // arbitration state, operand 2*lane + (0 for a, 1 for b)
+  logic [OPERANDS-1:0]                 need;
+  logic [OPERANDS-1:0][RESOURCES-1:0]  resource;
+  logic [OPERANDS-1:0][OPERANDS-1:0]   pair;
+  logic [OPERANDS-1:0]                 starved;
+  logic [LANES-1:0]                    behind;
+  logic [LANES-1:0][LANES-1:0][1:0]    raw_count;
+  logic [1:0]                          head;
+
+  // datapath copies, kept apart from the arbitration flops
+  logic [OPERANDS-1:0]                 is_data;
+  logic [OPERANDS-1:0][2:0]            bank_number;
+  logic [OPERANDS-1:0]                 is_link;
+  logic [OPERANDS-1:0][1:0]            link_number;
+  logic [OPERANDS-1:0][8:0]            row;
+  logic [OPERANDS-1:0][7:0]            entry;
+  logic [OPERANDS-1:0]                 decode_error;
+  logic [LANES-1:0]                    thread_bit;
+  logic [LANES-1:0]                    alias_b;
+
+  logic [OPERANDS-1:0][RESOURCES-1:0]  in_resource;
+  logic [OPERANDS-1:0]                 in_starved;
+  logic [OPERANDS-1:0]                 held_starved;
+  logic [OPERANDS-1:0][OPERANDS-1:0]   shared;
+  logic [LANES-1:0]                    load;
+  logic [LANES-1:0]                    request;
+  logic [LANES-1:0]                    refuse_any;
+  logic [LANES-1:0]                    refuse;
+  logic [LANES-1:0]                    ready;
+  logic [LANES-1:0]                    wait_write;
+  logic [LANES-1:0]                    complete;
+  logic [OPERANDS-1:0]                 refuse_operand;
+  logic [OPERANDS-1:0]                 lose;
+  logic [OPERANDS-1:0]                 data_grant;
+  logic [OPERANDS-1:0]                 local_grant;
+  logic [LANES-1:0][LANES-1:0]         ahead;
+  logic [LANES-1:0][1:0]               distance;
 
   // lane order from the head
   // The distance must stay unsigned. A signed 2-bit distance sorts lanes two
@@ -95,26 +108,71 @@ module lmem_read_arbiter
     end
   end
 
-  // resources still needed by each lane
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_need[i] = '0;
-      for (int side = 0; side < 2; side++) begin
-        if (need[2*i+side]) begin
-          lane_need[i] = lane_need[i] | {link[2*i+side], bank[2*i+side]};
+  // operand pairs of different lanes
+  // Each bit is stored once, for x < y, and is picked with the two load enables
+  // as the last gate because those are the latest signals in the block.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pair <= '0;
+    end else begin
+      for (int x = 0; x < OPERANDS; x++) begin
+        for (int y = 0; y < OPERANDS; y++) begin
+          if ((x < y) && (x / 2 != y / 2)) begin
+            unique case ({load[x / 2], load[y / 2]})
+              2'b11: pair[x][y] <= |(in_resource[x] & in_resource[y]);
+              2'b10: pair[x][y] <= |(in_resource[x] & resource[y]);
+              2'b01: pair[x][y] <= |(resource[x] & in_resource[y]);
+              default: pair[x][y] <= pair[x][y];
+            endcase
+          end else begin
+            pair[x][y] <= 1'b0;
+          end
         end
       end
     end
   end
 
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      ahead_need[i] = '0;
-      for (int j = 0; j < LANES; j++) begin
-        if (ahead[i][j]) begin
-          ahead_need[i] = ahead_need[i] | lane_need[j];
+    for (int x = 0; x < OPERANDS; x++) begin
+      for (int y = 0; y < OPERANDS; y++) begin
+        shared[x][y] = (x < y) ? pair[x][y] : pair[y][x];
+      end
+    end
+  end
+
+  // an operand loses to any operand of a lane ahead that still needs its resource
+  always_comb begin
+    for (int x = 0; x < OPERANDS; x++) begin
+      lose[x] = 1'b0;
+      for (int y = 0; y < OPERANDS; y++) begin
+        if (x / 2 != y / 2) begin
+          lose[x] = lose[x] | (ahead[x / 2][y / 2] & shared[x][y] & need[y]);
         end
       end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lose[2 * i + 1] = lose[2 * i + 1] | (behind[i] & need[2 * i]);
+    end
+  end
+
+  // refusal flags, next state
+  // The flags follow the full bits and FIFO counts as they will be after this
+  // edge, so the grant cycle reads one flop for each operand.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      starved <= '0;
+    end else begin
+      for (int x = 0; x < OPERANDS; x++) begin
+        starved[x] <= load[x / 2] ? in_starved[x] : held_starved[x];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < OPERANDS; x++) begin
+      int owner;
+      owner = x / 2 + 4 * int'(thread_bit[x / 2]);
+      held_starved[x] = (|entry[x] & ~|(entry[x] & itr_full_next[8*owner +: 8])) | |(resource[x][DBANKS +: LINKS] & ~mbx_nonempty_next);
     end
   end
 
@@ -128,21 +186,24 @@ module lmem_read_arbiter
       logic [12:0] in_addr_b;
       logic        in_alias;
       logic [2:0]  owner;
-      logic [7:0]  owner_full;
-      logic        refuse_itr;
-      logic        refuse_link_off;
-      logic        refuse_empty;
+      logic [7:0]  owner_full_next;
+      logic [1:0][7:0] in_entry;
+      logic [1:0][LINKS-1:0] in_link;
       logic [LANES-1:0][1:0] count_init;
       logic        gated_clk;
       logic        in_error_a;
       logic        in_error_b;
-      logic [1:0][DBANKS-1:0] held_bank;
+      logic [1:0][RESOURCES-1:0] held_resource;
+      logic [1:0]             held_is_data;
+      logic [1:0][2:0]        held_bank_number;
+      logic [1:0]             held_is_link;
+      logic [1:0][1:0]        held_link_number;
       logic [1:0][8:0]        held_row;
       logic [1:0][7:0]        held_entry;
-      logic [1:0][LINKS-1:0]  held_link;
       logic [1:0]             held_error;
       logic                   held_thread;
       logic                   held_alias;
+      logic                   held_behind;
 
       assign in_addr_a = op_addr_a[13*lane +: 13];
       assign in_addr_b = op_addr_b[13*lane +: 13];
@@ -153,6 +214,18 @@ module lmem_read_arbiter
       assign in_error_a = in_addr_a[12] & ~((in_addr_a[5:3] == owner) & itr_hit(in_addr_a, ITR_DEPTH)) & ~|mailbox_link(in_addr_a);
       assign in_error_b = in_addr_b[12] & ~((in_addr_b[5:3] == owner) & itr_hit(in_addr_b, ITR_DEPTH)) & ~|mailbox_link(in_addr_b);
 
+      // input decode
+      assign in_entry[0] = (in_addr_a[5:3] == owner) ? itr_entry(in_addr_a, ITR_DEPTH) : 8'd0;
+      assign in_entry[1] = (in_addr_b[5:3] == owner) ? itr_entry(in_addr_b, ITR_DEPTH) : 8'd0;
+      assign in_link[0] = mailbox_link(in_addr_a);
+      assign in_link[1] = mailbox_link(in_addr_b);
+      assign in_resource[OP_A] = {in_link[0], data_bank(in_addr_a)};
+      assign in_resource[OP_B] = {in_link[1], data_bank(in_addr_b)};
+
+      assign owner_full_next = op_thread[lane] ? itr_full_next[8*(lane+4) +: 8] : itr_full_next[8*lane +: 8];
+      assign in_starved[OP_A] = (|in_entry[0] & ~|(in_entry[0] & owner_full_next)) | |(in_link[0] & ~mbx_nonempty_next);
+      assign in_starved[OP_B] = (|in_entry[1] & ~|(in_entry[1] & owner_full_next)) | |(in_link[1] & ~mbx_nonempty_next);
+
       // request register
       lmem_clock_gate u_gate (
         .clk      (clk),
@@ -162,23 +235,34 @@ module lmem_read_arbiter
       );
 
       always_ff @(posedge gated_clk) begin
-        held_bank <= {data_bank(in_addr_b), data_bank(in_addr_a)};
+        held_resource <= {in_resource[OP_B], in_resource[OP_A]};
+        held_behind <= |(data_bank(in_addr_a) & data_bank(in_addr_b));
+        held_is_data <= {~in_addr_b[12], ~in_addr_a[12]};
+        held_bank_number <= {in_addr_b[10:9], in_addr_b[0], in_addr_a[10:9], in_addr_a[0]};
+        held_is_link <= {|in_link[1], |in_link[0]};
+        held_link_number <= {in_addr_b[1:0], in_addr_a[1:0]};
         held_row <= {data_row(in_addr_b), data_row(in_addr_a)};
-        held_entry <= {(in_addr_b[5:3] == owner) ? itr_entry(in_addr_b, ITR_DEPTH) : 8'd0, (in_addr_a[5:3] == owner) ? itr_entry(in_addr_a, ITR_DEPTH) : 8'd0};
-        held_link <= {mailbox_link(in_addr_b), mailbox_link(in_addr_a)};
+        held_entry <= in_entry;
         held_error <= {in_error_b, in_error_a};
         held_thread <= op_thread[lane];
         held_alias <= in_alias;
       end
 
-      assign bank[OP_A] = held_bank[0];
-      assign bank[OP_B] = held_bank[1];
+      assign resource[OP_A] = held_resource[0];
+      assign resource[OP_B] = held_resource[1];
+      assign behind[lane] = held_behind;
+      assign is_data[OP_A] = held_is_data[0];
+      assign is_data[OP_B] = held_is_data[1];
+      assign bank_number[OP_A] = held_bank_number[0];
+      assign bank_number[OP_B] = held_bank_number[1];
+      assign is_link[OP_A] = held_is_link[0];
+      assign is_link[OP_B] = held_is_link[1];
+      assign link_number[OP_A] = held_link_number[0];
+      assign link_number[OP_B] = held_link_number[1];
       assign row[OP_A] = held_row[0];
       assign row[OP_B] = held_row[1];
       assign entry[OP_A] = held_entry[0];
       assign entry[OP_B] = held_entry[1];
-      assign link[OP_A] = held_link[0];
-      assign link[OP_B] = held_link[1];
       assign decode_error[OP_A] = held_error[0];
       assign decode_error[OP_B] = held_error[1];
       assign thread_bit[lane] = held_thread;
@@ -223,38 +307,26 @@ module lmem_read_arbiter
         end
       end
 
-      always_comb begin
-        wait_write[lane] = 1'b0;
-        for (int j = 0; j < LANES; j++) begin
-          if ((raw_count[lane][j] == 2'd2) | ((raw_count[lane][j] == 2'd1) & ~wb_grant[j])) begin
-            wait_write[lane] = 1'b1;
-          end
-        end
-      end
+      // A count falls at the edge after its write is granted, so the read
+      // goes one cycle later and the write grant stays out of the stall path.
+      assign wait_write[lane] = |raw_count[lane];
 
       // refusal from registered state
-      assign owner_full = thread_bit[lane] ? itr_full[8*(lane+4) +: 8] : itr_full[8*lane +: 8];
-      assign entry_full[OP_A] = |(entry[OP_A] & owner_full);
-      assign entry_full[OP_B] = |(entry[OP_B] & owner_full);
-
-      assign refuse_itr = (need[OP_A] & |entry[OP_A] & ~entry_full[OP_A]) | (need[OP_B] & |entry[OP_B] & ~entry_full[OP_B]);
-      assign refuse_link_off = (need[OP_A] & |(link[OP_A] & ~link_enable)) | (need[OP_B] & |(link[OP_B] & ~link_enable));
-      assign refuse_empty = (need[OP_A] & |(link[OP_A] & ~mbx_nonempty)) | (need[OP_B] & |(link[OP_B] & ~mbx_nonempty));
+      assign refuse_operand[OP_A] = need[OP_A] & (starved[OP_A] | |(resource[OP_A][DBANKS +: LINKS] & ~link_enable));
+      assign refuse_operand[OP_B] = need[OP_B] & (starved[OP_B] | |(resource[OP_B][DBANKS +: LINKS] & ~link_enable));
 
       assign request[lane] = need[OP_A] | need[OP_B];
-      assign refuse[lane] = open & request[lane] & (refuse_itr | refuse_link_off | refuse_empty);
+      assign refuse_any[lane] = refuse_operand[OP_A] | refuse_operand[OP_B];
+      assign refuse[lane] = open & refuse_any[lane];
 
       // grants
-      // operand b waits behind a on one bank
-      assign win[OP_A] = ~|({link[OP_A], bank[OP_A]} & ahead_need[lane]);
-      assign win[OP_B] = ~|({link[OP_B], bank[OP_B]} & (ahead_need[lane] | {{LINKS{1'b0}}, bank[OP_A] & {DBANKS{need[OP_A]}}}));
-
-      assign complete[lane] = open & request[lane] & ~refuse[lane] & ~wait_write[lane] & (~need[OP_A] | win[OP_A]) & (~need[OP_B] | win[OP_B]);
+      assign ready[lane] = ~refuse_any[lane] & ~wait_write[lane] & ~(need[OP_A] & lose[OP_A]) & ~(need[OP_B] & lose[OP_B]);
+      assign complete[lane] = open & request[lane] & ready[lane];
 
       for (genvar side = 0; side < 2; side++) begin : g_side
         localparam int OP = 2 * lane + side;
-        assign data_grant[OP] = open & need[OP] & |bank[OP] & win[OP] & ~refuse[lane] & ~wait_write[lane];
-        assign local_grant[OP] = complete[lane] & need[OP] & ~|bank[OP];
+        assign data_grant[OP] = open & need[OP] & is_data[OP] & ~lose[OP] & ~refuse[lane] & ~wait_write[lane];
+        assign local_grant[OP] = complete[lane] & need[OP] & ~is_data[OP];
       end
 
       always_ff @(posedge clk or negedge core_rst_n) begin
@@ -274,7 +346,7 @@ module lmem_read_arbiter
       end
 
       // lane outputs
-      assign op_stall[lane] = ~open | (request[lane] & ~complete[lane]);
+      assign op_stall[lane] = ~open | (request[lane] & ~ready[lane]);
       assign op_blocked[lane] = refuse[lane];
       assign load[lane] = ~op_stall[lane];
 
@@ -295,16 +367,16 @@ module lmem_read_arbiter
     end
   end
 
-  // bank commands, rows go straight from the request registers
+  // bank commands and return tags from the datapath copies
   always_comb begin
     for (int op = 0; op < OPERANDS; op++) begin
       rd_row[9*op +: 9] = row[op];
-      ret_bank[DBANKS*op +: DBANKS] = bank[op];
+      ret_bank[DBANKS*op +: DBANKS] = is_data[op] ? (DBANKS'(1) << bank_number[op]) : '0;
       ret_itr[op] = |entry[op];
-      ret_link[LINKS*op +: LINKS] = link[op];
+      ret_link[LINKS*op +: LINKS] = is_link[op] ? (LINKS'(1) << link_number[op]) : '0;
       itr_select[8*op +: 8] = entry[op];
       for (int k = 0; k < DBANKS; k++) begin
-        rd_grant[OPERANDS*k + op] = data_grant[op] & bank[op][k];
+        rd_grant[OPERANDS*k + op] = data_grant[op] & (bank_number[op] == 3'(k));
       end
     end
   end
@@ -319,7 +391,7 @@ module lmem_read_arbiter
       if (local_grant[op]) begin
         itr_consume[8*thread +: 8] = itr_consume[8*thread +: 8] | entry[op];
       end
-      if (refuse[op / 2] & need[op] & ~entry_full[op]) begin
+      if (refuse[op / 2] & need[op] & starved[op]) begin
         itr_set_empty[8*thread +: 8] = itr_set_empty[8*thread +: 8] | entry[op];
       end
     end
@@ -331,12 +403,14 @@ module lmem_read_arbiter
     err_link = '0;
     err_op_decode = 1'b0;
     for (int op = 0; op < OPERANDS; op++) begin
+      if (local_grant[op] & is_link[op]) begin
+        mbx_pop = mbx_pop | (LINKS'(1) << link_number[op]);
+      end
       if (local_grant[op]) begin
-        mbx_pop = mbx_pop | link[op];
         err_op_decode = err_op_decode | decode_error[op];
       end
       if (refuse[op / 2] & need[op]) begin
-        err_link = err_link | (link[op] & ~link_enable);
+        err_link = err_link | (resource[op][DBANKS +: LINKS] & ~link_enable);
       end
     end
   end

@@ -111,6 +111,7 @@ module lmem_tile
   logic [11:0]        mbx_count;
   logic [LINKS-1:0]   mbx_out_full;
   logic [63:0]        itr_full;
+  logic [63:0]        itr_full_next;
   logic [63:0]        itr_empty;
   logic               err_op_decode;
   logic               err_wb_decode;
@@ -197,7 +198,7 @@ module lmem_tile
   logic [LANES*13-1:0]       wb_reg_addr;
   logic [LANES-1:0]          wb_grant;
   logic [LANES-1:0]          wb_refuse;
-  logic [DBANKS-1:0]         wb_bank_need;
+  logic                      wb_ldr_meet;
   logic [DBANKS*LANES-1:0]   wb_bank_grant;
   logic [LANES*9-1:0]        wb_row;
   logic [LANES*32-1:0]       wb_word;
@@ -207,6 +208,8 @@ module lmem_tile
   logic [LINKS-1:0]          out_load;
   logic [LINKS*32-1:0]       out_load_data;
   logic [DBANKS-1:0]         ldr_dbank_grant;
+  logic [DBANKS-1:0]         ldr_dbank_next;
+  logic                      ldr_turn;
 
   lmem_write_router #(
     .ITR_DEPTH(ITR_DEPTH)
@@ -224,11 +227,12 @@ module lmem_tile
     .reg_addr      (wb_reg_addr),
     .grant         (wb_grant),
     .refuse        (wb_refuse),
-    .itr_full      (itr_full),
+    .itr_full_next (itr_full_next),
     .out_full      (mbx_out_full),
     .link_enable   (link_enable),
-    .ldr_bank_grant(ldr_dbank_grant),
-    .bank_need     (wb_bank_need),
+    .ldr_bank_next (ldr_dbank_next),
+    .ldr_turn      (ldr_turn),
+    .ldr_meet      (wb_ldr_meet),
     .bank_grant    (wb_bank_grant),
     .wr_row        (wb_row),
     .wr_data       (wb_word),
@@ -242,7 +246,7 @@ module lmem_tile
   );
 
   // operand reads
-  logic [LINKS-1:0]               mbx_nonempty;
+  logic [LINKS-1:0]               mbx_nonempty_next;
   logic [OPERANDS*9-1:0]          rd_row;
   logic [DBANKS*OPERANDS-1:0]     rd_grant;
   logic [LANES-1:0]               itr_thread_bit;
@@ -277,8 +281,8 @@ module lmem_tile
     .wb_stall      (pe_wb_stall),
     .wb_refuse     (wb_refuse),
     .wb_grant      (wb_grant),
-    .itr_full      (itr_full),
-    .mbx_nonempty  (mbx_nonempty),
+    .itr_full_next (itr_full_next),
+    .mbx_nonempty_next(mbx_nonempty_next),
     .link_enable   (link_enable),
     .rd_row        (rd_row),
     .rd_grant      (rd_grant),
@@ -314,6 +318,7 @@ module lmem_tile
     .wr_entry     (itr_wr_entry),
     .wr_data      (itr_wr_data),
     .full         (itr_full),
+    .full_next    (itr_full_next),
     .empty        (itr_empty)
   );
 
@@ -348,7 +353,7 @@ module lmem_tile
         .out_data     (link_out_data[32*link +: 32]),
         .out_ready    (link_out_ready[link]),
         .pop          (mbx_pop[link]),
-        .nonempty     (mbx_nonempty[link]),
+        .nonempty_next(mbx_nonempty_next[link]),
         .head_data    (mbx_head[32*link +: 32]),
         .count        (mbx_count[4*link +: 4]),
         .out_load     (out_load[link]),
@@ -360,6 +365,7 @@ module lmem_tile
 
   // loader
   logic [LANES-1:0] fetch_need;
+  logic [LANES-1:0] fetch_take;
   logic [LANES-1:0] ldr_ibank_grant;
   logic [8:0]       ldr_row;
   logic [47:0]      ldr_word;
@@ -375,8 +381,11 @@ module lmem_tile
     .ldr_addr    (ldr_addr),
     .ldr_data    (ldr_data),
     .idle        (ldr_idle),
-    .wb_bank_need(wb_bank_need),
+    .wb_meet     (wb_ldr_meet),
     .fetch_need  (fetch_need),
+    .turn        (ldr_turn),
+    .head_dbank_next(ldr_dbank_next),
+    .fetch_take  (fetch_take),
     .dbank_grant (ldr_dbank_grant),
     .ibank_grant (ldr_ibank_grant),
     .row         (ldr_row),
@@ -397,6 +406,7 @@ module lmem_tile
     .if_rvalid  (pe_if_rvalid),
     .if_rdata   (pe_if_rdata),
     .fetch_need (fetch_need),
+    .ldr_take   (fetch_take),
     .ldr_grant  (ldr_ibank_grant),
     .ldr_row    (ldr_row[7:0]),
     .ldr_data   (ldr_word),
