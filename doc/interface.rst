@@ -477,7 +477,9 @@ The core reset is synchronous in assertion and release, so the clock must run
 while ``rst_n`` is low. ``rst_n`` is sampled through two flip-flops. One edge
 after the sampled value falls, the ports are forced to the values above. One edge
 later the rest of the core domain is reset. Hold ``rst_n`` low for at least 6
-cycles. After ``rst_n`` rises, the ports keep those values for 6 more edges: the
+cycles. At power-up the core's outputs are undefined until the third rising
+edge of ``clk`` after ``rst_n`` falls, since the reset acts only through those
+flip-flops. After ``rst_n`` rises, the ports keep those values for 6 more edges: the
 core is out of reset after 4 edges and the ports open 2 edges later. The first
 request can be presented in the cycle in which ``pe_op_stall`` first reads 0.
 The status bit ``core_ready`` in STATUS is high once the ports are open.

@@ -385,14 +385,18 @@ module lmem_read_arbiter
   always_comb begin
     itr_consume = '0;
     itr_set_empty = '0;
-    for (int op = 0; op < OPERANDS; op++) begin
-      int thread;
-      thread = op / 2 + 4 * int'(thread_bit[op / 2]);
-      if (local_grant[op]) begin
-        itr_consume[8*thread +: 8] = itr_consume[8*thread +: 8] | entry[op];
-      end
-      if (refuse[op / 2] & need[op] & starved[op]) begin
-        itr_set_empty[8*thread +: 8] = itr_set_empty[8*thread +: 8] | entry[op];
+    for (int thread = 0; thread < THREADS; thread++) begin
+      for (int side = 0; side < 2; side++) begin
+        int op;
+        op = 2 * (thread % LANES) + side;
+        if (thread_bit[thread % LANES] == 1'(thread / LANES)) begin
+          if (local_grant[op]) begin
+            itr_consume[8*thread +: 8] = itr_consume[8*thread +: 8] | entry[op];
+          end
+          if (refuse[thread % LANES] & need[op] & starved[op]) begin
+            itr_set_empty[8*thread +: 8] = itr_set_empty[8*thread +: 8] | entry[op];
+          end
+        end
       end
     end
   end
