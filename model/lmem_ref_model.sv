@@ -247,6 +247,7 @@ package lmem_ref_model;
     logic [4:0] error_events;
 
     wb_request_t waiting[$];
+    int granted_ids[$];
     loader_write_t loader_writes[$];
     int recent_word[$];
     int recent_cycle[$];
@@ -321,11 +322,13 @@ package lmem_ref_model;
         popped[link] = 0;
         drained[link] = 0;
         loaded[link] = 0;
+        load_value[link] = '0;
       end
       for (int bank = 0; bank < DATA_BANKS; bank++)
         bank_written[bank] = 0;
       for (int thread = 0; thread < THREADS; thread++)
         thread_written[thread] = 0;
+      granted_ids.delete();
       consume_thread.delete();
       consume_entry.delete();
       write_thread.delete();
@@ -508,7 +511,8 @@ package lmem_ref_model;
             return $sformatf("two writebacks granted on data bank %0d in one cycle", target.bank);
           bank_written[target.bank] = 1;
           void'(data.write(target.word, {16'b0, request.data}, request.presented, cycle, 0));
-          drop_waiting(request.id);
+          // a read that waits for this writeback may complete from the next cycle
+          granted_ids.push_back(request.id);
           recent_word.push_back(target.word);
           recent_cycle.push_back(cycle);
           if (recent_word.size() > 64) begin
@@ -598,6 +602,9 @@ package lmem_ref_model;
     endfunction
 
     function void end_cycle();
+      foreach (granted_ids[index])
+        drop_waiting(granted_ids[index]);
+      granted_ids.delete();
       foreach (consume_thread[index]) begin
         itr_full[consume_thread[index]][consume_entry[index]] = 0;
         itr_empty[consume_thread[index]][consume_entry[index]] = 0;

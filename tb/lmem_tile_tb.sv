@@ -14,7 +14,7 @@ module lmem_tile_tb;
 
   typedef enum int { GEN_NONE, GEN_WORKLOAD, GEN_RANDOM } generator_e;
   typedef enum int { PHASE_NORMAL, PHASE_ENTER, PHASE_FORCED, PHASE_OPENING } phase_e;
-  typedef enum int { RESULT_PENDING, RESULT_DONE, RESULT_REFUSED, RESULT_LOST } result_e;
+  typedef enum int { RESULT_PENDING, RESULT_DONE, RESULT_REFUSED, RESULT_LOST, RESULT_WITHDRAWN } result_e;
 
   typedef struct packed {
     bit thread;
@@ -73,7 +73,7 @@ module lmem_tile_tb;
   wire [3:0] pe_wb_stall;
   wire [3:0] pe_wb_blocked;
   logic [2:0] mbx_in_valid = '0;
-  logic [31:0] mbx_in_data[3];
+  logic [31:0] mbx_in_data[3] = '{default: '0};
   wire [2:0] mbx_in_ready;
   wire [2:0] mbx_out_valid;
   wire [31:0] mbx_out_data[3];
@@ -100,11 +100,6 @@ module lmem_tile_tb;
   logic scan_mode = 0;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
-
-  initial begin
-    for (int link = 0; link < LINKS; link++)
-      mbx_in_data[link] = '0;
-  end
 
   lmem_tile dut (
     .clk(clk),
@@ -198,11 +193,12 @@ module lmem_tile_tb;
   int next_id = 1;
   bit trace = 0;
 
+  // rst_n is low from time 0, which counts as a fall before the first edge
   phase_e phase = PHASE_ENTER;
-  bit in_reset = 0;
+  bit in_reset = 1;
   bit released = 0;
   bit reset_applied = 0;
-  int fall_cycle = 0;
+  int fall_cycle = -1;
   int rise_cycle = 0;
   int open_cycle = -1;
   bit open_mark = 0;
@@ -235,29 +231,30 @@ module lmem_tile_tb;
 
   // operand lanes
   bit op_in_valid[LANES] = '{default: 0};
-  op_request_t op_in[LANES];
+  op_request_t op_in[LANES] = '{default: '0};
   bit op_reg_valid[LANES] = '{default: 0};
-  op_request_t op_reg[LANES];
+  op_request_t op_reg[LANES] = '{default: '0};
   int op_reg_entry[LANES] = '{default: 0};
   bit op_reg_exempt[LANES] = '{default: 0};
-  generator_e op_gen[LANES];
+  generator_e op_gen[LANES] = '{default: GEN_NONE};
 
   // writeback lanes
   bit wb_in_valid[LANES] = '{default: 0};
-  wb_request_t wb_in[LANES];
+  wb_request_t wb_in[LANES] = '{default: '0};
   bit wb_reg_valid[LANES] = '{default: 0};
-  wb_request_t wb_reg[LANES];
+  wb_request_t wb_reg[LANES] = '{default: '0};
   int wb_reg_entry[LANES] = '{default: 0};
   bit wb_reg_exempt[LANES] = '{default: 0};
-  generator_e wb_gen[LANES];
+  bit wb_withdraw[LANES] = '{default: 0};
+  generator_e wb_gen[LANES] = '{default: GEN_NONE};
 
   // fetch lanes
   bit if_in_valid[LANES] = '{default: 0};
-  fetch_request_t if_in[LANES];
+  fetch_request_t if_in[LANES] = '{default: '0};
   bit if_reg_valid[LANES] = '{default: 0};
-  fetch_request_t if_reg[LANES];
+  fetch_request_t if_reg[LANES] = '{default: '0};
   bit if_reg_stalled[LANES] = '{default: 0};
-  generator_e if_gen[LANES];
+  generator_e if_gen[LANES] = '{default: GEN_NONE};
 
   // neighbors
   bit neighbor_valid[LINKS] = '{default: 0};
@@ -270,7 +267,7 @@ module lmem_tile_tb;
   // loader
   loader_request_t loader_queue[$];
   bit loader_valid = 0;
-  loader_request_t loader_in;
+  loader_request_t loader_in = '0;
   int loader_percent = 100;
   bit loader_auto = 0;
   int loader_low_bound = 0;
@@ -280,6 +277,7 @@ module lmem_tile_tb;
   // results by request id
   result_e result[int];
   int refusals[int];
+  int presented_at[int];
   int entered_at[int];
   int done_at[int];
   logic [31:0] value_a[int];
@@ -427,13 +425,33 @@ module lmem_tile_tb;
     return loader_queue.size() == 0 && !loader_valid && !loader_auto;
   endfunction
 
+  function automatic string pending_text();
+    string text;
+    text = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_queues queues;
+      queues = lanes[lane];
+      if (op_reg_valid[lane] || op_in_valid[lane] || queues.op_queue.size() != 0 || queues.op_retry.size() != 0)
+        text = {text, $sformatf(" operand lane %0d (request %0d, %0d refusals)", lane,
+                                op_reg_valid[lane] ? op_reg[lane].id : op_in[lane].id,
+                                refusals[op_reg_valid[lane] ? op_reg[lane].id : op_in[lane].id])};
+      if (wb_reg_valid[lane] || wb_in_valid[lane] || queues.wb_queue.size() != 0 || queues.wb_retry.size() != 0)
+        text = {text, $sformatf(" writeback lane %0d", lane)};
+      if (if_reg_valid[lane] || if_in_valid[lane] || queues.if_queue.size() != 0)
+        text = {text, $sformatf(" fetch lane %0d", lane)};
+    end
+    if (loader_queue.size() != 0 || loader_valid)
+      text = {text, " loader"};
+    return text == "" ? " generators still on" : text;
+  endfunction
+
   task automatic wait_quiet(int limit = 3000);
     int waited;
     waited = 0;
     while (!lanes_quiet()) begin
       @(negedge clk);
       if (++waited > limit) begin
-        fail("requests did not drain (hang)");
+        fail($sformatf("requests did not drain (hang):%s", pending_text()));
         return;
       end
     end
@@ -801,9 +819,17 @@ module lmem_tile_tb;
       out_data[link] = mbx_out_data[link];
     loader_ready = ldr_ready;
 
-    // Reset phase. The ports are judged as forced from the fourth cycle after
-    // rst_n is first sampled low, and must open within seven cycles of its
-    // release; the cycles in between are judged leniently.
+    // At power-up the outputs are undefined until the third rising edge of
+    // clk, which ends cycle 1, so they are neither judged nor obeyed before.
+    if (cycle < 2) begin
+      plan_inputs(4'hF, 4'hF, 4'hF, 3'b000, 3'b000, 1'b0);
+      cycle++;
+      return;
+    end
+
+    // Reset phase. The ports are judged as forced from the third edge after
+    // rst_n falls, and must open within seven cycles of its release. The
+    // cycles before the ports are forced are judged leniently.
     if (!in_reset && rst_n !== 1'b1) begin
       in_reset = 1;
       released = 0;
@@ -813,11 +839,11 @@ module lmem_tile_tb;
     if (in_reset && !released && rst_n === 1'b1) begin
       released = 1;
       rise_cycle = cycle;
-      if (rise_cycle - fall_cycle < 6 && fall_cycle > 0)
+      if (rise_cycle - fall_cycle < 6 && fall_cycle >= 0)
         fail("bench held rst_n low for fewer than 6 cycles");
     end
     if (in_reset) begin
-      if (cycle < fall_cycle + 4)
+      if (cycle < fall_cycle + 3)
         phase = PHASE_ENTER;
       else if (!released || cycle <= rise_cycle + 4)
         phase = PHASE_FORCED;
@@ -976,6 +1002,14 @@ module lmem_tile_tb;
           end else
             result[wb_reg[lane].id] = RESULT_REFUSED;
           wb_reg_valid[lane] = 0;
+          // the PE may drop the writeback it holds behind a refused one
+          if (wb_withdraw[lane] && wb_in_valid[lane]) begin
+            model.drop_waiting(wb_in[lane].id);
+            result[wb_in[lane].id] = RESULT_WITHDRAWN;
+            done_at[wb_in[lane].id] = cycle + 1;
+            wb_in_valid[lane] = 0;
+            wb_withdraw[lane] = 0;
+          end
         end else begin
           wb_conflicts++;
           if (residency >= WB_BOUND && !wb_reg_exempt[lane]) begin
@@ -1183,6 +1217,7 @@ module lmem_tile_tb;
         wb_in_valid[lane] = next_wb(lane, wb_in[lane]);
         if (wb_in_valid[lane] && refusals[wb_in[lane].id] == 0) begin
           wb_in[lane].presented = cycle + 1;
+          presented_at[wb_in[lane].id] = cycle + 1;
           model.presented(wb_in[lane]);
         end
       end
@@ -1236,7 +1271,7 @@ module lmem_tile_tb;
   // reset arrives between edges.
 
   always @(mbx_out_valid or mbx_out_data[0] or mbx_out_data[1] or mbx_out_data[2])
-    if ($realtime > 0.0 && $realtime != last_rise)
+    if (cycle >= 2 && $realtime != last_rise)
       fail("mailbox link output changed between clock edges");
 
   // APB master
@@ -1254,13 +1289,19 @@ module lmem_tile_tb;
     if (apb_rises_open < 1000)
       apb_rises_open++;
 
-  bit apb_reset_seen = 0;
+  // At power-up the bridge is judged once apb_presetn has been low over three
+  // rising edges of apb_pclk, because its reset passes a synchronizer.
+  int apb_power_edges = 0;
+  always @(posedge apb_pclk)
+    if (apb_presetn === 1'b0 && apb_power_edges < 3)
+      apb_power_edges++;
+
   int apb_waited = 0;
   always @(negedge apb_pclk) begin
     bit was_low;
     was_low = apb_presetn === 1'b0;
     #(APB_PERIOD_NS / 2.0 - 0.02);
-    if (was_low && apb_presetn === 1'b0 && apb_pready === 1'b1)
+    if (was_low && apb_presetn === 1'b0 && apb_pready === 1'b1 && apb_power_edges >= 3)
       fail("apb_pready high while apb_presetn is low");
   end
 
@@ -1548,7 +1589,7 @@ module lmem_tile_tb;
       neighbor_percent[link] = 100;
       sink_percent[link] = 100;
     end
-    repeat (3) @(negedge apb_pclk);
+    repeat (5) @(negedge apb_pclk);
     apb_presetn = 1;
     repeat (2) @(negedge tap_tck);
     tap_trst_n = 1;
@@ -1871,6 +1912,8 @@ module lmem_tile_tb;
     logic [31:0] value;
     int id;
     int ids[4];
+    int reached;
+    string reached_text;
 
     // the north FIFO fills to 8, and ready stays low until a pop
     for (int word = 0; word < 10; word++)
@@ -1964,6 +2007,55 @@ module lmem_tile_tb;
     wait_quiet(1000);
     apb_read(REG_MBX_STATUS, value);
     apb_read(REG_ERROR, value);
+
+    // Lane 0 asks for its own full entry and mailbox 0 while lane 1, ahead of
+    // it, pops the FIFO's only word. Lane 0 is refused and the entry stays full.
+    // A read that waits for four writebacks holds the head on lane 1, and after
+    // it the head passes one idle lane a cycle, so one of four delays puts
+    // lane 1 at the head when both requests enter.
+    reached = 0;
+    reached_text = "";
+    for (int delay = 0; delay < 4; delay++) begin
+      logic [31:0] entry_value;
+      logic [31:0] word;
+      int pin;
+      entry_value = 32'h0E00_0000 + delay;
+      word = 32'h0F00_0000 + delay;
+      void'(wb_write(2, itr_address(0, 2), entry_value));
+      offer(0, word);
+      wait_quiet();
+      if (model.fifo_count(0) != 1 || !model.itr_full[0][2])
+        fail("north FIFO does not hold exactly one word beside a full entry");
+      for (int lane = 0; lane < LANES; lane++)
+        void'(wb_write(lane, data_address(2, 9), $urandom()));
+      pin = op_read(1, 0, 1, data_address(2, 9), 0, '0);
+      wait_done(pin);
+      wait_cycles(delay);
+      ids[0] = op_read(0, 0, 1, itr_address(0, 2), 1, mailbox_address(0), 0);
+      ids[1] = op_read(1, 0, 1, mailbox_address(0), 0, '0, 0);
+      wait_quiet();
+      if (done_at[pin] - entered_at[pin] < 3 || entered_at[ids[0]] != entered_at[ids[1]])
+        fail("requests of lanes 0 and 1 did not enter together after a held read on lane 1");
+      if (result[ids[1]] == RESULT_DONE && result[ids[0]] == RESULT_REFUSED) begin
+        reached++;
+        reached_text = {reached_text, $sformatf(" %0d", delay)};
+        apb_read(REG_ITR_STATUS, value);
+        if (value[2] !== 1'b1)
+          fail("a request refused after another lane's pop consumed its entry");
+        id = op_read(0, 0, 1, itr_address(0, 2), 0, '0, 0);
+        wait_quiet();
+        if (result[id] != RESULT_DONE || value_a[id] !== entry_value)
+          fail($sformatf("entry read back as %08h after the refusal, expected %08h", value_a[id], entry_value));
+      end else if (result[ids[0]] == RESULT_DONE) begin
+        if (value_a[ids[0]] !== entry_value || value_b[ids[0]] !== word)
+          fail("lane 0 ahead of lane 1 did not get its entry and the word");
+      end else
+        fail("neither lane got the only word of the north FIFO");
+    end
+    if (reached == 0)
+      fail("lane 1 never popped the only word ahead of lane 0");
+    else
+      note($sformatf("lane 1 popped the only word ahead of lane 0 after delays%s", reached_text));
   endtask
 
   // 5. Read after write
@@ -1974,11 +2066,21 @@ module lmem_tile_tb;
 
     fill_words(0, 16);
 
-    // one word read and written in one cycle
+    // one word read and written in one cycle: both enter their registers
+    // together, and the read completes after the grant with the new word
     for (int round = 0; round < 8; round++) begin
-      void'(wb_write(round % 4, data_address(1, round), $urandom()));
-      void'(op_read((round + 1) % 4, 0, 1, data_address(1, round), 0, '0));
+      int write;
+      int read;
+      logic [31:0] data;
+      data = $urandom();
+      write = wb_write(round % 4, data_address(1, round), data);
+      read = op_read((round + 1) % 4, 0, 1, data_address(1, round), 0, '0);
       wait_quiet();
+      if (entered_at[read] != entered_at[write])
+        fail("a read and a writeback of one word presented together did not enter their registers together");
+      else if (done_at[read] <= done_at[write] || value_a[read] !== data)
+        fail($sformatf("read completed %0d cycles after the grant of its word's writeback with %08h, expected %08h",
+                       done_at[read] - done_at[write], value_a[read], data));
     end
 
     // R7: two writes to bank 0 and a read of one of them in the same cycle
@@ -2027,6 +2129,50 @@ module lmem_tile_tb;
       void'(op_read(1, 0, 1, data_address(0, 2 * round % 16), 0, '0));
       wait_quiet();
     end
+
+    // A writeback held behind a refused one is withdrawn by the PE. A read of
+    // its word presented with it waits at most for the next writeback that
+    // the lane's register takes.
+    void'(wb_write(2, itr_address(3, 1), 32'h3100_0000));
+    sink_percent[1] = 0;
+    void'(wb_write(3, mailbox_address(1), 32'h3200_0000));
+    wait_quiet();
+    for (int round = 0; round < 4; round++) begin
+      int refused;
+      int held;
+      int read;
+      int next;
+      int limit;
+      refused = wb_write(0, round % 2 == 0 ? itr_address(3, 1) : mailbox_address(1), 32'h3300_0000 + round, 0);
+      held = wb_write(0, data_address(7, round), $urandom());
+      wb_withdraw[0] = 1;
+      wait_cycles(1);
+      read = op_read(1, 0, 1, data_address(7, round), 0, '0);
+      // then nothing, a writeback of another word, or a new one of the same word
+      next = 0;
+      if (round == 2)
+        next = wb_write(0, data_address(6, 10), $urandom());
+      if (round == 3)
+        next = wb_write(0, data_address(7, round), $urandom());
+      wait_quiet();
+      wb_withdraw[0] = 0;
+      if (result[refused] != RESULT_REFUSED || result[held] != RESULT_WITHDRAWN ||
+          presented_at[held] >= entered_at[read] || entered_at[read] > done_at[held]) begin
+        fail("no read waited for a writeback that was withdrawn after a refusal");
+        continue;
+      end
+      limit = entered_at[read] + OP_BOUND - 1;
+      if (next != 0 && done_at[next] + 1 > limit)
+        limit = done_at[next] + 1;
+      if (done_at[read] > limit)
+        fail($sformatf("read waited %0d cycles after its word's writeback was withdrawn",
+                       done_at[read] - done_at[held]));
+      note($sformatf("read completed %0d cycles after entering, %0d after the withdrawal", done_at[read] - entered_at[read],
+                     done_at[read] - done_at[held]));
+    end
+    sink_percent[1] = 100;
+    void'(op_read(3, 0, 1, itr_address(3, 1), 0, '0));
+    wait_quiet();
     apb_read(REG_STATUS, value);
   endtask
 
@@ -2539,7 +2685,9 @@ module lmem_tile_tb;
       apb_read(REG_MBX_STATUS, value);
       for (int thread = 0; thread < THREADS; thread++)
         apb_read(REG_ITR_STATUS + 12'(4 * thread), value);
-      void'(op_read(0, 0, 1, mailbox_address(0), 0, '0));
+      // Tried once, because a random request still retrying after the reset
+      // may already have popped the word offered during it.
+      void'(op_read(0, 0, 1, mailbox_address(0), 0, '0, 0));
       wait_quiet();
       wait_loader_idle();
     end
@@ -2630,24 +2778,11 @@ module lmem_tile_tb;
   // Run selection, watchdog and verdict
 
   initial begin
-    int seed;
+    int seed = 0;
     for (int lane = 0; lane < LANES; lane++)
       lanes[lane] = new();
     for (int link = 0; link < LINKS; link++)
       links[link] = new();
-    for (int lane = 0; lane < LANES; lane++) begin
-      op_in[lane] = '0;
-      wb_in[lane] = '0;
-      if_in[lane] = '0;
-      op_gen[lane] = GEN_NONE;
-      wb_gen[lane] = GEN_NONE;
-      if_gen[lane] = GEN_NONE;
-    end
-    for (int link = 0; link < LINKS; link++) begin
-      neighbor_percent[link] = 100;
-      sink_percent[link] = 100;
-    end
-    loader_in = '0;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
