@@ -11,3 +11,27 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lmem_tile_func.sdc", "constraints/lmem_tile_io.sdc", "constraints/lmem_tile_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lmem_tile_shift.sdc", "constraints/lmem_tile_io.sdc", "constraints/lmem_tile_scan.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/lmem_tile_bist.sdc", "constraints/lmem_tile_io.sdc", "constraints/lmem_tile_scan.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chain stitching are added by the flow after synthesis; scan_out passes a gate on scan_mode"
+
+[power]
+sources.VDD = [["TopMetal1", 354.355, 3.23], ["TopMetal1", 1077.455, 3.23], ["TopMetal1", 1800.555, 3.23],
+               ["TopMetal1", 354.355, 2060.65], ["TopMetal1", 1077.455, 2060.65], ["TopMetal1", 1800.555, 2060.65]]
+sources.VSS = [["TopMetal1", 368.685, 8.23], ["TopMetal1", 1091.785, 8.23], ["TopMetal1", 1814.885, 8.23],
+               ["TopMetal1", 368.685, 2055.65], ["TopMetal1", 1091.785, 2055.65], ["TopMetal1", 1814.885, 2055.65]]

@@ -1,0 +1,18 @@
+# lmem_tile, memory BIST mode
+
+# Clocks
+create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name apb_pclk -period 20.0 [get_ports apb_pclk]
+create_clock -name tap_tck -period 50.0 [get_ports tap_tck]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Scan enable low: scan flops take D and clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+# Scan mode low: reset synchronizers in use, scan ports gated off
+set_case_analysis 0 [get_ports scan_mode]
+
+# Every macro takes its BIST port while the controller runs
+set bist_enables [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_BIST_EN"]
+# BIST enable pins high: the macros take the controller's address, data and strobes
+set_case_analysis 1 $bist_enables

@@ -1,0 +1,3 @@
+# Global routing capacity seen by placement and routing
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_routing_layers -signal Metal2-Metal5
