@@ -28,7 +28,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Every outcome is decided in cycle t+1, and a refusal raises
        ``pe_op_blocked`` with the stall.
      - bench run refuse, operand pipeline model
-     - open
+     - passes
    * - R2
      - A refused writeback made the PE execute its instruction again, and the
        repeated operand read popped a second mailbox word.
@@ -36,7 +36,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - A refused writeback is presented again as it was, and it is refused in
        cycle t+1.
      - bench run refuse
-     - open
+     - passes
    * - R3
      - A request pairing a mailbox pop with an empty entry popped the word and
        was then refused, so the word was lost.
@@ -44,7 +44,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Inter-thread and mailbox operands are granted only when all operands
        are, and a refusal discards bank data already read.
      - bench run refuse, operand pipeline model
-     - open
+     - passes
    * - R4
      - A BIST start toggle across two resets started BIST when either side was
        reset alone, and BIST overwrote the banks in traffic.
@@ -52,21 +52,21 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Crossings are four-phase levels, acted on only at a rising edge seen low
        since the receiver's own reset.
      - bench runs bist and resets
-     - open
+     - passes
    * - R5
      - Two threads each writing the other's entry before reading their own
        deadlock when writes need an awaited entry.
      - critical
      - A write is accepted whenever full is clear. Empty only records the wait.
      - bench run handshake, message model
-     - open
+     - passes
    * - R6
      - Two writebacks to one awaited entry in one cycle were both accepted, and
        one value was lost.
      - major
      - Two writes to one thread's entries in one cycle are a conflict.
      - bench run conflicts, message model
-     - open
+     - passes
    * - R7
      - A read was granted ahead of an earlier write to its word that had lost
        the write port, and returned the old word.
@@ -74,21 +74,21 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - A read waits for earlier held writes to its word, and a read and write
        of one word in one cycle forward the data.
      - bench run ordering
-     - open
+     - passes
    * - R8
      - A 128-word program load stalled the fetch lane of the same bank for
        128 cycles, and a writeback met the same on a data bank.
      - major
      - The loader and the other side take turns, behind a two-entry buffer.
      - bench run loader
-     - open
+     - passes
    * - R9
      - A neighbor's asynchronous reset dropped a link valid inside this tile's
        setup window, and the FIFO pointer and count disagreed.
      - major
      - Link outputs change only at edges of ``clk`` (see S4).
      - bench runs resets and mailbox
-     - open
+     - passes (port side)
    * - R10
      - The block's GDS had no TopMetal2, so the 25% TopMetal2 density rule
        failed.
@@ -112,7 +112,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The core is sized from the area after scan replacement, so the core
        less the keep-out is about 4.06 mm2.
      - utilization script
-     - open
+     - passes
    * - R13
      - The macro input hold of up to 1.02 ns at the slow corner was not
        budgeted, and the data pins failed hold by 0.75 ns.
@@ -140,10 +140,10 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        waited on the PE's inputs behind a stalled bank 0 write, saw no held
        write for bank 5 and returned the old word.
      - major
-     - A presented shadow of each lane's held writeback is counted in the
-       read-after-write check.
+     - A read entering its register is compared with each lane's writeback
+       held on the PE's inputs and counts it in the read-after-write check.
      - bench run ordering
-     - open
+     - passes
    * - S2
      - Operands a and b naming one entry or one mailbox stalled the lane
        forever, since b could not be granted once a had consumed the entry.
@@ -151,7 +151,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Operands a and b naming one word, entry or mailbox are one access,
        returned on both.
      - bench run conflicts, operand pipeline model
-     - open
+     - passes
    * - S3
      - Two lanes each reading the same two mailboxes each won one of them under
        round robin kept per resource, and neither ever completed.
@@ -159,7 +159,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - One rotating head lane for all read resources, moved on when the head's
        request completes or is refused.
      - bench run conflicts, message model with two mailboxes
-     - open
+     - passes
    * - S4
      - An asynchronous core reset could send a torn word to a neighbor and
        accept inbound words while in reset.
@@ -167,7 +167,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The core reset is synchronous in assertion, and the ports are forced
        quiet one edge before the rest of the core resets.
      - bench run resets
-     - open
+     - passes
    * - S5
      - An APB reset in mid-write could clear the payload while the core sampled
        it and write a wrong value, and a TAP reset could change the BIST mask.
@@ -175,7 +175,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Payload registers are not cleared by the source reset and change only
        while request and acknowledge are low.
      - bench runs apb and bist
-     - open
+     - passes
    * - S6
      - A steady stream of writes to one bank starved a read of that bank, since
        the read stalled whenever its bank had a held write.
@@ -183,4 +183,11 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Writes are compared by word, and the set a read waits for is fixed in
        its first cycle.
      - bench run ordering
-     - open
+     - passes
+
+"passes" means that every covering bench run passes through the sign-off bench
+check on the current RTL and that the covering model runs pass under ``make
+model``. R9 is checked from the tile's own ports only, since the testbench holds
+one tile. R12 is held by the floorplan check on placement run 4 (start
+utilization 52.00%). "open" marks the physical items whose covering run (global
+route, clock tree, IR drop, filled GDS, spare cells) has not been made yet.

@@ -63,7 +63,7 @@ Units
    * - ``lmem_write_router``
      - 1
      - writeback decode and routing onto the banks, inter-thread registers and
-       outbound links, presented shadow registers
+       outbound links
    * - ``lmem_bank_port``
      - 8
      - command and capture registers beside one data macro, write forwarding,
@@ -154,7 +154,7 @@ request.
      - PE presents the fetch
    * - edge t+1
      - request register, west band
-     - writeback register and presented shadow, west band
+     - writeback register, west band
      - fetch register beside the instruction bank
    * - cycle t+1
      - decode, refusal check, arbitration, stall and blocked out
@@ -296,41 +296,48 @@ Read after write
 
 A read of a data word sees every writeback to that word presented in the same
 cycle as the read or earlier. This holds even when the writeback is still on the
-PE's inputs because its lane's writeback register is full. A read granted in the
-same cycle as a writeback of its word is carried out with it, and the bank port
-replaces the macro's read data with the written word.
+PE's inputs because its lane's writeback register is full. The read is granted
+at the earliest in the cycle after the last such writeback is granted, so the
+write reaches the macro's port B one edge before the read samples port A.
 
 Two things make this work without starving reads.
 
-The presented shadow
-  Each lane has a shadow register beside its writeback register that captures,
-  at every edge, the address of a writeback that the PE presents while the stall
-  output holds it off. A write held in this way is invisible to the write
-  router, so without the shadow a read could overtake it. Take lane 3, whose
-  writeback register holds a write to bank 0 that loses the write port for
-  several cycles. Its next write, to word X of bank 5, waits on its inputs. A
-  read of X presented one cycle later would see no held write for bank 5 and
-  be granted first, returning the old word. With the shadow, the read counts
+Compare with the held inputs
+  When a read enters its register, its words are compared with every lane's
+  writeback register and with the writeback that the PE holds on its inputs
+  while that lane's stall is high. A write held on the inputs is invisible to
+  the write router, so without this compare a read could overtake it. Take lane
+  3, whose writeback register holds a write to bank 0 that loses the write port
+  for several cycles. Its next write, to word X of bank 5, waits on its inputs.
+  A read of X presented one cycle later would see no held write for bank 5 and
+  be granted first, returning the old word. With the compare, the read counts
   the waiting write and stalls until it is granted.
 
-Counters fixed in the read's first cycle
-  In the first cycle in which a read sits in its register, we load one counter
-  for each writeback lane with the position of the last of that lane's
-  writebacks to the read's word: 2 if the shadow holds one, 1 if only the
-  writeback register does, and 0 otherwise. A counter steps down with every
-  writeback granted on its lane. The read conflicts while any counter is above
-  zero, except that it may go in the cycle in which the last counted write is
-  granted. Writebacks presented later never join the count. Stalling a read
-  whenever its bank has any held write would be simpler, but a steady stream of
-  writes to one bank would then starve the read forever.
+Counters fixed when the read enters its register
+  The compare loads one counter for each writeback lane with the position of
+  the last of that lane's writebacks to the read's word: 2 if the held inputs
+  have one, 1 if only the writeback register does, and 0 otherwise. A counter
+  of 2 steps down when the held write enters its register, and a counter of 1
+  when that lane's registered write is granted. The read conflicts while any
+  counter is above zero. Writebacks presented later never join the count.
+  Stalling a read whenever its bank has any held write would be simpler, but a
+  steady stream of writes to one bank would then starve the read forever.
+
+The read's stall is decided from the counters alone, not from this cycle's write
+grants. An earlier version let a read go in the same cycle as its last counted
+write, which put the whole write arbitration in front of the operand stall
+output and missed its 3.3 ns output budget by 3.2 ns after placement (runs
+record ``placement.rst``). The cost is one cycle on a read that meets its own
+writeback, which the sustained workload never does.
 
 A refusal needs care. After a lane's writeback is refused, the PE may withdraw
-the writeback it was holding behind it, so a counter of that lane is loaded
-again at the next edge from whatever the lane's writeback register then holds.
+the writeback it was holding behind it. A counter of 1 therefore also steps down
+when its lane's write is refused or the register empties, so the read then waits
+at most for the next writeback that the lane's register takes.
 
-Each lane's writebacks are granted in order, so counting every grant on the
-lane is exact. Each counted write is granted within 8 cycles of entering its
-register, so a read waits at most about 16 cycles for the writes it counted.
+Each lane's writebacks are granted in order, so counting grants on the lane is
+exact. Each counted write is granted within 8 cycles of entering its register,
+so a read waits at most about 17 cycles for the writes it counted.
 Whether a read sees a writeback presented after it is left free, as the
 interface says.
 
@@ -744,7 +751,8 @@ compares every port against the model. A run is selected with ``+test=NAME``.
      - links against a neighbor model, full and empty FIFOs, one outbound word
        every two cycles, disabled links and their error bits
    * - ordering
-     - reads after held and shadowed writebacks, forwarding, and a stream of
+     - reads after writebacks held in their register or on the PE's inputs,
+       a withdrawn held writeback, forwarding, and a stream of
        writes to one bank beside a waiting read
    * - loader
      - loads into a bank that its lane is fetching from, writebacks meeting
@@ -769,12 +777,12 @@ lanes, two entries, FIFOs two deep). The message model covers owners that write
 each other's entries, two writers on one entry and lanes reading mailboxes. It
 leaves out data words, the bank and writeback pipelines, the return latency,
 link enables and most decode errors. The operand pipeline model follows the
-pipeline above cycle by cycle, with a lane's two operands, the presented shadow,
-the counters and forwarding. It leaves out the loader, fetch, link enables and
+pipeline above cycle by cycle, with a lane's two operands, the writeback held on the
+PE's inputs, the counters and forwarding. It leaves out the loader, fetch, link enables and
 error bits, and the return stages after the macro, which only delay, and it
 runs one thread a lane. Each fix can be switched off in the models to reproduce
 its finding. What the models find and what writing them forced us to decide are
-recorded with their runs in ``runs/``, and every counterexample becomes a
+recorded in the runs record ``models.rst``, and every counterexample is a
 testbench case.
 
 Sign-off (``signoff run signoff/lmem_tile.toml``) covers the testbench on RTL
