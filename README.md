@@ -1,0 +1,99 @@
+# Marinduque-LMEM local memory tile
+
+`lmem_tile` is the banked local memory of one processing element (PE) of a
+machine-vision array processor, hardened once in IHP SG13G2 at 120 MHz and
+placed eight times on the chip. It holds each PE's programs in four 256 x 48
+instruction banks and its data in eight 512 x 32 two-port data banks, and moves
+four fetches, eight operands and four writebacks every cycle between them and
+the PE's four lanes. Inter-thread registers with full and empty bits and three
+8-deep neighbor mailboxes sit in the same address space. Configuration runs
+over APB, and memory BIST of all twelve macros is started through an IEEE
+1149.1 TAP.
+
+![Placed tile, run 4](runs/lmem_tile_placed.png)
+
+The design is **not signed off**. It has been taken through placement, and the
+clock tree, routing, GDS and the whole sign-off run are the next work
+(`signoff/pending` lists what is open).
+
+## Targets and results
+
+Figures name the run that gave them: bench runs through `signoff run --only
+bench`, placement runs in `runs/runs.rst`.
+
+| Target (block implementation specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window) |
+| Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.333 ns | WNS -0.08 ns after placement, ideal clocks | placement run 4 |
+| Hold at the fast corner | met | -0.74 ns before the clock tree; not repaired yet | placement run 4 |
+| Start utilization | 52% | 52.00% | placement run 4 |
+| Outline aspect | within 1.2:1 | core 2121.12 x 2010.96 um, 1.055 | placement run 4 |
+| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | placement run 4 |
+| Cells | about 31,000 | 29,217 logic cells after synthesis (37,415 with buffers), 47,771 standard cells placed | synthesis and placement run 4 |
+| Memory BIST | passes on every macro | all 12 pass on RTL; final netlist not simulated yet | bench run bist |
+| Static IR drop per rail | 1.6% at the workload's power | not measured | |
+| Antenna, density fill, DRC, LVS | clean | not run | |
+| Decap | 70% of free row space | not inserted yet | |
+| Spare cells | about 1.5%, every flop within 200 um | not inserted yet | |
+| Mutants | 26 of 30 over all, 14 of 20 control | 23 of 30 (open), control passes | function run of RTL eed7124 |
+| Coverage of lines and branches | 90% | passes | function run of RTL eed7124 |
+
+`ITR_DEPTH` is 8: the tile comes to 29,217 logic cells at 8 entries a thread,
+the nearest to 31,000 of the legal values 4 to 8 (a quick mapping gave 22,812
+cells at 8 and 19,268 at 4 before the flow's synthesis settings).
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `lmem_tile` |
+| `tb/`, `model/` | self-checking testbench and its reference model; `model/murphi` holds the protocol models |
+| `constraints/` | SDC by mode (`func`, `shift`, `bist`), ports and scan ports |
+| `flow/` | ORFS configuration and the block's own Tcl: floorplan, pins, keep-out, grid, scan, placement, clock tree |
+| `scripts/` | the floorplan and scan target check, CI steps |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, run records, layout picture |
+| `tests/cases/` | inputs written here for the project's own checks |
+
+## Building and testing
+
+The test command, which CI runs (`.ci/run`), is
+
+    make ci
+
+It runs `signoff run signoff/lmem_tile.toml --only lock,design,bench,coverage,mutants`
+beside the flow through global placement (`make global-place`), then the floorplan
+and scan target check on that database (`make check-floorplan`), the same check on
+a deliberately bad database (`make check-floorplan-fault`, which passes only when
+the check fails), and `signoff run --early` on the placed database. It ends with a
+line `N passed, N failed`.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | lock, design and the twelve bench runs through the sign-off command |
+| `make function` | bench, coverage and mutants |
+| `make model` | the Murphi models (outside CI) |
+| `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/flow` |
+| `make flow-early` | `signoff run --early` on the placed database |
+| `make placed-picture` | the layout picture in `runs/` |
+
+`build/` holds every result and is never committed.
+
+## Tools
+
+- `signoff`, the machine's sign-off command: only SIGNOFF PASS is signed off.
+- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in
+  `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module.
+- The IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, with its SRAM macros.
+- rumur (Debian package) for `make model`.
+
+## Known tool behaviour
+
+The sign-off mutation check writes a part-select whose start is computed at run
+time as a select starting at a negative index, and Verilator 5.046 drops the
+in-range bits of such a select. The RTL therefore indexes the inter-thread
+consume and set-empty strobes by constant thread numbers.
