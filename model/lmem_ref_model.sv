@@ -201,6 +201,23 @@ package lmem_ref_model;
         high = low;
     endfunction
 
+    // Position of the writeback granted in this cycle, or -1. Words with a
+    // loader write not yet settled are left out, because the two may land in
+    // either order.
+    function int granted_in(int index, int cycle);
+      history_log words;
+      int found;
+      words = log[index];
+      found = -1;
+      for (int position = floor[index] + 1; position < words.entries.size(); position++) begin
+        if (words.entries[position].loader)
+          return -1;
+        if (words.entries[position].granted == cycle && !words.entries[position].unknown)
+          found = position;
+      end
+      return found;
+    endfunction
+
     function bit allowed(int index, int low, int high, logic [47:0] value);
       history_log words;
       words = log[index];
@@ -245,6 +262,9 @@ package lmem_ref_model;
     logic [4:0] error;
     logic [4:0] error_unsure;
     logic [4:0] error_events;
+
+    // reads granted with a writeback of their word in the same cycle, by bank
+    int forwarded[DATA_BANKS];
 
     wb_request_t waiting[$];
     int granted_ids[$];
@@ -384,6 +404,7 @@ package lmem_ref_model;
       bit may_refuse;
       target_t target[2];
       bit valid[2];
+      bit last_granted[2];
       operand_expect_t expected[2];
 
       requester = lane + 4 * int'(request.thread);
@@ -394,6 +415,8 @@ package lmem_ref_model;
       valid[1] = request.valid_b && !same;
       expected[0] = '0;
       expected[1] = '0;
+      last_granted[0] = 0;
+      last_granted[1] = 0;
       expect_a = '0;
       expect_b = '0;
 
@@ -435,6 +458,17 @@ package lmem_ref_model;
 
       if (must_refuse)
         return "operand request completed although an operand had to be refused";
+
+      // A data operand is known to be granted in the completion cycle when it
+      // is the only access, or operand b behind a in one bank.
+      if (valid[0] && !valid[1])
+        last_granted[0] = 1;
+      if (valid[1] && !valid[0])
+        last_granted[1] = 1;
+      if (valid[0] && valid[1] && target[0].kind == TARGET_DATA && target[1].kind == TARGET_DATA &&
+          target[0].bank == target[1].bank)
+        last_granted[1] = 1;
+
       for (int operand = 0; operand < 2; operand++) begin
         if (!valid[operand])
           continue;
@@ -446,6 +480,15 @@ package lmem_ref_model;
             expected[operand].from_memory = 1;
             expected[operand].word = target[operand].word;
             data.window(target[operand].word, request.taken, cycle, expected[operand].low, expected[operand].high);
+            if (last_granted[operand]) begin
+              int position;
+              position = data.granted_in(target[operand].word, cycle);
+              if (position >= 0) begin
+                expected[operand].low = position;
+                expected[operand].high = position;
+                forwarded[target[operand].bank]++;
+              end
+            end
           end
           TARGET_ITR: begin
             expected[operand].value = itr_value[target[operand].thread][target[operand].entry];

@@ -307,6 +307,22 @@ module lmem_tile_tb;
   int gen_count_if[LANES] = '{default: 0};
   int random_retries = 60;
 
+  // Lanes whose writebacks must be granted in their first cycle, and lanes
+  // whose fetches must never stall, while a sweep keeps other traffic away
+  logic [3:0] wb_prompt = '0;
+  logic [3:0] if_prompt = '0;
+
+  // Rotating read order. The head is not visible at the ports, so every head
+  // that agrees with the outcomes so far is kept, with the operands it has
+  // granted on each lane.
+  bit order_alive[LANES];
+  int order_head[LANES];
+  bit order_known[LANES][LANES];
+  bit order_done_a[LANES][LANES];
+  bit order_done_b[LANES][LANES];
+  int order_wins[LANES][LANES];
+  int order_last_withdraw = -1000;
+
   // BIST expectations for STATUS
   logic [31:0] bist_value = '0;
   logic [31:0] bist_care = 32'h000F_FF0C;
@@ -402,6 +418,11 @@ module lmem_tile_tb;
 
   function automatic logic [11:0] instr_load_address(int thread, int pc);
     return {thread[2:0], 2'b00, pc[6:0]};
+  endfunction
+
+  // word index of a data bank, in the lower or upper half of its threads
+  function automatic logic [12:0] bank_address(int bank, int index, bit upper = 0);
+    return data_address((bank >> 1) + 4 * int'(upper), 2 * index + (bank & 1));
   endfunction
 
   function automatic logic [47:0] random48();
@@ -527,8 +548,171 @@ module lmem_tile_tb;
       queues.if_returns.delete();
     end
     loader_low_bound = 0;
+    order_restart();
     bist_value = '0;
     bist_care = bist_relax ? 32'h0 : 32'h000F_FF0C;
+  endfunction
+
+  // Rotating read order
+
+  function automatic void order_restart();
+    for (int candidate = 0; candidate < LANES; candidate++) begin
+      order_alive[candidate] = 1;
+      order_head[candidate] = candidate;
+      for (int lane = 0; lane < LANES; lane++)
+        order_known[candidate][lane] = 0;
+    end
+  endfunction
+
+  function automatic void order_enter(int lane);
+    for (int candidate = 0; candidate < LANES; candidate++) begin
+      order_known[candidate][lane] = 1;
+      order_done_a[candidate][lane] = 0;
+      order_done_b[candidate][lane] = 0;
+    end
+  endfunction
+
+  function automatic bit data_only(op_request_t request);
+    if (request.valid_a && request.addr_a[12])
+      return 0;
+    if (request.valid_b && request.addr_b[12])
+      return 0;
+    return request.valid_a || request.valid_b;
+  endfunction
+
+  function automatic int word_of(logic [12:0] addr);
+    return int'(addr[11:0]);
+  endfunction
+
+  // Predicts one cycle for one head. Returns 0 when an outcome differs.
+  function automatic bit order_predict(int candidate, bit had[LANES], outcome_e outcome[LANES],
+                                       op_request_t request[LANES], output int lost_to[LANES]);
+    bit needed[DATA_BANKS];
+    int needer[DATA_BANKS];
+    bit grant_a[LANES];
+    bit grant_b[LANES];
+    for (int lane = 0; lane < LANES; lane++)
+      lost_to[lane] = -1;
+    for (int bank = 0; bank < DATA_BANKS; bank++)
+      needed[bank] = 0;
+    for (int position = 0; position < LANES; position++) begin
+      int lane;
+      bit open_a;
+      bit open_b;
+      int bank_a;
+      int bank_b;
+      bit complete;
+      lane = (order_head[candidate] + position) % LANES;
+      grant_a[lane] = 0;
+      grant_b[lane] = 0;
+      if (!had[lane])
+        continue;
+      open_a = request[lane].valid_a && !order_done_a[candidate][lane];
+      open_b = request[lane].valid_b && !order_done_b[candidate][lane] &&
+               !(request[lane].valid_a && request[lane].addr_a == request[lane].addr_b);
+      bank_a = data_bank(word_of(request[lane].addr_a));
+      bank_b = data_bank(word_of(request[lane].addr_b));
+      grant_a[lane] = open_a && !needed[bank_a];
+      grant_b[lane] = open_b && !needed[bank_b] && !(open_a && bank_a == bank_b);
+      if (open_a && needed[bank_a])
+        lost_to[lane] = needer[bank_a];
+      else if (open_b && needed[bank_b])
+        lost_to[lane] = needer[bank_b];
+      if (open_a && !needed[bank_a]) begin
+        needed[bank_a] = 1;
+        needer[bank_a] = lane;
+      end
+      if (open_b && !needed[bank_b]) begin
+        needed[bank_b] = 1;
+        needer[bank_b] = lane;
+      end
+      complete = (!open_a || grant_a[lane]) && (!open_b || grant_b[lane]);
+      if (complete != (outcome[lane] == OUTCOME_GRANTED))
+        return 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      order_done_a[candidate][lane] |= grant_a[lane];
+      order_done_b[candidate][lane] |= grant_b[lane];
+    end
+    return 1;
+  endfunction
+
+  function automatic void order_step(bit had[LANES], outcome_e outcome[LANES], op_request_t request[LANES],
+                                     bit unsure);
+    bit predictable;
+    bit predicted[LANES];
+    int lost_to[LANES][LANES];
+    int alive;
+
+    // Prediction needs data operands only, no read waiting for a writeback
+    // and no word wanted by two lanes.
+    predictable = !unsure;
+    for (int lane = 0; lane < LANES; lane++)
+      if (had[lane] && !data_only(request[lane]))
+        predictable = 0;
+    for (int lane = 0; lane < LANES && predictable; lane++)
+      for (int other = lane + 1; other < LANES; other++)
+        if (had[lane] && had[other])
+          for (int operand = 0; operand < 2; operand++)
+            for (int other_operand = 0; other_operand < 2; other_operand++)
+              if ((operand == 0 ? request[lane].valid_a : request[lane].valid_b) &&
+                  (other_operand == 0 ? request[other].valid_a : request[other].valid_b) &&
+                  (operand == 0 ? request[lane].addr_a : request[lane].addr_b) ==
+                  (other_operand == 0 ? request[other].addr_a : request[other].addr_b))
+                predictable = 0;
+
+    for (int candidate = 0; candidate < LANES; candidate++) begin
+      bit known;
+      int head;
+      predicted[candidate] = 0;
+      if (!order_alive[candidate])
+        continue;
+      known = predictable;
+      for (int lane = 0; lane < LANES; lane++)
+        if (had[lane] && !order_known[candidate][lane])
+          known = 0;
+      if (known) begin
+        if (!order_predict(candidate, had, outcome, request, lost_to[candidate])) begin
+          order_alive[candidate] = 0;
+          continue;
+        end
+        predicted[candidate] = 1;
+      end else
+        for (int lane = 0; lane < LANES; lane++)
+          if (had[lane])
+            order_known[candidate][lane] = 0;
+      head = order_head[candidate];
+      if (!had[head] || outcome[head] != OUTCOME_CONFLICT)
+        order_head[candidate] = (head + 1) % LANES;
+    end
+
+    // heads that meet are merged
+    for (int candidate = 0; candidate < LANES; candidate++)
+      for (int other = candidate + 1; other < LANES; other++)
+        if (order_alive[candidate] && order_alive[other] && order_head[candidate] == order_head[other]) begin
+          order_alive[other] = 0;
+          for (int lane = 0; lane < LANES; lane++)
+            if (order_known[candidate][lane] != order_known[other][lane] ||
+                order_done_a[candidate][lane] != order_done_a[other][lane] ||
+                order_done_b[candidate][lane] != order_done_b[other][lane])
+              order_known[candidate][lane] = 0;
+        end
+
+    alive = 0;
+    for (int candidate = 0; candidate < LANES; candidate++)
+      alive += int'(order_alive[candidate]);
+    if (alive == 0) begin
+      fail("operand grants follow no rotating order of the lanes");
+      order_restart();
+    end
+
+    // lanes held back by a lane ahead, once the head is known
+    if (alive == 1)
+      for (int candidate = 0; candidate < LANES; candidate++)
+        if (order_alive[candidate] && predicted[candidate])
+          for (int lane = 0; lane < LANES; lane++)
+            if (lost_to[candidate][lane] >= 0)
+              order_wins[lost_to[candidate][lane]][lane]++;
   endfunction
 
   // Operand and fetch return checks
@@ -800,6 +984,9 @@ module lmem_tile_tb;
     bit any_awaiting;
     bit loader_took;
     int read_word[DATA_BANKS];
+    bit order_had[LANES];
+    outcome_e order_outcome[LANES];
+    op_request_t order_request[LANES];
     string message;
     lane_queues queues;
 
@@ -1007,11 +1194,15 @@ module lmem_tile_tb;
             model.drop_waiting(wb_in[lane].id);
             result[wb_in[lane].id] = RESULT_WITHDRAWN;
             done_at[wb_in[lane].id] = cycle + 1;
+            order_last_withdraw = cycle;
             wb_in_valid[lane] = 0;
             wb_withdraw[lane] = 0;
           end
         end else begin
           wb_conflicts++;
+          if (wb_prompt[lane] && outcome == OUTCOME_CONFLICT && !lenient)
+            fail($sformatf("writeback lane %0d stalled with no other writer and no loader write on its bank",
+                           lane));
           if (residency >= WB_BOUND && !wb_reg_exempt[lane]) begin
             fail($sformatf("writeback lane %0d still stalled %0d cycles after entering its register", lane, residency));
             wb_reg_exempt[lane] = 1;
@@ -1040,6 +1231,9 @@ module lmem_tile_tb;
         fail($sformatf("pe_op_blocked[%0d] without stall", lane));
       if (expect_closed && op_stall[lane] !== 1'b1)
         fail($sformatf("operand lane %0d open during BIST", lane));
+      order_had[lane] = op_reg_valid[lane];
+      order_request[lane] = op_reg[lane];
+      order_outcome[lane] = OUTCOME_CONFLICT;
       if (op_reg_valid[lane]) begin
         outcome_e outcome;
         int residency;
@@ -1047,6 +1241,7 @@ module lmem_tile_tb;
         operand_expect_t expect_b;
         outcome = op_stall[lane] !== 1'b1 ? OUTCOME_GRANTED : op_blocked[lane] === 1'b1 ? OUTCOME_REFUSED
                                                                                         : OUTCOME_CONFLICT;
+        order_outcome[lane] = outcome;
         residency = cycle - op_reg_entry[lane] + 1;
         if (any_awaiting || lenient || bist_relax)
           op_reg_exempt[lane] = 1;
@@ -1112,6 +1307,13 @@ module lmem_tile_tb;
         fail($sformatf("pe_op_stall[%0d] high with an empty register", lane));
     end
 
+    // A read may still wait after a withdrawal, so the order is not judged then.
+    if (lenient || bist_relax)
+      order_restart();
+    else
+      order_step(order_had, order_outcome, order_request,
+                 any_awaiting || wb_withdraw.or() || cycle - order_last_withdraw < 4 * OP_BOUND);
+
     // Fetches
     for (int lane = 0; lane < LANES; lane++) begin
       if (expect_closed && if_stall[lane] !== 1'b1)
@@ -1132,6 +1334,8 @@ module lmem_tile_tb;
           if_reg_valid[lane] = 0;
         end else begin
           fetch_stalls++;
+          if (if_prompt[lane] && !lenient && !bist_relax)
+            fail($sformatf("fetch lane %0d stalled with the loader on another instruction bank", lane));
           if (if_reg_stalled[lane] && !lenient && !bist_relax)
             fail($sformatf("fetch lane %0d stalled for more than one cycle", lane));
           if (if_reg_stalled[lane] && longest_fetch_stall < 2)
@@ -1200,6 +1404,7 @@ module lmem_tile_tb;
         op_reg_entry[lane] = cycle + 1;
         op_reg_exempt[lane] = 0;
         entered_at[op_in[lane].id] = cycle + 1;
+        order_enter(lane);
         op_in_valid[lane] = 0;
       end
       if (!op_in_valid[lane])
@@ -1305,6 +1510,17 @@ module lmem_tile_tb;
       fail("apb_pready high while apb_presetn is low");
   end
 
+  // Address, data and direction are noise whenever psel is low.
+  function automatic void apb_noise();
+    apb_paddr = 12'($urandom());
+    apb_pwdata = $urandom();
+    apb_pwrite = $urandom_range(1);
+  endfunction
+
+  always @(negedge apb_pclk)
+    if (apb_psel !== 1'b1)
+      apb_noise();
+
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit slverr, output bit completed, output int waited);
     @(negedge apb_pclk);
@@ -1347,6 +1563,7 @@ module lmem_tile_tb;
     end
     apb_psel = 0;
     apb_penable = 0;
+    apb_noise();
     snap_on = 0;
     apb_waited = waited;
   endtask
@@ -1544,6 +1761,35 @@ module lmem_tile_tb;
     for (int bit_index = 0; bit_index < length; bit_index++) begin
       tap_cycle(bit_index == length - 1, data_in[bit_index], tdo);
       data_out[bit_index] = tdo;
+    end
+    tap_cycle(1, 0, tdo);
+    tap_cycle(0, 0, tdo);
+  endtask
+
+  // A scan that leaves Shift after split bits for Pause. From Exit2 it
+  // either shifts the remaining bits or, with resume 0, goes straight to
+  // Update, so the register loads split new bits over the captured ones.
+  task automatic tap_scan_paused(bit ir, int length, int split, logic [31:0] data_in, bit resume,
+                                 output logic [31:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_cycle(1, 0, tdo);
+    if (ir)
+      tap_cycle(1, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    for (int bit_index = 0; bit_index < split; bit_index++) begin
+      tap_cycle(bit_index == split - 1, data_in[bit_index], tdo);
+      data_out[bit_index] = tdo;
+    end
+    repeat (3) tap_cycle(0, 0, tdo);
+    tap_cycle(1, 0, tdo);
+    if (resume) begin
+      tap_cycle(0, 0, tdo);
+      for (int bit_index = split; bit_index < length; bit_index++) begin
+        tap_cycle(bit_index == length - 1, data_in[bit_index], tdo);
+        data_out[bit_index] = tdo;
+      end
     end
     tap_cycle(1, 0, tdo);
     tap_cycle(0, 0, tdo);
@@ -1791,6 +2037,71 @@ module lmem_tile_tb;
       for (int lane = 0; lane < LANES; lane++)
         void'(op_read(lane, 0, 1, data_address(lane, word), 1, data_address((lane + 1) % 4, word + 1)));
     wait_quiet();
+
+    sweep_read_pairs();
+  endtask
+
+  // Two lanes on one bank, for every bank, pair of lanes and pair of
+  // operands. The other operand of each lane, when valid, names a bank of
+  // its own. The head passes one idle lane a cycle, so the four delays put
+  // each lane of the pair ahead at least once.
+  task automatic sweep_read_pairs();
+    int lanes_pair[2];
+    string missing;
+
+    for (int bank = 0; bank < DATA_BANKS; bank++)
+      for (int first = 0; first < LANES; first++)
+        for (int second = first + 1; second < LANES; second++)
+          for (int operands = 0; operands < 16; operands++) begin
+            lanes_pair[0] = first;
+            lanes_pair[1] = second;
+            wait_cycles(operands / 4);
+            for (int side = 0; side < 2; side++) begin
+              logic [12:0] mine;
+              logic [12:0] other;
+              bit with_other;
+              mine = bank_address(bank, (3 * lanes_pair[side] + operands) % 8, side);
+              other = bank_address((bank + 2 + 2 * side) % DATA_BANKS, lanes_pair[side], side);
+              with_other = (bank + side + operands / 4) % 2;
+              if (operands[side])
+                void'(op_read(lanes_pair[side], $urandom_range(1), with_other, other, 1, mine));
+              else
+                void'(op_read(lanes_pair[side], $urandom_range(1), 1, mine, with_other, other));
+            end
+            wait_quiet();
+          end
+
+    // the second lane arrives while the first still holds the bank for b
+    for (int bank = 0; bank < DATA_BANKS; bank++)
+      for (int first = 0; first < LANES; first++)
+        for (int second = 0; second < LANES; second++) begin
+          if (second == first)
+            continue;
+          for (int delay = 0; delay < 4; delay++) begin
+            wait_cycles(delay);
+            void'(op_read(first, 0, 1, bank_address(bank, 1), 1, bank_address(bank, 2)));
+            wait_cycles(1);
+            if ((bank + first + delay) % 2 == 0)
+              void'(op_read(second, 1, 1, bank_address(bank, 5, 1), 0, '0));
+            else
+              void'(op_read(second, 1, 1, bank_address((bank + 1) % DATA_BANKS, 6), 1, bank_address(bank, 5, 1)));
+            wait_quiet();
+          end
+        end
+
+    missing = "";
+    for (int winner = 0; winner < LANES; winner++)
+      for (int loser = 0; loser < LANES; loser++)
+        if (winner != loser && order_wins[winner][loser] == 0)
+          missing = {missing, $sformatf(" %0d over %0d", winner, loser)};
+    if (missing != "")
+      fail($sformatf("read order never judged for lane pairs%s", missing));
+    note($sformatf("read order judged: lane 0 over 1, 2, 3 %0d %0d %0d, lane 1 over 0, 2, 3 %0d %0d %0d",
+                   order_wins[0][1], order_wins[0][2], order_wins[0][3], order_wins[1][0], order_wins[1][2],
+                   order_wins[1][3]));
+    note($sformatf("read order judged: lane 2 over 0, 1, 3 %0d %0d %0d, lane 3 over 0, 1, 2 %0d %0d %0d",
+                   order_wins[2][0], order_wins[2][1], order_wins[2][3], order_wins[3][0], order_wins[3][1],
+                   order_wins[3][2]));
   endtask
 
   // 3. Inter-thread registers
@@ -1894,6 +2205,8 @@ module lmem_tile_tb;
       wait_quiet();
     end
 
+    sweep_entries(depth);
+
     // a non-owner read is a decode error
     void'(wb_write(0, itr_address(4, 1), 32'h4400_0001));
     wait_quiet();
@@ -1904,6 +2217,57 @@ module lmem_tile_tb;
     for (int thread = 0; thread < THREADS; thread++)
       apb_read(REG_ITR_STATUS + 12'(4 * thread), value);
     apb_read(REG_ERROR, value);
+  endtask
+
+  // Every entry of every thread: a refused read sets empty, a write sets
+  // full and leaves empty, a second write is refused, and the owner's read
+  // returns the value and clears both. ITR_STATUS is read after each step.
+  task automatic sweep_entries(int depth);
+    logic [31:0] value;
+    logic [31:0] written;
+    int owner;
+    bit half;
+    int id;
+
+    for (int thread = 0; thread < THREADS; thread++) begin
+      owner = thread % 4;
+      half = thread / 4;
+      for (int entry = 0; entry < depth; entry++)
+        if (model.itr_full[thread][entry])
+          void'(op_read(owner, half, 1, itr_address(thread, entry), 0, '0));
+      wait_quiet();
+
+      for (int entry = 0; entry < depth; entry++) begin
+        id = op_read(owner, half, 1, itr_address(thread, entry), 0, '0, 0);
+        wait_quiet();
+        apb_read(REG_ITR_STATUS + 12'(4 * thread), value);
+        if (result[id] != RESULT_REFUSED || value[8 + entry] !== 1'b1)
+          fail($sformatf("read of empty entry %0d of thread %0d: %s, ITR_STATUS %04h", entry, thread,
+                         result[id] == RESULT_REFUSED ? "refused" : "not refused", value[15:0]));
+      end
+
+      for (int entry = 0; entry < depth; entry++) begin
+        written = {8'h17, 8'(thread), 8'(entry), 8'($urandom())};
+        void'(wb_write((thread + entry) % 4, itr_address(thread, entry), written));
+        wait_quiet();
+        id = wb_write((thread + entry + 1) % 4, itr_address(thread, entry), ~written, 0);
+        wait_quiet();
+        apb_read(REG_ITR_STATUS + 12'(4 * thread), value);
+        if (result[id] != RESULT_REFUSED || value[entry] !== 1'b1 || value[8 + entry] !== 1'b1)
+          fail($sformatf("write of entry %0d of thread %0d: second write %s, ITR_STATUS %04h", entry, thread,
+                         result[id] == RESULT_REFUSED ? "refused" : "not refused", value[15:0]));
+      end
+
+      for (int entry = 0; entry < depth; entry++) begin
+        id = op_read(owner, half, 1, itr_address(thread, entry), 0, '0, 0);
+        wait_quiet();
+        apb_read(REG_ITR_STATUS + 12'(4 * thread), value);
+        if (result[id] != RESULT_DONE || value_a[id][31:8] !== {8'h17, 8'(thread), 8'(entry)} ||
+            value[entry] !== 1'b0 || value[8 + entry] !== 1'b0)
+          fail($sformatf("owner read of entry %0d of thread %0d returned %08h, ITR_STATUS %04h", entry, thread,
+                         value_a[id], value[15:0]));
+      end
+    end
   endtask
 
   // 4. Mailboxes
@@ -1977,6 +2341,36 @@ module lmem_tile_tb;
     for (int word = 0; word < 3; word++)
       void'(op_read(word, 0, 1, mailbox_address(1), 0, '0));
     wait_quiet();
+
+    // Each link disabled alone. A writeback and a read of it from every lane
+    // set its error bit and no other, while another lane writes an enabled
+    // link and reads a data word.
+    apb_write(REG_ERROR, 32'h1C);
+    for (int link = 0; link < LINKS; link++) begin
+      apb_write(REG_CTRL, 32'(3'b111 & ~(3'b001 << link)));
+      apb_read(REG_CTRL, value);
+      offer(link, 32'hD300_0000 + link);
+      wait_cycles(8);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int kind = 0; kind < 2; kind++) begin
+          if (kind == 0)
+            id = wb_write(lane, mailbox_address(link), 32'hD400_0000 + 16 * link + lane, 0);
+          else
+            id = op_read(lane, lane % 2, 1, mailbox_address(link), 0, '0, 0);
+          void'(wb_write((lane + 1) % 4, mailbox_address((link + 1 + kind) % 3), 32'hD500_0000 + lane));
+          void'(op_read((lane + 2) % 4, 0, 1, data_address(lane, 2 * link + kind), 0, '0));
+          wait_quiet();
+          apb_read(REG_ERROR, value);
+          if (result[id] != RESULT_REFUSED || value[4:2] !== 3'(1 << link))
+            fail($sformatf("%s of disabled link %0d from lane %0d: %s, ERROR %02h", kind == 0 ? "writeback" : "read",
+                           link, lane, result[id] == RESULT_REFUSED ? "refused" : "not refused", value[4:0]));
+          apb_write(REG_ERROR, 32'h1C);
+        end
+      apb_write(REG_CTRL, 32'h7);
+      void'(op_read(link, 0, 1, mailbox_address(link), 0, '0));
+      wait_quiet();
+    end
+    apb_read(REG_ERROR, value);
 
     // R1: a pop paired with an empty entry is refused and pops nothing
     offer(0, 32'hE000_0001);
@@ -2174,6 +2568,248 @@ module lmem_tile_tb;
     void'(op_read(3, 0, 1, itr_address(3, 1), 0, '0));
     wait_quiet();
     apb_read(REG_STATUS, value);
+
+    sweep_held_reads();
+    sweep_behind_refusal();
+    sweep_forwarding();
+  endtask
+
+  // The writeback ahead of a held one is refused and the PE keeps the held
+  // one, which then waits in its register behind other lanes or the loader.
+  // A read of its word, presented with it or up to two cycles later, must
+  // wait for its grant.
+  task automatic sweep_behind_refusal();
+    int waiting_cases[LANES][2];
+    logic [31:0] data;
+    logic [12:0] own;
+    int word;
+    int writer;
+    int refused;
+    int write;
+    int read;
+    string missing;
+
+    sink_percent[1] = 0;
+    void'(wb_write(0, mailbox_address(1), 32'h3400_0000));
+    wait_quiet();
+    for (int reader = 0; reader < LANES; reader++)
+      for (int operand = 0; operand < 2; operand++) begin
+        waiting_cases[reader][operand] = 0;
+        for (int variant = 0; variant < 6; variant++) begin
+          // wait_loader_idle returns on an APB edge, so the cycle count starts at clk
+          wait_cycles(1);
+          writer = (reader + 1 + variant) % 4;
+          word = $urandom_range(4095);
+          own = {1'b0, 12'(word)};
+          data = $urandom();
+          refused = wb_write(writer, mailbox_address(1), 32'h3500_0000 + variant, 0);
+          write = wb_write(writer, own, data);
+          wait_cycles(1 + variant % 3);
+          if (variant < 3) begin
+            for (int lane = 0; lane < LANES; lane++)
+              if (lane != writer)
+                for (int index = 0; index < 2; index++)
+                  void'(wb_write(lane, {1'b0, 12'(word ^ (1 << FLIP_BITS[(lane + 3 * index + variant) % 9]))},
+                                 $urandom()));
+          end else
+            for (int index = 1; index <= 6; index++)
+              load(0, 12'(word ^ (1 << FLIP_BITS[(index + variant) % 9])), random48());
+          if (operand == 0)
+            read = op_read(reader, 0, 1, own, 0, '0);
+          else
+            read = op_read(reader, 1, 1, {1'b0, 12'(word ^ (1 << FLIP_BITS[variant]))}, 1, own);
+          wait_quiet();
+          if (variant >= 3)
+            wait_loader_idle();
+          if (result[refused] != RESULT_REFUSED) begin
+            fail("writeback to a full outbound register was not refused");
+            continue;
+          end
+          if (presented_at[write] >= entered_at[read]) begin
+            fail($sformatf("bench presented the read of %03h ahead of its writeback", word));
+            continue;
+          end
+          if (entered_at[read] <= done_at[write])
+            waiting_cases[reader][operand]++;
+          if (done_at[read] <= done_at[write] || (operand == 0 ? value_a[read] : value_b[read]) !== data)
+            fail($sformatf("lane %0d read of %03h behind a refused writeback completed in cycle %0d with %08h, its writeback was granted in cycle %0d with %08h",
+                           reader, word, done_at[read], operand == 0 ? value_a[read] : value_b[read], done_at[write],
+                           data));
+        end
+      end
+    sink_percent[1] = 100;
+    wait_quiet();
+
+    missing = "";
+    for (int reader = 0; reader < LANES; reader++)
+      for (int operand = 0; operand < 2; operand++)
+        if (waiting_cases[reader][operand] == 0)
+          missing = {missing, $sformatf(" lane %0d operand %s", reader, operand == 0 ? "a" : "b")};
+    if (missing != "")
+      fail($sformatf("no read waited for a writeback held behind a refused one for%s", missing));
+  endtask
+
+  // Address bits that leave a word in its bank
+  localparam int FLIP_BITS[9] = '{1, 2, 3, 4, 5, 6, 7, 8, 11};
+
+  // A writeback of one word is held in its register by writebacks of the
+  // other lanes to words one bit away in the same bank, or by the loader,
+  // and a read of the word is presented in the cycle after the writeback.
+  // Returns how many cycles the writeback was held when the read was
+  // presented and how long the read then waited for it.
+  task automatic held_read(int reader, int operand, int writer, int word, int flip, int delay, bit by_loader,
+                           output int held, output int waited);
+    logic [31:0] data;
+    logic [12:0] own;
+    logic [12:0] sibling;
+    bit with_sibling;
+    int write;
+    int read;
+    int presented;
+
+    wait_cycles(1);
+    own = {1'b0, 12'(word)};
+    sibling = {1'b0, 12'(word ^ (1 << FLIP_BITS[flip]))};
+    with_sibling = (flip + delay) % 2 == 0;
+    data = $urandom();
+
+    if (by_loader) begin
+      for (int index = 1; index <= 6; index++)
+        load(0, 12'(word ^ (1 << FLIP_BITS[(flip + index) % 9])), random48());
+      wait_cycles(1);
+    end else
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != writer)
+          for (int index = 0; index < 2; index++)
+            void'(wb_write(lane, {1'b0, 12'(word ^ (1 << FLIP_BITS[(flip + lane + 3 * index) % 9]))}, $urandom()));
+    wait_cycles(delay);
+    write = wb_write(writer, own, data);
+    wait_cycles(1);
+    if (operand == 0)
+      read = op_read(reader, $urandom_range(1), 1, own, with_sibling, sibling);
+    else
+      read = op_read(reader, $urandom_range(1), with_sibling, sibling, 1, own);
+    wait_quiet();
+    if (by_loader)
+      wait_loader_idle();
+
+    presented = entered_at[read] - 1;
+    held = entered_at[write] <= presented ? done_at[write] - presented : 0;
+    waited = done_at[write] - entered_at[read] + 1;
+    if (done_at[read] <= done_at[write])
+      fail($sformatf("lane %0d read of %03h completed in cycle %0d, its writeback was granted in cycle %0d", reader,
+                     word, done_at[read], done_at[write]));
+    if ((operand == 0 ? value_a[read] : value_b[read]) !== data)
+      fail($sformatf("lane %0d operand %s of %03h returned %08h, not the held writeback's %08h", reader,
+                     operand == 0 ? "a" : "b", word, operand == 0 ? value_a[read] : value_b[read], data));
+  endtask
+
+  // Every reading lane and operand, with the held word one bit away from the
+  // others in each bit and with that bit 0 and 1. A case is tried again with
+  // another delay when the writeback went through at once.
+  task automatic sweep_held_reads();
+    int held_cases[LANES][2];
+    int long_cases[LANES][2];
+    int loader_cases[LANES][2];
+    int held;
+    int waited;
+    int word;
+    string missing;
+
+    for (int reader = 0; reader < LANES; reader++)
+      for (int operand = 0; operand < 2; operand++) begin
+        held_cases[reader][operand] = 0;
+        long_cases[reader][operand] = 0;
+        loader_cases[reader][operand] = 0;
+      end
+
+    for (int reader = 0; reader < LANES; reader++)
+      for (int operand = 0; operand < 2; operand++)
+        for (int flip = 0; flip < 9; flip++)
+          for (int level = 0; level < 2; level++) begin
+            word = $urandom_range(4095);
+            word = level ? word | (1 << FLIP_BITS[flip]) : word & ~(1 << FLIP_BITS[flip]);
+            for (int attempt = 0; attempt < 4; attempt++) begin
+              held_read(reader, operand, (reader + flip + attempt) % 4, word, flip, attempt % 3, 0, held, waited);
+              if (held > 0) begin
+                held_cases[reader][operand]++;
+                if (waited >= 2)
+                  long_cases[reader][operand]++;
+                break;
+              end
+            end
+          end
+
+    for (int reader = 0; reader < LANES; reader++)
+      for (int operand = 0; operand < 2; operand++)
+        for (int attempt = 0; attempt < 8 && loader_cases[reader][operand] == 0; attempt++) begin
+          word = $urandom_range(4095);
+          held_read(reader, operand, (reader + attempt) % 4, word, attempt, attempt % 2, 1, held, waited);
+          if (held > 0)
+            loader_cases[reader][operand]++;
+        end
+
+    missing = "";
+    for (int reader = 0; reader < LANES; reader++)
+      for (int operand = 0; operand < 2; operand++) begin
+        if (held_cases[reader][operand] == 0 || long_cases[reader][operand] == 0 ||
+            loader_cases[reader][operand] == 0)
+          missing = {missing, $sformatf(" lane %0d operand %s (%0d, %0d, %0d)", reader, operand == 0 ? "a" : "b",
+                                        held_cases[reader][operand], long_cases[reader][operand],
+                                        loader_cases[reader][operand])};
+        note($sformatf("lane %0d operand %s read behind a held writeback: %0d cases, %0d held 2 or more cycles, %0d by the loader",
+                       reader, operand == 0 ? "a" : "b", held_cases[reader][operand], long_cases[reader][operand],
+                       loader_cases[reader][operand]));
+      end
+    if (missing != "")
+      fail($sformatf("no read was presented behind a held writeback for%s", missing));
+  endtask
+
+  // A writeback presented after a read of its word, granted in the cycle in
+  // which the read is granted, on every bank. The read is held either by its
+  // own operand a in the same bank or by an earlier writeback of the word.
+  task automatic sweep_forwarding();
+    int forwarded[DATA_BANKS];
+    int read;
+    int write;
+    int first;
+    logic [31:0] data;
+    string missing;
+
+    for (int bank = 0; bank < DATA_BANKS; bank++)
+      forwarded[bank] = model.forwarded[bank];
+
+    for (int bank = 0; bank < DATA_BANKS; bank++)
+      for (int variant = 0; variant < 4; variant++) begin
+        int reader;
+        int writer;
+        logic [12:0] word;
+        reader = (bank + variant) % 4;
+        writer = variant % 2 == 0 ? (reader + 1 + bank / 4) % 4 : reader;
+        word = bank_address(bank, 8 + variant, bank % 2);
+        data = $urandom();
+        if (variant < 2) begin
+          read = op_read(reader, 0, 1, bank_address(bank, 12, variant % 2), 1, word);
+          wait_cycles(1);
+          write = wb_write(writer, word, data);
+        end else begin
+          first = wb_write(writer, word, $urandom());
+          read = op_read(reader, 1, 1, word, 0, '0);
+          wait_cycles(1);
+          write = wb_write(writer, word, data);
+        end
+        wait_quiet();
+        if (done_at[read] == done_at[write] && (variant < 2 ? value_b[read] : value_a[read]) !== data)
+          fail($sformatf("read of %03h granted with its writeback returned %08h, not %08h", word[11:0],
+                         variant < 2 ? value_b[read] : value_a[read], data));
+      end
+
+    missing = "";
+    for (int bank = 0; bank < DATA_BANKS; bank++)
+      if (model.forwarded[bank] == forwarded[bank])
+        missing = {missing, $sformatf(" %0d", bank)};
+    if (missing != "")
+      fail($sformatf("no read was granted with a writeback of its word on banks%s", missing));
   endtask
 
   // 6. Loader
@@ -2235,6 +2871,60 @@ module lmem_tile_tb;
     for (int word = 0; word < 64; word += 2)
       void'(op_read(word % 4, 0, 1, data_address(1, 257 + 2 * word), 1, data_address(1, 259 + 2 * word)));
     wait_quiet();
+
+    // The loader against a writeback stream on every data bank, with a
+    // second lane writing another bank, which nothing may delay
+    for (int bank = 0; bank < DATA_BANKS; bank++) begin
+      int lane;
+      int beside;
+      lane = bank % 4;
+      beside = (bank + 1) % 4;
+      longest_wb = 0;
+      wb_prompt = 4'(1 << beside);
+      for (int index = 0; index < 12; index++)
+        load(0, 12'(bank_address(bank, 64 + index, index % 2)), random48());
+      for (int index = 0; index < 12; index++) begin
+        void'(wb_write(lane, bank_address(bank, 96 + index, index % 2), $urandom()));
+        void'(wb_write(beside, bank_address((bank + 3) % DATA_BANKS, 96 + index), $urandom()));
+      end
+      start = cycle;
+      wait_quiet();
+      wb_prompt = '0;
+      if (cycle - start > 80)
+        fail($sformatf("loader and writebacks on data bank %0d took %0d cycles", bank, cycle - start));
+      if (longest_wb > 2)
+        fail($sformatf("a writeback beside the loader on data bank %0d waited %0d cycles", bank, longest_wb));
+      wait_loader_idle();
+      for (int index = 0; index < 12; index++)
+        void'(op_read(index % 4, 0, 1, bank_address(bank, 64 + index, index % 2), 1,
+                      bank_address(bank, 96 + index, index % 2)));
+      wait_quiet();
+    end
+
+    // The loader against a fetch stream on every instruction bank, while
+    // the other lanes fetch without a stall
+    for (int bank = 0; bank < LANES; bank++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if_gen[lane] = GEN_WORKLOAD;
+      wait_cycles(4);
+      if_prompt = 4'hF & ~4'(1 << bank);
+      for (int pc = 0; pc < 16; pc++)
+        load(1, instr_load_address(bank + 4 * (pc % 2), 32 + pc), random48());
+      start = cycle;
+      wait_loader_empty();
+      wait_cycles(8);
+      if_prompt = '0;
+      if (cycle - start > 80)
+        fail($sformatf("16 loader writes beside a fetch stream on instruction bank %0d took %0d cycles", bank,
+                       cycle - start));
+      for (int lane = 0; lane < LANES; lane++)
+        if_gen[lane] = GEN_NONE;
+      wait_quiet();
+      wait_loader_idle();
+      for (int pc = 0; pc < 16; pc++)
+        void'(fetch(bank, pc % 2, 32 + pc));
+      wait_quiet();
+    end
 
     // the idle bit in quiet
     idle_reads = 0;
@@ -2392,7 +3082,7 @@ module lmem_tile_tb;
 
     // an APB reset alone in the middle of a CTRL write, with traffic running
     fill_words(0, 16);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 10; round++) begin
       logic [31:0] written;
       logic [2:0] ctrl_old;
       written = 32'h0 | (round + 3) % 8;
@@ -2407,8 +3097,8 @@ module lmem_tile_tb;
           apb_write(REG_CTRL, written);
         end
         begin
-          repeat (2 + round) @(negedge apb_pclk);
-          #(3.0);
+          repeat (1 + round) @(negedge apb_pclk);
+          #(3.0 + 5.0 * (round % 3));
           apb_presetn = 0;
           repeat (3) @(negedge apb_pclk);
           apb_presetn = 1;
@@ -2497,6 +3187,33 @@ module lmem_tile_tb;
     tap_dr(32, '0, captured);
     if (captured !== IDCODE_VALUE)
       fail($sformatf("IDCODE reads %08h", captured));
+
+    // DR and IR scans through Pause, resumed or ended from Exit2
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(13, {19'b0, 12'h35A, 1'b0}, captured);
+    tap_scan_paused(0, 13, 5, {19'b0, 12'hC3A, 1'b0}, 1, captured);
+    if (captured[12:0] !== {12'h35A, 1'b0})
+      fail($sformatf("BIST_CTRL captured %04h in a paused scan, expected %04h", captured[12:0], {12'h35A, 1'b0}));
+    tap_dr(13, {19'b0, 12'h35A, 1'b0}, captured);
+    if (captured[12:0] !== {12'hC3A, 1'b0})
+      fail($sformatf("BIST_CTRL holds %04h after a paused scan of %04h", captured[12:0], {12'hC3A, 1'b0}));
+    // Six new bits over the captured 6B4. Captured bit 6 becomes start, and it is 0.
+    tap_scan_paused(0, 13, 6, {26'b0, 6'b101101}, 0, captured);
+    tap_dr(13, '0, captured);
+    if (captured[12:0] !== {6'b101101, 7'(13'h6B4 >> 6)})
+      fail($sformatf("BIST_CTRL holds %04h after an update from Exit2, expected %04h", captured[12:0],
+                     {6'b101101, 7'(13'h6B4 >> 6)}));
+    tap_scan_paused(1, 4, 2, {28'b0, IR_IDCODE}, 1, captured);
+    if (captured[3:0] !== 4'b0101)
+      fail($sformatf("Capture-IR gave %b in a paused scan", captured[3:0]));
+    tap_dr(32, '0, captured);
+    if (captured !== IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %08h after a paused IR scan", captured));
+    // two new bits 10 over the captured 0101 load 1001, BIST_STATUS
+    tap_scan_paused(1, 4, 2, {28'b0, 4'b0010}, 0, captured);
+    tap_dr(14, 32'h3FFF, captured);
+    if (captured[13:0] !== 14'h0)
+      fail($sformatf("BIST_STATUS after an IR update from Exit2 shifted %04h", captured[13:0]));
 
     // run 1: all 12 macros, with every port presented during the run
     fill_words(0, 4);
@@ -2783,6 +3500,7 @@ module lmem_tile_tb;
       lanes[lane] = new();
     for (int link = 0; link < LINKS; link++)
       links[link] = new();
+    order_restart();
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
