@@ -36,8 +36,8 @@ bench`, placement runs in `runs/runs.rst`.
 | Antenna, density fill, DRC, LVS | clean | not run | |
 | Decap | 70% of free row space | not inserted yet | |
 | Spare cells | about 1.5%, every flop within 200 um | not inserted yet | |
-| Mutants | 26 of 30 over all, 14 of 20 control | 23 of 30 (open), control passes | function run of RTL eed7124 |
-| Coverage of lines and branches | 90% | passes | function run of RTL eed7124 |
+| Mutants | 26 of 30 over all, 14 of 20 control | 30 of 30, 20 of 20 | function run of RTL eed7124 with bench 6408c68 |
+| Coverage of lines and branches | 90% | passes | the same function run |
 
 `ITR_DEPTH` is 8: the tile comes to 29,217 logic cells at 8 entries a thread,
 the nearest to 31,000 of the legal values 4 to 8 (a quick mapping gave 22,812
