@@ -44,11 +44,14 @@ export CORNERS = slow fast
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 
-# Floorplan
+# Floorplan. flow/size.tcl shares the tie cells, which the stock repair
+# would split again.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export LMEM_UTILIZATION = 52
 export LMEM_WEST_BAND = 700
 export LMEM_CHANNEL = 150
 export LMEM_COLUMN_GAP = 50
+export LMEM_CHANNEL_MOUTH = 40
 export LMEM_KEEPOUT = 150
 export CORE_MARGIN = 24
 export REMOVE_ABC_BUFFERS = 1
@@ -73,5 +76,7 @@ export POST_DETAIL_PLACE_TCL = $(LMEM_FLOW)/check_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LMEM_FLOW)/cts_macros.tcl
 export POST_CTS_TCL = $(LMEM_FLOW)/cts.tcl
+export LMEM_SRAM_CLOCK_LEAD = 0.6
 export HOLD_SLACK_MARGIN = 0.05

@@ -5,8 +5,125 @@ set ::clock_tree_built 1
 foreach sdc_file $::env(LMEM_SDC_FILES) {
   read_sdc $sdc_file
 }
-
 estimate_parasitics -placement
+report_worst_slack -max
+
+# Buffer outputs on the core clock tree, gates excluded, as taps
+set block [ord::get_db_block]
+set taps {}
+set nets [list [$block findNet clk]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] == "NULL"} {
+      continue
+    }
+    lappend taps $output
+    lappend nets [$output getNet]
+  }
+}
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# SRAM clocks. Each macro is clocked the lead ahead of the mean arrival at
+# its bank-port registers, for the hold time of its inputs (up to 1.02 ns at
+# the slow corner), and takes a buffer of its own on the tap whose arrival
+# fits best. Taps with eight loads are full.
+set lead $::env(LMEM_SRAM_CLOCK_LEAD)
+set buffer_delay 0.15
+set clock_pins [get_pins */CLK]
+foreach net [$block getNets] {
+  if {![regexp {^sram_clock_(\d+)$} [$net getName] -> index]} {
+    continue
+  }
+  set sram [[lindex [$net getITerms] 0] getInst]
+  set sram_pin "[$sram getName]/[[[lindex [$net getITerms] 0] getMTerm] getName]"
+  regsub {\.u_ram\.u_macro$} [string map {\\ {}} [$sram getName]] {} prefix
+  set arrivals {}
+  foreach pin $clock_pins {
+    set name [get_full_name $pin]
+    if {[string first $prefix. $name] == 0 && [get_property $pin is_register_clock]} {
+      lappend arrivals [arrival $pin]
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 970 "cts: no registers under $prefix"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$mean - $lead - $buffer_delay}]
+
+  set pin_box [[lindex [$net getITerms] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    if {[input_count [$tap getNet]] >= 8} {
+      continue
+    }
+    lassign [[$tap getInst] getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set cost [expr {abs([arrival [get_pins [[$tap getInst] getName]/X]] - $target) + $distance / 2000.0}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+
+  if {$best == ""} {
+    utl::error FLW 971 "cts: no free tap for [$sram getName]"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_buffer_$index]
+  set sram_box [$sram getBBox]
+  if {$pin_y - [$sram_box yMin] < [$sram_box yMax] - $pin_y} {
+    set buffer_y [expr {[$sram_box yMin] - 10000}]
+  } else {
+    set buffer_y [expr {[$sram_box yMax] + 6000}]
+  }
+  $buffer setLocation $pin_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$best getNet]
+  [$buffer findITerm X] connect $net
+  lappend sram_targets [list $prefix $mean $sram_pin [[$best getInst] getName]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+foreach entry $sram_targets {
+  lassign $entry prefix mean sram_pin tap
+  set macro [arrival [get_pins $sram_pin]]
+  utl::report [format "cts: %s registers %.3f ns, macro %.3f ns, lead %.3f ns, from %s" \
+    $prefix $mean $macro [expr {$mean - $macro}] $tap]
+}
+report_clock_skew
+
 repair_timing_helper -setup -max_iterations 500
+source $::env(LMEM_FLOW)/rebuffer.tcl
+if {[lmem_remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup -max_iterations 500
+}
 repair_timing_helper -hold
 detailed_placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

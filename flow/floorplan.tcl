@@ -70,6 +70,19 @@ foreach inst [concat [dict values $data_macros] [dict values $fetch_macros]] {
   $inst setPlacementStatus FIRM
 }
 
+# Soft blockages keep the placer's cells out of the channel mouths and the
+# column gap, where the bank nets need the routing tracks
+set mouth $::env(LMEM_CHANNEL_MOUTH)
+set data_top [expr {[lindex $row_y 3] + $data_height}]
+set soft_boxes [list \
+  [list [expr {$west_x - $mouth}] [expr {[lindex $row_y 0] + $data_height}] [expr {$west_x + $mouth}] [lindex $row_y 1]] \
+  [list [expr {$west_x - $mouth}] [expr {[lindex $row_y 2] + $data_height}] [expr {$west_x + $mouth}] [lindex $row_y 3]] \
+  [list [expr {$west_x + $data_width}] [lindex $row_y 0] $east_x $data_top]]
+foreach box $soft_boxes {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
+  $blockage setSoft
+}
+
 # Keep-out for the chip's monitor at the north-east corner of the die: no
 # cells, and no wires from Metal1 to TopMetal1
 set keepout $::env(LMEM_KEEPOUT)

@@ -6,7 +6,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmem_tile/base
 CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 
-.PHONY: synth floorplan global-place place check-floorplan check-floorplan-fault flow-early placed-picture
+.PHONY: synth floorplan global-place place cts congestion check-floorplan check-floorplan-fault flow-early placed-picture
 
 synth:
 	$(ORFS) synth
@@ -20,6 +20,19 @@ global-place:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+# Global route of the placed database and a picture of its overflow
+congestion:
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_SDC=$(FLOW_RESULTS)/3_place.sdc CONGESTION_REPORT=$(FLOW_WORK)/congestion.rpt \
+	  openroad -exit -no_init -threads 4 flow/congestion.tcl > $(FLOW_WORK)/congestion.log
+	grep -A12 'Final congestion report' $(FLOW_WORK)/congestion.log
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def' > $(FLOW_WORK)/write_def.tcl
+	openroad -exit -no_init $(FLOW_WORK)/write_def.tcl
+	DEF=$(FLOW_WORK)/3_place.def REPORT=$(FLOW_WORK)/congestion.rpt PNG=$(CURDIR)/runs/lmem_tile_congestion.png \
+	  klayout -zz -r flow/congestion_picture.py
 
 # Floorplan and scan targets on the placed database
 check-floorplan:

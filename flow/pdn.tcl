@@ -38,24 +38,35 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 pdngen
 
-# Metal5 straps, one row high and centred on a rail of their own net (VDD
-# rails lie on odd row boundaries), go in a second pass, which the flow's own
-# pdngen call builds. In one grid with the rails, pdngen takes them for the
-# rails' first strap layer and stops on channels it can't repair (PDN-0179).
-# In this pass it keeps only the straps that cross a macro, so the cell bands
-# are fed from TopMetal1 alone. Over the macros each rail takes 10% of Metal5.
-# The offset is a strap centre.
+# Metal5 straps across the core, drawn here and joined by a second pdngen
+# pass. pdngen can't build them itself: in the grid with the rails it takes
+# Metal5 for the rails' first strap layer, which runs parallel to them, and
+# stops on channels it can't repair (PDN-0179), and in a grid of their own it
+# drops every strap that lands on no macro as floating. Each strap is 2.5 um
+# wide in the middle of a row, clear of the rails' via stacks, with VDD and
+# VSS three rows apart every seven rows, so each net takes 9.4% of Metal5.
+set row_height 3.78
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set half_width [ord::microns_to_dbu 1.25]
+set keepout_x [expr {[$die xMax] - [ord::microns_to_dbu $::env(LMEM_KEEPOUT)] - 2000}]
+set keepout_y [expr {[$die yMax] - [ord::microns_to_dbu $::env(LMEM_KEEPOUT)]}]
+foreach {net_name first_row} {VDD 1.5 VSS 4.5} {
+  set wire [lindex [[$block findNet $net_name] getSWires] 0]
+  set center [expr {$core_y0 + $first_row * $row_height}]
+  while {[ord::microns_to_dbu $center] + $half_width < [$core yMax]} {
+    set y [ord::microns_to_dbu $center]
+    set x1 [expr {$y + $half_width > $keepout_y ? $keepout_x : [$core xMax]}]
+    odb::dbSBox_create $wire $metal5 [$core xMin] [expr {$y - $half_width}] $x1 [expr {$y + $half_width}] STRIPE
+    set center [expr {$center + 7 * $row_height}]
+  }
+}
+
+# The flow's own pdngen call joins the straps to TopMetal1 and drops vias
+# from them onto the SRAMs' Metal4 supply pins
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
-set row_height 3.78
-set metal5_pitch [expr {10 * $row_height}]
-define_pdn_grid -name rails -existing
-define_pdn_grid -name metal5 -voltage_domains CORE
-add_pdn_stripe -grid metal5 -layer Metal5 -width $row_height -spacing [expr {4 * $row_height}] \
-  -pitch $metal5_pitch -offset $row_height -starts_with POWER -extend_to_core_ring
-add_pdn_connect -grid metal5 -layers {Metal5 TopMetal1}
-
-# SRAMs: their Metal4 supply pins join the Metal5 straps that cross them
+define_pdn_grid -name built -existing
+add_pdn_connect -grid built -layers {Metal5 TopMetal1}
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} \
   -voltage_domains CORE -grid_over_boundary -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -6,6 +6,9 @@ cut_rows -halo_width_x 2 -halo_width_y 2
 # shortened here, keeping the Metal1 rails out of it
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set keepout [$blockage getBBox]
   foreach row [$block getRows] {
     set box [$row getBBox]

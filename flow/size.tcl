@@ -5,10 +5,77 @@ lmem_check_constraints
 
 # Netlist clean-up ahead of the floorplan command, so that the area is final
 eliminate_dead_logic
+
+# Tie cells. Synthesis leaves one tie of each kind for the whole block, and
+# repair_tie_fanout would give each of its 8,400 loads a cell of its own.
+# Flop resets and macro pins share a tie in groups of up to eight instead,
+# which is the fanout limit: flops in name order, so that the bits of one
+# register share, and a macro's pins in order along its edge. Other loads
+# (port buffers among them) keep a tie each, because remove_buffers may join
+# the tie net to a port.
+proc share_ties {cell port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] == $master} {
+      lappend ties $inst
+    }
+  }
+  set shared {}
+  set single {}
+  foreach tie $ties {
+    set net [[$tie findITerm $port] getNet]
+    if {$net == "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [$iterm getMTerm]
+      if {[[$inst getMaster] isBlock]} {
+        lappend shared [list [$inst getName] [[$pin getBBox] xMin] $iterm]
+      } elseif {[$pin getName] == "RESET_B"} {
+        lappend shared [list flops [$inst getName] $iterm]
+      } else {
+        lappend single $iterm
+      }
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+
+  set count 0
+  set group ""
+  set loads 0
+  foreach load [lsort -dictionary -index 0 [lsort -dictionary -index 1 $shared]] {
+    lassign $load name position iterm
+    if {$name != $group || $loads == 8} {
+      incr count
+      set tie [odb::dbInst_create $block $master ${cell}_shared_$count]
+      set net [odb::dbNet_create $block ${cell}_shared_$count]
+      [$tie findITerm $port] connect $net
+      set group $name
+      set loads 0
+    }
+    $iterm connect $net
+    incr loads
+  }
+  foreach iterm $single {
+    incr count
+    set tie [odb::dbInst_create $block $master ${cell}_single_$count]
+    set net [odb::dbNet_create $block ${cell}_single_$count]
+    [$tie findITerm $port] connect $net
+    $iterm connect $net
+  }
+  utl::report "ties: [llength $shared] shared and [llength $single] single loads on $count $cell cells"
+}
+
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
-  lassign $tie cell port
-  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
+  share_ties {*}$tie
 }
 remove_buffers
 

@@ -1,10 +1,12 @@
 Runs of lmem_tile
 =================
 
-Every run is slow corner, 5% OCV, 0.25 ns setup uncertainty and ideal clocks
-up to placement. Hold is the fast corner before any hold repair. Overflow is
-the placer's own congestion estimate (overflowed tiles), since no run has been
-routed yet. Area is the standard-cell and macro area over the core.
+Every run is slow corner, 5% OCV and 0.25 ns setup uncertainty, with ideal
+clocks up to placement and the built tree after it. Hold is the fast corner,
+before any hold repair up to placement and after it from the clock tree on.
+Overflow is the placer's own estimate (overflowed tiles) unless it is marked
+as the global router's total overflow. Area is the standard-cell and macro
+area over the core.
 
 .. list-table::
    :header-rows: 1
@@ -55,4 +57,46 @@ routed yet. Area is the standard-cell and macro area over the core.
      - not run
      - 54.4%
 
-The record of these runs is in ``placement.rst``.
+   * - 5
+     - eed7124
+     - placed, shared ties, soft blockages, rails drawn as straps; stopped at
+       the placement check
+     - +0.01 (before legalization)
+     - 0.00
+     - not judged
+     - 101,299 (global route)
+     - not run
+     - 54.1%
+   * - 6
+     - eed7124
+     - as 5, Metal5 straps drawn by the flow
+     - -0.13
+     - -0.33
+     - -0.74
+     - 37.6%
+     - not run
+     - 54.3%
+   * - 7
+     - eed7124
+     - clock tree on 6, SRAMs ahead, setup and hold repair
+     - -1.22
+     - -51.45
+     - +0.05
+     - not routed
+     - not run
+     - 58.0%
+   * - 8
+     - eed7124
+     - as 7, rebuffer chains removed after setup repair
+     - -0.98
+     - -18.53
+     - +0.05
+     - not routed
+     - not run
+     - 58.0%
+
+Runs 5 and 6 were placed with 4 and 6 threads and runs 7 and 8 built the
+tree with 6 and 8 (``NUM_CORES``), so they repeat only at those counts. Runs
+1 to 4 are recorded in ``placement.rst``. Runs 5 and 6 are in
+``power_grid.rst``, ``ties.rst`` and ``congestion.rst``, and runs 7 and 8 in
+``clock_tree.rst``.

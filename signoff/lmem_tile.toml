@@ -32,6 +32,6 @@ reason = "scan flops and chain stitching are added by the flow after synthesis; 
 
 [power]
 sources.VDD = [["TopMetal1", 354.355, 3.23], ["TopMetal1", 1077.455, 3.23], ["TopMetal1", 1800.555, 3.23],
-               ["TopMetal1", 354.355, 2060.65], ["TopMetal1", 1077.455, 2060.65], ["TopMetal1", 1800.555, 2060.65]]
+               ["TopMetal1", 354.355, 2011.51], ["TopMetal1", 1077.455, 2011.51], ["TopMetal1", 1800.555, 2011.51]]
 sources.VSS = [["TopMetal1", 368.685, 8.23], ["TopMetal1", 1091.785, 8.23], ["TopMetal1", 1814.885, 8.23],
-               ["TopMetal1", 368.685, 2055.65], ["TopMetal1", 1091.785, 2055.65], ["TopMetal1", 1814.885, 2055.65]]
+               ["TopMetal1", 368.685, 2006.51], ["TopMetal1", 1091.785, 2006.51], ["TopMetal1", 1814.885, 2006.51]]
