@@ -12,9 +12,14 @@ over APB, and memory BIST of all twelve macros is started through an IEEE
 
 ![Placed tile, run 4](runs/lmem_tile_placed.png)
 
-The design is **not signed off**. It has been taken through placement, and the
-clock tree, routing, GDS and the whole sign-off run are the next work
-(`signoff/pending` lists what is open).
+The picture shows placement run 4: the west band with the four instruction
+banks beside their lanes, the eight data banks in two columns and four rows
+against the east edge with their two channels, and the keep-out (red) at the
+north-east corner.
+
+The design is **not signed off**. It has been taken through placement and a
+first clock tree. Routing closure (global routing still overflows), setup after
+the clock tree, the GDS and the whole sign-off run are the next work.
 
 ## Targets and results
 
@@ -25,14 +30,16 @@ bench`, placement runs in `runs/runs.rst`.
 |---|---|---|---|
 | Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window) |
 | Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run |
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.333 ns | WNS -0.08 ns after placement, ideal clocks | placement run 4 |
-| Hold at the fast corner | met | -0.74 ns before the clock tree; not repaired yet | placement run 4 |
-| Start utilization | 52% | 52.00% | placement run 4 |
-| Outline aspect | within 1.2:1 | core 2121.12 x 2010.96 um, 1.055 | placement run 4 |
-| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | placement run 4 |
-| Cells | about 31,000 | 29,217 logic cells after synthesis (37,415 with buffers), 47,771 standard cells placed | synthesis and placement run 4 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.333 ns | WNS -0.13 ns after placement (ideal clocks); -0.98 ns after the clock tree, open | runs 6 and 8 |
+| Hold at the fast corner | met | +0.05 ns after the clock tree and hold repair, before routing | run 8 |
+| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.54 to 0.66 ns on all twelve | run 8 |
+| Global routing overflow | none | 101,299, mostly over the data macros and in the west band; open | run 5 |
+| Start utilization | 52% | 52.00% | runs 4 and 6 |
+| Outline aspect | within 1.2:1 | core 2121.12 x 1961.82 um, 1.081 | run 6 |
+| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | run 6 |
+| Cells | about 31,000 | 29,217 logic cells after synthesis (37,415 with buffers), 40,944 standard cells placed | synthesis and run 6 |
 | Memory BIST | passes on every macro | all 12 pass on RTL; final netlist not simulated yet | bench run bist |
-| Static IR drop per rail | 1.6% at the workload's power | not measured | |
+| Static IR drop per rail | 1.6% at the workload's power | estimate 0.59% (VDD) and 0.67% (VSS) from the flow's own analysis at default activity, scaled to 113 mW; not the sign-off figure | run 6 |
 | Antenna, density fill, DRC, LVS | clean | not run | |
 | Decap | 70% of free row space | not inserted yet | |
 | Spare cells | about 1.5%, every flop within 200 um | not inserted yet | |
@@ -77,7 +84,8 @@ Other targets:
 | `make bench` | lock, design and the twelve bench runs through the sign-off command |
 | `make function` | bench, coverage and mutants |
 | `make model` | the Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/flow` |
+| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts` | the flow stage by stage, into `build/flow` |
+| `make congestion` | global routing of the placed database and its congestion picture |
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make placed-picture` | the layout picture in `runs/` |
 
