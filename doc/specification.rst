@@ -130,8 +130,13 @@ first synthesis.
 between 4 and 8. One entry of depth costs 8 x (32 + 2) = 272 flops and about
 8,500 / 8 = 1,060 cells, so the parameter moves the total by up to about 4,200
 cells. It is set after the first synthesis to the value that brings the cell
-count nearest 31,000. The chosen value and the measured cell count are taken
-from the first synthesis run, whose record is in ``runs/``.
+count nearest 31,000. The flow's synthesis gives 29,217 logic cells (37,415
+with buffers) and 7,095 flops at 8, the most that is allowed, so ``ITR_DEPTH``
+is 8. A quick mapping without the flow's settings gave 22,812 cells at 8 and
+19,268 at 4 (records ``placement.rst`` and ``ties.rst`` in ``runs/``). The
+design has more flops than planned, mainly 768 in the delay stages of
+inter-thread and mailbox data on the return path and 512 in the forwarding
+stages of the bank ports.
 
 Pipeline
 --------
@@ -519,19 +524,22 @@ uses the size estimate and gives the planned figures.
      - Measured
    * - Cell count after synthesis
      - about 31,000
-     - from the first synthesis run in ``runs/``
+     - 29,217 logic cells, 37,415 with buffers
    * - ``ITR_DEPTH``
      - 8 (4 to 8 allowed)
-     - from the first synthesis run in ``runs/``
+     - 8
+   * - Cell area after scan replacement
+     - 0.624 mm2
+     - 0.665 mm2 (run 6, ties shared)
    * - Start utilization
      - 52%
-     - from the floorplan run in ``runs/``
+     - 52.00% (runs 4 and 6)
    * - Core outline
      - about 2,121 x 1,927 um
-     - from the floorplan run in ``runs/``
+     - 2,121.12 x 1,961.82 um (run 6)
 
-The measured figures replace the planned ones once those runs are recorded, and
-the positions below scale with the outline.
+The measured figures come from the runs recorded in ``runs/runs.rst``, and the
+positions below scale with the outline. The outline is not frozen yet.
 
 Placement
 ~~~~~~~~~
