@@ -75,7 +75,8 @@ beside the flow through global placement (`make global-place`), then the floorpl
 and scan target check on that database (`make check-floorplan`), the same check on
 a deliberately bad database (`make check-floorplan-fault`, which passes only when
 the check fails), and `signoff run --early` on the placed database. It ends with a
-line `N passed, N failed`.
+line `N passed, N failed`. On a clean clone it took about 24 minutes (5 passed,
+0 failed).
 
 Other targets:
 
