@@ -3,7 +3,9 @@ Design review of the local memory tile
 
 The tile's specification was reviewed before design work by working concrete
 cases through it. Findings R1 to R15 come from that review and S1 to S6 from a
-second reading of the specification. Every fix is now part of the Specification
+second reading of the specification. L1 and L2 come from the first global
+route and clock tree runs, and their fixes changed the floorplan and the clock
+structure, so they were worked through the same way. Every fix is now part of the Specification
 of the local memory tile and the Interface of the local memory tile. A critical
 finding loses data or deadlocks, a major one breaks a rule or a target in some
 case, and a minor one loses margin.
@@ -184,6 +186,25 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        its first cycle.
      - bench run ordering
      - passes
+   * - L1
+     - With the instruction banks in the west band, each 596 um wide in a
+       700 um band, the lane logic routed north to south through two 50 um
+       gaps, and global route overflowed by 101,299 (31.5% of it in the band).
+     - major
+     - The instruction banks stand in the bands north and south of the data
+       macros, and the west band beside the data macros holds no macro.
+     - flow run to global route with no overflow, floorplan check
+     - open
+   * - L2
+     - A clock gate with 32 registers had two tree levels below it, so the tree
+       clocked it about 1.6 ns before the registers that launch its enable,
+       and the enable paths missed setup by up to 0.98 ns.
+     - major
+     - Each clock gate is copied before the tree is built until no copy drives
+       more than 8 registers, which the IHP fanout limit lets one gate drive
+       with no buffer.
+     - sign-off timing, setup in every mode
+     - open
 
 "passes" means that every covering bench run passes through the sign-off bench
 check on the current RTL and that the covering model runs pass under ``make

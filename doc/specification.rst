@@ -188,7 +188,9 @@ in cycle t+1 is carried along in the west band and joins the return mux in
 cycle t+4 beside the bank data. A lane's two operands return together, 4 cycles
 after the later of the two is granted, and the earlier one waits in its return
 register. A fetch returns one cycle sooner than an operand because the
-instruction bank sits beside its lane and its return needs no transport cycle.
+instruction banks stand in the bands next to the west band, at most about
+1.5 mm of wire from their lanes' pins, so a fetch return needs no transport
+cycle.
 
 In cycle t+1 a registered request is granted, stalled by a conflict or refused,
 as the Interface of the local memory tile (Handshake on the PE ports) defines.
@@ -506,8 +508,10 @@ uses the size estimate and gives the planned figures.
 3. Core. Starting utilization is cells and macros over the core less the
    keep-out, so 52% needs (0.624 + 1.489) / 0.52 = 4.064 mm2. The keep-out adds
    150 x 150 um = 0.0225 mm2, so the core is 4.086 mm2.
-4. Width. The west band needs about 700 um, because an instruction macro is
-   596 um wide and the lane logic needs room around it. The two macro columns
+4. Width. The west band is 700 um wide, which holds the lane logic at about
+   the placement density and keeps the two rows of instruction macros (596 um
+   each, side by side with a 70 um gap) within the band's width plus the west
+   column. The two macro columns
    and the 50 um gap between them add 2 x 685.49 + 50 um, so the core is
    2,121 um wide. This is more than the 2,021 um side of a square of the same
    area, so the band and the macros set the width.
@@ -547,8 +551,20 @@ Placement
 - The west band, 700 um wide, holds the lanes from lane 0 in the south to
   lane 3 in the north, with their request, stall and return registers, the
   arbiter, the return muxes, the inter-thread registers and the mailbox FIFOs.
-  Each instruction bank sits at the north end of its lane's quarter of the
-  band, pins facing south towards the lane logic.
+  No macro stands in the band beside the data macros, so the lane logic routes
+  north to south on Metal2 and Metal4 across the whole band.
+- The instruction banks stand in the bands north and south of the macro
+  block, 60 um in from the core's north and south edges: lanes 0 and 1 in the
+  south band (mirrored about X, pins facing north), lanes 2 and 3 in the north
+  band (pins facing south), with the outer lanes 0 and 3 at the west end and a
+  70 um gap between the two macros of a band. The gap and the margins are
+  wider than the TopMetal1 straps' pitch of about 52 um, so every row there
+  reaches a strap of both rails.
+- The north pair starts 60 um from the core's west edge. The south pair starts
+  320 um from it, which leaves the south-west corner to the loader's pins and
+  its two-entry buffer, next to the write router at the south end of the west
+  band. The loader's turn with a writeback is decided from its input in the
+  same cycle, so its pins must not be far from the write router.
 - The data macros stand east of the band in two columns and four rows, flush
   with the east edge and centered north to south. Row k holds bank 2k in the
   west column and bank 2k+1 in the east column. Rows 0 and 2 are mirrored about
@@ -559,8 +575,9 @@ Placement
   Rows 1 and 2 stand back to back.
 - The floorplan uses 150 um channels and a 50 um column gap, a little above
   the minimums. The macro block is then 4 x 219.77 + 2 x 150 = 1,179 um high,
-  which leaves bands of about 374 um north and south of it. These hold the
-  north mailbox, the loader, APB, TAP and BIST logic, each near its pins.
+  which leaves bands of about 390 um north and south of it. These hold the
+  instruction banks with their fetch registers, the north mailbox, the loader,
+  APB, TAP and BIST logic, each near its pins.
 - The 150 x 150 um keep-out at the northeast corner of the die is a hard
   placement blockage and a routing blockage on Metal1 to TopMetal1, and no fill
   goes into it on those layers. The top of the macro block is at about
@@ -597,12 +614,12 @@ Pins
      - PE fetch, operand and writeback ports in lane order from the south, and
        the west mailbox link at the north end
    * - north
-     - north mailbox link in the middle of the edge, clear of the keep-out
+     - north mailbox link between the instruction banks and the keep-out
    * - east
      - east mailbox link in the band south of the macro block
    * - south
-     - loader, APB, TAP and scan ports, with ``clk`` and ``rst_n`` at the west
-       end
+     - ``clk``, ``rst_n`` and the loader ports at the west end, then APB, TAP
+       and scan ports east of the instruction banks
 
 The west edge carries 812 PE pins and 68 link pins. On Metal3 at 0.42 um pitch
 the 1,927 um edge has about 4,590 tracks, so the pins take 19% of one layer.

@@ -2,7 +2,7 @@
 
 export DESIGN_NAME = lmem_tile
 export PLATFORM = ihp-sg13g2
-export FLOW_VARIANT = base
+export FLOW_VARIANT ?= base
 
 LMEM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export LMEM_FLOW := $(LMEM_ROOT)/flow
@@ -11,7 +11,7 @@ DATA_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 FETCH_MACRO := RM_IHPSG13_1P_256x48_c2_bm_bist
 
 # Runs repeat exactly only at a fixed thread count
-export NUM_CORES = 8
+export NUM_CORES ?= 8
 
 # Sources
 export VERILOG_FILES = $(addprefix $(LMEM_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LMEM_ROOT)/design.json"))["files"]))'))
@@ -53,6 +53,9 @@ export LMEM_CHANNEL = 150
 export LMEM_COLUMN_GAP = 50
 export LMEM_CHANNEL_MOUTH = 40
 export LMEM_KEEPOUT = 150
+export LMEM_FETCH_MARGIN = 60
+export LMEM_FETCH_GAP = 70
+export LMEM_LOADER_CORRIDOR = 320
 export CORE_MARGIN = 24
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(LMEM_FLOW)/tracks.tcl
@@ -65,8 +68,8 @@ export PDN_TCL = $(LMEM_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(LMEM_FLOW)/feed_pins.tcl
 
 # Placement
-export PLACE_DENSITY = 0.50
-export GPL_TIMING_DRIVEN = 1
+export PLACE_DENSITY ?= 0.50
+export GPL_TIMING_DRIVEN ?= 1
 export PRE_RESIZE_TCL = $(LMEM_FLOW)/resize.tcl
 export POST_RESIZE_TCL = $(LMEM_FLOW)/repair_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LMEM_FLOW)/scan_stitch.tcl
@@ -79,4 +82,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LMEM_FLOW)/cts_macros.tcl
 export POST_CTS_TCL = $(LMEM_FLOW)/cts.tcl
 export LMEM_SRAM_CLOCK_LEAD = 0.6
+export LMEM_GATE_FANOUT = 8
 export HOLD_SLACK_MARGIN = 0.05

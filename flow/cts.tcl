@@ -49,7 +49,27 @@ proc input_count {net} {
 # fits best. Taps with eight loads are full.
 set lead $::env(LMEM_SRAM_CLOCK_LEAD)
 set buffer_delay 0.15
+
+proc lmem_best_tap {taps target pin_x pin_y} {
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    if {[input_count [$tap getNet]] >= 8} {
+      continue
+    }
+    lassign [[$tap getInst] getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set cost [expr {abs([arrival [get_pins [[$tap getInst] getName]/X]] - $target) + $distance / 2000.0}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 set clock_pins [get_pins */CLK]
+set srams {}
 foreach net [$block getNets] {
   if {![regexp {^sram_clock_(\d+)$} [$net getName] -> index]} {
     continue
@@ -68,26 +88,11 @@ foreach net [$block getNets] {
     utl::error FLW 970 "cts: no registers under $prefix"
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$mean - $lead - $buffer_delay}]
 
   set pin_box [[lindex [$net getITerms] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_cost 1e9
-  foreach tap $taps {
-    if {[input_count [$tap getNet]] >= 8} {
-      continue
-    }
-    lassign [[$tap getInst] getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    set cost [expr {abs([arrival [get_pins [[$tap getInst] getName]/X]] - $target) + $distance / 2000.0}]
-    if {$cost < $best_cost} {
-      set best $tap
-      set best_cost $cost
-    }
-  }
-
+  set best [lmem_best_tap $taps [expr {$mean - $lead - $buffer_delay}] $pin_x $pin_y]
   if {$best == ""} {
     utl::error FLW 971 "cts: no free tap for [$sram getName]"
   }
@@ -102,17 +107,36 @@ foreach net [$block getNets] {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [$best getNet]
   [$buffer findITerm X] connect $net
-  lappend sram_targets [list $prefix $mean $sram_pin [[$best getInst] getName]]
+  lappend srams [list $prefix $mean $sram_pin $buffer $pin_x $pin_y]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-foreach entry $sram_targets {
-  lassign $entry prefix mean sram_pin tap
+# The buffer's delay and the wire to the macro differ from the guess, by up
+# to 0.16 ns in run 9, so each macro is moved once to the tap that corrects
+# its measured lead
+foreach entry $srams {
+  lassign $entry prefix mean sram_pin buffer pin_x pin_y
+  set error [expr {$mean - [arrival [get_pins $sram_pin]] - $lead}]
+  if {abs($error) < 0.03} {
+    continue
+  }
+  set input [$buffer findITerm A]
+  set old_tap [get_pins [[[[$input getNet] getFirstOutput] getInst] getName]/X]
+  set target [expr {[arrival $old_tap] + $error}]
+  $input disconnect
+  set best [lmem_best_tap $taps $target $pin_x $pin_y]
+  $input connect [$best getNet]
+}
+estimate_parasitics -placement
+
+foreach entry $srams {
+  lassign $entry prefix mean sram_pin buffer
   set macro [arrival [get_pins $sram_pin]]
+  set tap [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
   utl::report [format "cts: %s registers %.3f ns, macro %.3f ns, lead %.3f ns, from %s" \
-    $prefix $mean $macro [expr {$mean - $macro}] $tap]
+    $prefix $mean $macro [expr {$mean - $macro}] [$tap getName]]
 }
 report_clock_skew
 

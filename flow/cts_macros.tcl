@@ -19,3 +19,5 @@ foreach inst [$block getInsts] {
   incr count
 }
 utl::report "cts: clock pins of $count macros set aside"
+
+source $::env(LMEM_FLOW)/clock_gates.tcl

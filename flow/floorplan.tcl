@@ -54,18 +54,35 @@ dict for {bank inst} $data_macros {
     -orientation [lindex $row_orient $row] -exact
 }
 
-# Instruction banks: one at the top of each lane's quarter of the west band,
-# pins down towards the lane logic
+# Instruction banks: two along the south edge and two along the north edge,
+# outer lanes at the west end, pins facing the bands' logic. In the west band
+# they stood as walls across the lane logic, which then routed north to south
+# through two 50 um gaps.
 set fetch_master [[dict get $fetch_macros 0] getMaster]
 set fetch_width [ord::dbu_to_microns [$fetch_master getWidth]]
 set fetch_height [ord::dbu_to_microns [$fetch_master getHeight]]
-set band_width [expr {$west_x - $core_x0}]
-set fetch_x [snap [expr {$core_x0 + ($band_width - $fetch_width) / 2}] 0.48]
+# The south pair stands further east, leaving the south-west corner to the
+# loader, whose pins and buffer sit next to the write router there.
+set fetch_margin $::env(LMEM_FETCH_MARGIN)
+set fetch_gap $::env(LMEM_FETCH_GAP)
+set loader_corridor $::env(LMEM_LOADER_CORRIDOR)
+set north_west [snap [expr {$core_x0 + $fetch_margin}] 0.48]
+set north_east [snap [expr {$north_west + $fetch_width + $fetch_gap}] 0.48]
+set south_west [snap [expr {$core_x0 + $loader_corridor}] 0.48]
+set south_east [snap [expr {$south_west + $fetch_width + $fetch_gap}] 0.48]
+set fetch_south [snap [expr {$core_y0 + $fetch_margin}] 0.42]
+set fetch_north [snap [expr {$core_y1 - $fetch_margin - $fetch_height}] 0.42]
+set fetch_slots [dict create \
+  0 [list $south_west $fetch_south MX] \
+  1 [list $south_east $fetch_south MX] \
+  2 [list $north_east $fetch_north R0] \
+  3 [list $north_west $fetch_north R0]]
 dict for {lane inst} $fetch_macros {
-  set top [expr {$core_y0 + ($lane + 1) * $core_height / 4 - 20}]
-  place_macro -macro_name [$inst getName] -location [list $fetch_x [snap [expr {$top - $fetch_height}] 0.42]] \
-    -orientation R0 -exact
+  lassign [dict get $fetch_slots $lane] x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
+set north_east_end [expr {$north_east + $fetch_width}]
+set south_east_end [expr {$south_east + $fetch_width}]
 foreach inst [concat [dict values $data_macros] [dict values $fetch_macros]] {
   $inst setPlacementStatus FIRM
 }
@@ -167,23 +184,23 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set west_pins [concat $west_pins [ports_like mbx_w_*]]
 place_edge $west_pins west $core_y0 $core_y1
 
-# North link in the middle of the north edge, well clear of the keep-out
+# North link between the instruction banks and the keep-out
 set north_pins [ports_like mbx_n_*]
-set middle [expr {($core_x0 + $core_x1) / 2}]
+set middle [expr {($north_east_end + $die_x1 - $keepout) / 2}]
 place_edge $north_pins north [expr {$middle - 100}] [expr {$middle + 100}]
 
 # East link beside the band south of the macros, so that it crosses no macro
 place_edge [ports_like mbx_e_*] east [expr {$core_y0 + 20}] [expr {$block_y0 - 20}]
 
-# South edge: clock and reset at the west end, then the loader, APB, TAP and
-# scan ports
-place_edge {clk rst_n} south [expr {$core_x0 + 30}] [expr {$core_x0 + 40}]
+# South edge: clock, reset and the loader west of the instruction banks, then
+# the APB, TAP and scan ports east of them
+place_edge {clk rst_n} south [expr {$core_x0 + 10}] [expr {$core_x0 + 20}]
+place_edge [ports_like ldr_*] south [expr {$core_x0 + 40}] [expr {$south_west - 20}]
 set south_pins [concat \
-  [ports_like ldr_*] \
   [ports_like apb_*] \
   [ports_like tap_*] \
   [ports_like scan_*]]
-place_edge $south_pins south [expr {$core_x0 + 100}] [expr {$core_x1 - 100}]
+place_edge $south_pins south [expr {$south_east_end + 40}] [expr {$core_x1 - 40}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

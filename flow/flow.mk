@@ -1,28 +1,46 @@
 # Physical flow of lmem_tile on ORFS, from RTL through placement
 
 FLOW_WORK ?= $(CURDIR)/build/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmem_tile/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmem_tile/$(FLOW_VARIANT)
 # Database that the checks read: CI stops at global placement
 CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+STAGE = ORFS="$(ORFS)" FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) bash flow/stage.sh
+export FLOW_VARIANT
 
-.PHONY: synth floorplan global-place place cts congestion check-floorplan check-floorplan-fault flow-early placed-picture
+# Inputs of each stage, whose content decides whether it runs again
+SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/config.mk
+FLOORPLAN_INPUTS = $(addprefix flow/,size.tcl checks.tcl scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl feed_pins.tcl tracks.tcl)
+PLACE_INPUTS = $(addprefix flow/,resize.tcl repair_place.tcl scan_stitch.tcl scan_domains.tcl spares.tcl check_place.tcl fastroute.tcl)
+CTS_INPUTS = $(addprefix flow/,cts_macros.tcl clock_gates.tcl cts.tcl rebuffer.tcl)
+ROUTE_INPUTS = $(addprefix flow/,global_route.tcl decap.tcl)
+FINISH_INPUTS = flow/stage.sh
+
+.PHONY: synth floorplan global-place place cts route finish congestion check-floorplan check-floorplan-fault flow-early placed-picture \
+        scan-shift scan-shift-fault check-clock check-clock-fault check-ir check-ir-fault
 
 synth:
-	$(ORFS) synth
+	$(STAGE) synth none $(SYNTH_INPUTS)
 
-floorplan:
-	$(ORFS) floorplan
+floorplan: synth
+	$(STAGE) floorplan synth $(FLOORPLAN_INPUTS)
 
 # Through global placement and scan stitching, with the flow's own checks
-global-place:
+global-place: floorplan
 	$(ORFS) 3_3_place_gp
 
-place:
-	$(ORFS) place
+place: floorplan
+	$(STAGE) place floorplan $(PLACE_INPUTS)
 
-cts:
-	$(ORFS) cts
+cts: place
+	$(STAGE) cts place $(CTS_INPUTS)
+
+route: cts
+	$(STAGE) route cts $(ROUTE_INPUTS)
+
+finish: route
+	$(STAGE) finish route $(FINISH_INPUTS)
 
 # Global route of the placed database and a picture of its overflow
 congestion:
@@ -61,3 +79,55 @@ placed-picture:
 	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def' > $(FLOW_WORK)/write_def.tcl
 	openroad -exit -no_init $(FLOW_WORK)/write_def.tcl
 	DEF=$(FLOW_WORK)/3_place.def PNG=$(CURDIR)/runs/lmem_tile_placed.png klayout -zz -r flow/picture.py
+
+# Scan shift through every chain, on SCAN_ODB or the newest flow database
+scan-shift:
+	scripts/scan_shift $(if $(SCAN_ODB),--odb $(SCAN_ODB))
+
+# A cut chain and a chain with its edge order swapped must each fail alone
+scan-shift-fault:
+	scripts/scan_shift --fault $(if $(SCAN_ODB),--odb $(SCAN_ODB))
+
+# Clock arrival, one corner a session
+CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_WORK = $(CURDIR)/build/clock
+CHECK_CLOCK = timeout 1800 openroad -exit -no_init -threads 2 scripts/check_clock
+
+check-clock:
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow $(CHECK_CLOCK); slow=$$?; \
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=fast $(CHECK_CLOCK); fast=$$?; \
+	test $$slow = 0 && test $$fast = 0
+
+# One SRAM hung on its registers' leaf net must fail on that macro alone
+check-clock-fault:
+	@rm -rf $(CLOCK_WORK)/fault && mkdir -p $(CLOCK_WORK)/fault
+	IN_ODB=$(CLOCK_ODB) OUT_ODB=$(CLOCK_WORK)/fault/4_cts.odb SRAM='g_dbank[3].u_bank_port' \
+	  openroad -exit -no_init -threads 2 tests/cases/sram_clock_late.tcl
+	-CLOCK_ODB=$(CLOCK_ODB) $(CHECK_CLOCK) > $(CLOCK_WORK)/fault/clean.txt
+	@if CLOCK_ODB=$(CLOCK_WORK)/fault/4_cts.odb $(CHECK_CLOCK) > $(CLOCK_WORK)/fault/check.txt; then \
+	  cat $(CLOCK_WORK)/fault/check.txt; echo "check_clock passed a late SRAM clock"; exit 1; \
+	fi
+	@grep -q '^pass  g_dbank\[3\]\.u_bank_port\.u_ram\.u_macro clocked' $(CLOCK_WORK)/fault/clean.txt
+	@grep '^FAIL  g_dbank\[3\]\.u_bank_port\.u_ram\.u_macro clocked' $(CLOCK_WORK)/fault/check.txt
+	@for run in clean check; do \
+	  grep -E '^(pass|FAIL)  .*u_macro clocked' $(CLOCK_WORK)/fault/$$run.txt | grep -v 'g_dbank\[3\]' | cut -d' ' -f1,3 > $(CLOCK_WORK)/fault/$$run.verdicts; \
+	done
+	@diff $(CLOCK_WORK)/fault/clean.verdicts $(CLOCK_WORK)/fault/check.verdicts
+	@echo "check_clock failed on g_dbank[3] alone, as it must"
+
+# IR drop at 1.25 times the workload's power
+check-ir:
+	scripts/ir_scaled build/signoff/lmem_tile/report.json
+
+check-ir-fault:
+	@mkdir -p $(CLOCK_WORK)
+	scripts/ir_scaled tests/cases/ir_report_within.json
+	@if scripts/ir_scaled tests/cases/ir_report_over.json > $(CLOCK_WORK)/ir_over.txt; then \
+	  cat $(CLOCK_WORK)/ir_over.txt; echo "ir_scaled passed a drop over the limit"; exit 1; \
+	fi
+	@grep '^FAIL  worst rail: 2.125%' $(CLOCK_WORK)/ir_over.txt
+	@if scripts/ir_scaled tests/cases/ir_report_missing.json > $(CLOCK_WORK)/ir_missing.txt; then \
+	  cat $(CLOCK_WORK)/ir_missing.txt; echo "ir_scaled passed a report without the figure"; exit 1; \
+	fi
+	@grep '^FAIL  no ir_drop_pct figure' $(CLOCK_WORK)/ir_missing.txt
+	@echo "ir_scaled failed on both bad reports, as it must"

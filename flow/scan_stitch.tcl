@@ -51,16 +51,24 @@ foreach entry [dict get $domains tap_tck] {
 }
 lappend chains [concat [u_turn $falling] [u_turn $rising]]
 
-# No chain ends on a synchronizer's first stage: such a flop moves one place
-# up the chain, behind its neighbour
+# No chain ends on a synchronizer's first stage. The last flop that is not
+# one moves to the end, since swapping the last two would loop for ever where
+# both are first stages.
 set domain_names {clk clk clk clk clk clk apb_pclk tap_tck}
 for {set k 0} {$k < 8} {incr k} {
   set chain [lindex $chains $k]
-  set end [expr {[llength $chain] - 1}]
-  while {[lmem_first_stage [lindex $chain $end] [lindex $domain_names $k]]} {
-    set chain [lreplace $chain [expr {$end - 1}] $end [lindex $chain $end] [lindex $chain [expr {$end - 1}]]]
+  set last ""
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {![lmem_first_stage [lindex $chain $index] [lindex $domain_names $k]]} {
+      set last $index
+      break
+    }
   }
-  lset chains $k $chain
+  if {$last == ""} {
+    utl::error FLW 962 "scan: chain $k holds only synchronizer first stages"
+  }
+  set flop [lindex $chain $last]
+  lset chains $k [concat [lreplace $chain $last $last] [list $flop]]
 }
 
 proc new_cell {master name location} {

@@ -48,6 +48,8 @@ proc share_ties {cell port} {
     odb::dbNet_destroy $net
   }
 
+  # A tie's net never takes the cell's name: a Verilog module can't hold a
+  # wire and an instance of one name
   set count 0
   set group ""
   set loads 0
@@ -56,7 +58,7 @@ proc share_ties {cell port} {
     if {$name != $group || $loads == 8} {
       incr count
       set tie [odb::dbInst_create $block $master ${cell}_shared_$count]
-      set net [odb::dbNet_create $block ${cell}_shared_$count]
+      set net [odb::dbNet_create $block ${cell}_shared_net_$count]
       [$tie findITerm $port] connect $net
       set group $name
       set loads 0
@@ -67,7 +69,7 @@ proc share_ties {cell port} {
   foreach iterm $single {
     incr count
     set tie [odb::dbInst_create $block $master ${cell}_single_$count]
-    set net [odb::dbNet_create $block ${cell}_single_$count]
+    set net [odb::dbNet_create $block ${cell}_single_net_$count]
     [$tie findITerm $port] connect $net
     $iterm connect $net
   }

@@ -79,7 +79,14 @@ module lmem_mailbox (
     end
   end
 
-  assign nonempty_next = (count_next != 4'd0);
+  // count_next != 0, written so that the late push and pop pass one gate
+  always_comb begin
+    case ({push, pop})
+      2'b10:   nonempty_next = 1'b1;
+      2'b01:   nonempty_next = (count != 4'd1);
+      default: nonempty_next = (count != 4'd0);
+    endcase
+  end
   assign head_data = slot[rd_ptr];
 
   // outbound register

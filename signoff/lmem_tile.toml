@@ -1,10 +1,16 @@
 include = "signoff/lmem_tile.limits.toml"
 design = "design.json"
 
+# The final database of the base flow by default; -D final=3_place judges an
+# earlier stage, -D variant=NAME another flow variant
+[vars]
+final = "6_final"
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/lmem_tile/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lmem_tile/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/lmem_tile/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/$final.odb"
+gds = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
