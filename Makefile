@@ -1,8 +1,10 @@
 # Marinduque-LMEM tile: function checks, flow and sign-off
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/lmem_tile.toml
+FOUR_STATE_NETLIST ?= build/flow/results/ihp-sg13g2/lmem_tile/base/6_final.v
 
-.PHONY: all ci bench function model signoff clean-ci
+.PHONY: all ci bench function model signoff clean-ci \
+        neighbor-reset neighbor-reset-fault four-state four-state-fault four-state-netlist
 
 all: bench
 
@@ -13,6 +15,23 @@ bench:
 # Testbench with coverage and mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Two tiles on one link, one reset in mid-transfer (design review R9)
+neighbor-reset:
+	scripts/neighbor_reset
+
+neighbor-reset-fault:
+	scripts/neighbor_reset --fault
+
+# Four-state simulation: no control output unknown after reset
+four-state:
+	scripts/four_state
+
+four-state-fault:
+	scripts/four_state --fault
+
+four-state-netlist:
+	scripts/four_state --netlist $(FOUR_STATE_NETLIST)
 
 # Murphi models, outside CI
 model:

@@ -89,8 +89,9 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        setup window, and the FIFO pointer and count disagreed.
      - major
      - Link outputs change only at edges of ``clk`` (see S4).
-     - bench runs resets and mailbox
-     - passes (port side)
+     - bench runs resets and mailbox, two-tile bench and structure query
+       (``make neighbor-reset``)
+     - passes
    * - R10
      - The block's GDS had no TopMetal2, so the 25% TopMetal2 density rule
        failed.
@@ -208,7 +209,10 @@ Bench runs are runs of the testbench, and the two Murphi models run with
 
 "passes" means that every covering bench run passes through the sign-off bench
 check on the current RTL and that the covering model runs pass under ``make
-model``. R9 is checked from the tile's own ports only, since the testbench holds
-one tile. R12 is held by the floorplan check on placement run 4 (start
+model``. For R9 a second bench joins two tiles by a link, resets one of them
+at times off the clock edge in mid-transfer, and checks the other's words and
+that no link signal changes between edges. A digital simulation can't show
+metastability, so a Yosys query also checks that every flop driving a link
+output takes its reset from a flop on ``clk``. R12 is held by the floorplan check on placement run 4 (start
 utilization 52.00%). "open" marks the physical items whose covering run (global
 route, clock tree, IR drop, filled GDS, spare cells) has not been made yet.

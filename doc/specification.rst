@@ -689,8 +689,12 @@ At the typical corner the workload draws about 73 mW in the macros and 40 mW in
 the cells, so (73 + 40) mW / 1.2 V = 94 mA a rail. A mesh estimate at that
 current gives 1.15% with 20% of TopMetal1 and 5% of Metal5 for each rail, and
 0.5% once Metal5 goes to 10%. We therefore reserve about 10% of Metal5 for each
-rail. Both figures are estimates, and the power itself comes from the workload
-run's activity at sign-off.
+rail west of the data macros. Over the data macros Metal5 is the only layer left
+for horizontal signals, and run 9 overflowed there, so every other strap stops
+at the west macro column and the macros keep about 5% a rail, a strap of each
+rail every 14 rows. Most of the macros' current then reaches TopMetal1 through
+the straps that cross them. The figures are estimates, and the power itself
+comes from the workload run's activity at sign-off.
 
 The grid has these layers.
 

@@ -45,19 +45,34 @@ pdngen
 # drops every strap that lands on no macro as floating. Each strap is 2.5 um
 # wide in the middle of a row, clear of the rails' via stacks, with VDD and
 # VSS three rows apart every seven rows, so each net takes 9.4% of Metal5.
+#
+# Over the data macros Metal5 is the only layer for horizontal signals, so
+# every other strap of each net stops at the west column, and the macros keep
+# a strap of each net every 14 rows, four across each macro's supply pins.
 set row_height 3.78
 set metal5 [[[ord::get_db] getTech] findLayer Metal5]
 set half_width [ord::microns_to_dbu 1.25]
 set keepout_x [expr {[$die xMax] - [ord::microns_to_dbu $::env(LMEM_KEEPOUT)] - 2000}]
 set keepout_y [expr {[$die yMax] - [ord::microns_to_dbu $::env(LMEM_KEEPOUT)]}]
+set macro_x [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    set macro_x [expr {min($macro_x, [[$inst getBBox] xMin])}]
+  }
+}
 foreach {net_name first_row} {VDD 1.5 VSS 4.5} {
   set wire [lindex [[$block findNet $net_name] getSWires] 0]
   set center [expr {$core_y0 + $first_row * $row_height}]
+  set count 0
   while {[ord::microns_to_dbu $center] + $half_width < [$core yMax]} {
     set y [ord::microns_to_dbu $center]
     set x1 [expr {$y + $half_width > $keepout_y ? $keepout_x : [$core xMax]}]
+    if {$count % 2} {
+      set x1 [expr {min($x1, $macro_x - 2000)}]
+    }
     odb::dbSBox_create $wire $metal5 [$core xMin] [expr {$y - $half_width}] $x1 [expr {$y + $half_width}] STRIPE
     set center [expr {$center + 7 * $row_height}]
+    incr count
   }
 }
 

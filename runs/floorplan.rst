@@ -127,6 +127,9 @@ Fixes for run 10
   now sit at the west end of the south edge, next to the write router.
 * Global route keeps 0.45 of Metal2 and 0.35 of Metal3 in reserve instead of
   0.65 and 0.5, since the band's vertical overflow sits on Metal2.
+* Every other Metal5 strap of each rail stops at the west macro column, so
+  over the data macros, where Metal5 is the only horizontal signal layer, the
+  straps take 9.4% of it instead of 18.9%.
 * Each SRAM clock is moved once more after the tree, to the tap that corrects
   its measured lead, since run 9 left five macros between 0.42 and 0.50 ns.
 * Scan stitching moves the last flop that is not a synchronizer's first stage

@@ -18,9 +18,14 @@ run_step() {
     echo "=== $name: $(cat "build/ci/$name.status")"
 }
 
-# Function: lock, design, bench, coverage and mutants
+# Function: lock, design, bench, coverage and mutants, then the own
+# simulations and their fault runs
 function_steps() {
     run_step function signoff run signoff/lmem_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
+    run_step four_state make four-state
+    run_step four_state_fault make four-state-fault
+    run_step neighbor_reset make neighbor-reset
+    run_step neighbor_reset_fault make neighbor-reset-fault
 }
 
 # Flow through global placement, then the checks on its database
@@ -39,7 +44,8 @@ wait "$function_pid" "$flow_pid"
 
 passed=0
 failed=0
-for name in function global_place check_floorplan check_floorplan_fault early; do
+for name in function four_state four_state_fault neighbor_reset neighbor_reset_fault \
+            global_place check_floorplan check_floorplan_fault early; do
     status=$(cat "build/ci/$name.status" 2>/dev/null || echo "fail")
     echo "--- $name: $status"
     tail -n 25 "build/ci/$name.log" 2>/dev/null | sed 's/^/    /'

@@ -1795,6 +1795,17 @@ module lmem_tile_tb;
     tap_cycle(0, 0, tdo);
   endtask
 
+  task automatic tap_capture_update(bit ir);
+    bit tdo;
+    tap_cycle(1, 0, tdo);
+    if (ir)
+      tap_cycle(1, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    tap_cycle(1, 0, tdo);
+    tap_cycle(1, 0, tdo);
+    tap_cycle(0, 0, tdo);
+  endtask
+
   // Releases tap_trst_n and drives TMS through the two TCK rising edges in
   // which the TAP stays in Test-Logic-Reset. The first rising edge takes the
   // TMS set here when TCK is low, or one from tap_cycle when it is high.
@@ -3215,6 +3226,20 @@ module lmem_tile_tb;
     if (captured[13:0] !== 14'h0)
       fail($sformatf("BIST_STATUS after an IR update from Exit2 shifted %04h", captured[13:0]));
 
+    // Capture and Update with no Shift in between. BIST_CTRL loads the value
+    // it captured, and the IR loads its capture value 0101, which is BYPASS.
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(13, {19'b0, 12'h5A3, 1'b0}, captured);
+    tap_capture_update(0);
+    tap_dr(13, '0, captured);
+    if (captured[12:0] !== {12'h5A3, 1'b0})
+      fail($sformatf("BIST_CTRL holds %04h after Capture-DR and Update-DR, expected %04h", captured[12:0],
+                     {12'h5A3, 1'b0}));
+    tap_capture_update(1);
+    tap_dr(8, 32'h000000A5, captured);
+    if (captured[7:0] !== 8'h4A)
+      fail($sformatf("IR loaded from Capture-IR alone is not BYPASS (shifted %02h for A5)", captured[7:0]));
+
     // run 1: all 12 macros, with every port presented during the run
     fill_words(0, 4);
     bist_start(12'hFFF);
@@ -3408,6 +3433,26 @@ module lmem_tile_tb;
       wait_quiet();
       wait_loader_idle();
     end
+
+    // With scan_mode 1 the core reset follows rst_n directly, so the ports
+    // close as soon as it falls, before any edge of clk. scan_mode returns to
+    // 0 while rst_n is still low, once the synchronizer's output is low too.
+    wait_quiet();
+    @(negedge clk);
+    scan_mode = 1;
+    #(1.3);
+    rst_n = 0;
+    #(0.5);
+    check_forced(pe_op_stall, pe_op_blocked, pe_op_rvalid, pe_if_stall, pe_if_rvalid, pe_wb_stall, pe_wb_blocked,
+                 ldr_ready, mbx_in_ready, mbx_out_valid);
+    wait_cycles(6);
+    scan_mode = 0;
+    wait_cycles(2);
+    #(1.3);
+    rst_n = 1;
+    wait_open();
+    apb_poll_id();
+    wait_quiet();
 
     // apb_presetn alone in mid-traffic and in mid-access
     random_traffic_on();
