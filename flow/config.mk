@@ -60,7 +60,7 @@ export CORE_MARGIN = 24
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(LMEM_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LMEM_FLOW)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(LMEM_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LMEM_FLOW)/pre_global_route.tcl
 export PRE_FLOORPLAN_TCL = $(LMEM_FLOW)/size.tcl
 export POST_FLOORPLAN_TCL = $(LMEM_FLOW)/floorplan.tcl
 export TAPCELL_TCL = $(LMEM_FLOW)/rows.tcl
@@ -84,3 +84,10 @@ export POST_CTS_TCL = $(LMEM_FLOW)/cts.tcl
 export LMEM_SRAM_CLOCK_LEAD = 0.6
 export LMEM_GATE_FANOUT = 8
 export HOLD_SLACK_MARGIN = 0.05
+
+# Routing: spare groups before global routing, decap before detailed routing,
+# filler alone in what is left
+# Global routing may end with overflow, which the detailed router clears
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_DETAIL_ROUTE_TCL = $(LMEM_FLOW)/decap.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -12,13 +12,13 @@ export FLOW_VARIANT
 # Inputs of each stage, whose content decides whether it runs again
 SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS = $(addprefix flow/,size.tcl checks.tcl scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl feed_pins.tcl tracks.tcl)
-PLACE_INPUTS = $(addprefix flow/,resize.tcl repair_place.tcl scan_stitch.tcl scan_domains.tcl spares.tcl check_place.tcl fastroute.tcl)
+PLACE_INPUTS = $(addprefix flow/,resize.tcl repair_place.tcl scan_stitch.tcl scan_domains.tcl check_place.tcl fastroute.tcl)
 CTS_INPUTS = $(addprefix flow/,cts_macros.tcl clock_gates.tcl cts.tcl rebuffer.tcl)
-ROUTE_INPUTS = $(addprefix flow/,global_route.tcl decap.tcl)
+ROUTE_INPUTS = $(addprefix flow/,pre_global_route.tcl global_route.tcl spares.tcl decap.tcl)
 FINISH_INPUTS = flow/stage.sh
 
 .PHONY: synth floorplan global-place place cts route finish congestion check-floorplan check-floorplan-fault flow-early placed-picture \
-        scan-shift scan-shift-fault check-clock check-clock-fault check-ir check-ir-fault
+        scan-shift scan-shift-fault check-clock check-clock-fault check-ir check-ir-fault check-layout check-layout-fault
 
 synth:
 	$(STAGE) synth none $(SYNTH_INPUTS)
@@ -131,3 +131,31 @@ check-ir-fault:
 	fi
 	@grep '^FAIL  no ir_drop_pct figure' $(CLOCK_WORK)/ir_missing.txt
 	@echo "ir_scaled failed on both bad reports, as it must"
+
+# Decap share, spare reach and spare inputs on the routed database
+LAYOUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+check-layout:
+	LAYOUT_ODB=$(LAYOUT_ODB) openroad -exit -no_init -threads 2 scripts/check_layout
+
+# The same check on a copy without decap, and on one with a spare group
+# removed and a spare input left open, must fail on exactly those faults
+check-layout-fault:
+	@rm -rf $(FLOW_WORK)/layout_fault && mkdir -p $(FLOW_WORK)/layout_fault
+	IN_ODB=$(LAYOUT_ODB) OUT_ODB=$(FLOW_WORK)/layout_fault/no_decap.odb \
+	  openroad -exit -no_init -threads 2 tests/cases/remove_decap.tcl
+	IN_ODB=$(LAYOUT_ODB) OUT_ODB=$(FLOW_WORK)/layout_fault/no_group.odb \
+	  openroad -exit -no_init -threads 2 tests/cases/remove_spare_group.tcl
+	@for fault in no_decap no_group; do \
+	  if LAYOUT_ODB=$(FLOW_WORK)/layout_fault/$$fault.odb openroad -exit -no_init -threads 2 scripts/check_layout \
+	      > $(FLOW_WORK)/layout_fault/$$fault.txt; then \
+	    cat $(FLOW_WORK)/layout_fault/$$fault.txt; echo "check_layout passed a bad layout ($$fault)"; exit 1; \
+	  fi; \
+	done
+	@grep '^FAIL' $(FLOW_WORK)/layout_fault/no_decap.txt $(FLOW_WORK)/layout_fault/no_group.txt
+	@test "$$(grep -c '^FAIL' $(FLOW_WORK)/layout_fault/no_decap.txt)" = 1
+	@grep -q '^FAIL  decap share' $(FLOW_WORK)/layout_fault/no_decap.txt
+	@test "$$(grep -c '^FAIL' $(FLOW_WORK)/layout_fault/no_group.txt)" = 2
+	@grep -q '^FAIL  every flop within 200 um' $(FLOW_WORK)/layout_fault/no_group.txt
+	@grep -q '^FAIL  every spare input tied' $(FLOW_WORK)/layout_fault/no_group.txt
+	@echo "check_layout failed on both bad layouts, as it must"

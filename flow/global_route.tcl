@@ -1,9 +1,10 @@
 # Global routing capacity. Crowding Metal2 slows detailed routing most, so it
-# keeps the largest reserve, but the 0.65 and 0.5 first used on Metal2 and
-# Metal3 left the west band's vertical routing a third of Metal2 and it
-# overflowed (run 9). Set here rather than for placement, whose routability
-# mode would read these capacities and inflate the cells.
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# keeps the largest reserve. The 0.65, 0.5 and 0.15 first used on Metal2 to
+# Metal4 left the west band a third of Metal2 and the macros a fraction of
+# their free Metal4, and both overflowed (runs 9 and 10). Set here rather than
+# for placement, whose routability mode would read these capacities and
+# inflate the cells.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1

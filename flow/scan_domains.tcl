@@ -78,7 +78,7 @@ proc lmem_first_stage {flop domain} {
 proc lmem_scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst findITerm SCD] != "NULL"} {
+    if {[$inst findITerm SCD] != "NULL" && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }
