@@ -41,4 +41,9 @@ model:
 ci:
 	bash scripts/ci_steps.sh
 
+# The flow from a clean checkout to a filled GDS, the whole sign-off run and
+# the own checks, with a pass/fail count at the end. Hours; outside CI.
+signoff:
+	bash scripts/signoff_steps.sh
+
 include flow/flow.mk

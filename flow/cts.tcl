@@ -148,6 +148,9 @@ if {[lmem_remove_rebuffer_chains]} {
 }
 repair_timing_helper -hold
 detailed_placement
+
+# Buffers from the repairs above have no supply connection yet
+global_connect
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -108,6 +108,25 @@ def reserved_bands(die, pitch=BAND_PITCH, width=BAND_WIDTH, origin=None):
     return sorted(bands)
 
 
+def front_end_cells(layout, top):
+    """Cells placed in the top cell that draw front-end layers; fill leaves them alone."""
+    layers = [index for index in layout.layer_indexes()
+              if layout.get_info(index).layer in FRONT_END and layout.get_info(index).datatype != FILLER]
+    return [layout.cell(index) for index in top.each_child_cell()
+            if any(not layout.cell(index).bbox_per_layer(layer).empty() for layer in layers)]
+
+
+def find_macros(layout, top):
+    """Front-end cells too large for standard cells, with the GDS layers they draw."""
+    macros = []
+    for cell in front_end_cells(layout, top):
+        if cell.dbbox().area() >= MACRO_AREA:
+            layers = {layout.get_info(index).layer for index in layout.layer_indexes()
+                      if not cell.bbox_per_layer(index).empty()}
+            macros.append((cell, layers))
+    return macros
+
+
 class Tile:
     """One fill shape or a fixed group of them, on datatype 22."""
 
@@ -147,11 +166,12 @@ class Filler:
         self.keepout = db.DBox(*keepout).to_itype(self.dbu)
         self.bands = [db.DBox(die[0] - 1000, y0, die[2] + 1000, y1).to_itype(self.dbu) for y0, y1 in bands]
         self.rules = rules
+        if layout.has_cell(f"{top.name}_FILL"):
+            raise ValueError(f"{top.name} holds a cell {top.name}_FILL already, so it has been filled")
         self.container = layout.create_cell(f"{top.name}_FILL")
         top.insert(db.CellInstArray(self.container.cell_index(), db.Trans()))
         self.outline_layer = layout.layer()
         self.tiles = []
-        self.macros = []
         self.find_cells()
 
     def um(self, value):
@@ -189,21 +209,13 @@ class Filler:
         return area * self.dbu ** 2
 
     def find_cells(self):
-        """Outlines of cells with front-end layers, and the macros with the layers they draw."""
-        front_end = [index for index in self.layout.layer_indexes()
-                     if self.layout.get_info(index).layer in FRONT_END]
-        self.front_end_cells = 0
-        for index in self.top.each_child_cell():
-            cell = self.layout.cell(index)
-            if not any(not cell.bbox_per_layer(layer).empty() for layer in front_end):
-                continue
+        """Outlines of the cells with front-end layers, and the macros."""
+        cells = front_end_cells(self.layout, self.top)
+        self.front_end_cells = len(cells)
+        for cell in cells:
             cell.shapes(self.outline_layer).insert(cell.bbox())
-            self.front_end_cells += 1
-            if cell.dbbox().area() >= MACRO_AREA:
-                layers = {self.layout.get_info(layer).layer for layer in self.layout.layer_indexes()
-                          if not cell.bbox_per_layer(layer).empty()}
-                self.macros.append((cell, layers))
         self.cell_outlines = db.Region(self.top.begin_shapes_rec(self.outline_layer)).merged()
+        self.macros = find_macros(self.layout, self.top)
         self.macro_boxes = {cell.cell_index(): db.Region() for cell, layers in self.macros}
         for instance in self.top.each_inst():
             if instance.cell_index in self.macro_boxes:
@@ -228,7 +240,8 @@ class Filler:
     def roomy(region, width, height):
         """Free polygons large enough to hold a tile of this size, and the others."""
         wide = region.with_bbox_width(width, None, False)
-        return wide.with_bbox_height(height, None, False), region.with_bbox_width(width, None, True) + wide.with_bbox_height(height, None, True)
+        narrow = region.with_bbox_width(width, None, True) + wide.with_bbox_height(height, None, True)
+        return wide.with_bbox_height(height, None, False), narrow
 
     def blocked(self, obstacles, margin):
         """Union of the obstacles, each grown by its clearance less the margin
@@ -288,7 +301,8 @@ class Filler:
             area = db.Region(cell.begin_shapes_rec(fill_layer)).area() * self.dbu ** 2
             return area, gaps
 
-        # Fill as densely as allowed, then thin the pattern out to the target
+        # Fill as densely as allowed, then thin the pattern out to the target,
+        # never closer than 3% to the maximum density
         wanted = target * self.die_area - existing_area
         wanted = min(wanted, (maximum - 0.03) * self.die_area - existing_area)
         ceiling = min(DENSITY_CEILING, tiles[0].max_density(spacing))
@@ -430,14 +444,15 @@ def main():
     parser.add_argument("--die", help="die as x0,y0,x1,y1 in um")
     parser.add_argument("--keepout", type=float, default=KEEPOUT, help="side of the north-east keep-out in um")
     parser.add_argument("--band-origin", type=float, help="centre of one TopMetal2 band in um")
-    parser.add_argument("--layers", default="Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2")
+    parser.add_argument("--layers", default="Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2",
+                        help="layers to fill; Activ brings its GatPoly bars")
     args = parser.parse_args()
 
     start = time.time()
     layout = db.Layout()
     layout.read(args.input)
     if len(layout.top_cells()) != 1:
-        raise SystemExit(f"fill: {args.input} has {len(layout.top_cells())} top cells")
+        raise ValueError(f"{args.input} has {len(layout.top_cells())} top cells")
     top = layout.top_cell()
     die = die_box(layout, top, args.die, args.def_path)
     keepout = keepout_box(die, args.keepout)
@@ -450,6 +465,9 @@ def main():
     filler = Filler(layout, top, die, keepout, bands, rules)
     print(f"{filler.front_end_cells} cells with front-end layers keep Activ and GatPoly fill out of their outlines")
     layers = args.layers.split(",")
+    unknown = set(layers) - {"Activ"} - {name for name, number in METALS}
+    if unknown:
+        raise ValueError(f"no fill for {', '.join(sorted(unknown))}")
     if "Activ" in layers:
         front_end_fill(filler, rules)
     for name, number in METALS:
@@ -462,4 +480,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except (OSError, RuntimeError, ValueError) as error:
+        raise SystemExit(f"fill: {error}")

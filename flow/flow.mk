@@ -18,7 +18,7 @@ ROUTE_INPUTS = $(addprefix flow/,pre_global_route.tcl global_route.tcl spares.tc
 FINISH_INPUTS = flow/stage.sh
 
 .PHONY: synth floorplan global-place place cts route finish congestion check-floorplan check-floorplan-fault flow-early placed-picture \
-        scan-shift scan-shift-fault check-clock check-clock-fault check-ir check-ir-fault check-layout check-layout-fault
+        scan-shift scan-shift-fault check-clock check-clock-fault check-ir check-ir-fault check-layout check-layout-fault fill-gds check-fill check-fill-fault
 
 synth:
 	$(STAGE) synth none $(SYNTH_INPUTS)
@@ -159,3 +159,18 @@ check-layout-fault:
 	@grep -q '^FAIL  every flop within 200 um' $(FLOW_WORK)/layout_fault/no_group.txt
 	@grep -q '^FAIL  every spare input tied' $(FLOW_WORK)/layout_fault/no_group.txt
 	@echo "check_layout failed on both bad layouts, as it must"
+
+# Metal fill of the final GDS: every layer, TopMetal2 between the chip's bands,
+# nothing below TopMetal2 in the keep-out
+FILLED_GDS = $(FLOW_RESULTS)/6_filled.gds
+
+fill-gds:
+	echo 'read_db $(FLOW_RESULTS)/6_final.odb; write_def $(FLOW_RESULTS)/6_final.def' > $(FLOW_WORK)/write_final_def.tcl
+	openroad -exit -no_init $(FLOW_WORK)/write_final_def.tcl
+	$(PYTHON_EXE) flow/fill.py --input $(FLOW_RESULTS)/6_final.gds --output $(FILLED_GDS) --def $(FLOW_RESULTS)/6_final.def
+
+check-fill:
+	$(PYTHON_EXE) scripts/check_fill --def $(FLOW_RESULTS)/6_final.def $(FILLED_GDS)
+
+check-fill-fault:
+	$(PYTHON_EXE) scripts/check_fill --fault --work $(FLOW_WORK)/fill_fault --def $(FLOW_RESULTS)/6_final.def $(FILLED_GDS)

@@ -2,5 +2,17 @@
 # join once the tree is built so that repair and the tree builder leave them
 # alone
 source $::env(LMEM_FLOW)/global_route.tcl
+
+# Clock nets route at the default width and spacing. With the tree's
+# double-spacing rule kept, global routing of run 10 ran round after round,
+# taking the rule off a few clock nets each time to relieve the overflow.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::report "clock nets: non-default rule taken off $ndr_nets nets"
 source $::env(LMEM_FLOW)/spares.tcl
 detailed_placement

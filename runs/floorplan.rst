@@ -137,3 +137,41 @@ Fixes for run 10
   both are first stages, which a later placement could meet.
 * A tie net no longer takes its cell's name, which Yosys and Verilator reject
   in a netlist (``Failed to detect width for identifier``).
+
+Run 10
+------
+
+With those fixes the placer kept the lane logic in the west band and the bank
+ports in their channels, and left the north-east band empty (picture in the
+README). Timing closed at placement and nearly after the tree::
+
+  detailed place report_wns: wns max 0.00
+  cts, after repair: worst slack max -0.21, worst slack min 0.05, tns max -1.57
+
+Start utilization is 51.99% on the placed database (scripts/check_floorplan,
+110 passed, 0 failed). Global route of the placed database, reserves 0.45 and
+0.35 on Metal2 and Metal3::
+
+  Metal2          266091        164640           61.87%             1 /  4 / 7235
+  Metal3          581181        387549           66.68%             4 /  2 / 1515
+  Metal4          409178        199933           48.86%             1 /  7 / 15639
+  Metal5          638366        254498           39.87%             6 /  3 / 3728
+  Total          1894816       1006620           53.12%            12 / 16 / 28117
+  [INFO GRT-0018] Total wirelength: 9376250 um
+
+The overflow left is vertical, over rows 1 and 2 of the data macros, in the
+column gap and in the part of the west band beside them. Nets with pins in
+both channels and in the west band, such as the write data of a lane, take the
+straight way across rows 1 and 2 on the macros' free Metal4.
+
+The SRAM clocks after the measured correction, slow corner::
+
+  cts: g_dbank[0].u_bank_port registers 3.915 ns, macro 3.292 ns, lead 0.623 ns, from delaybuf_87_clk
+  cts: g_dbank[5].u_bank_port registers 3.957 ns, macro 3.602 ns, lead 0.355 ns, from clkbuf_leaf_138_clk
+  cts: g_dbank[7].u_bank_port registers 3.972 ns, macro 3.621 ns, lead 0.350 ns, from clkbuf_leaf_136_clk
+
+Ten macros lie between 0.51 and 0.62 ns. Banks 5 and 7, in the east column of
+rows 2 and 3, found no free tap early enough near them and stay at 0.35 ns,
+below the 0.5 ns of design review R13. Hold repair at the fast corner covers
+their inputs (hold +0.05 ns after repair), so this is a miss of the plan's
+margin, listed in ``signoff/pending``.

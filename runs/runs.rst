@@ -94,9 +94,40 @@ area over the core.
      - not routed
      - not run
      - 58.0%
+   * - 9
+     - eed7124
+     - instruction banks north and south, clock gates copied; tree and
+       repair
+     - -0.66 placed, -0.93 after the tree
+     - -5.27, -29.43
+     - +0.05
+     - 72,111 (global route)
+     - not run
+     - 55% placed, 59% after the tree
+   * - 9a
+     - eed7124 and dbc95d5
+     - as 9 with unit regions; stopped in detailed placement
+     - -2.13 after resizing
+     - -445.53
+     - not judged
+     - not routed
+     - not run
+     - not legal
+   * - 10
+     - dbc95d5
+     - as 9, mailbox next-count fix, loader corner, fewer straps over the
+       macros; tree, repair and spares
+     - 0.00 placed, -0.21 after the tree
+     - 0.00, -1.57
+     - +0.05
+     - 28,117 (global route, reserves 0.45 and 0.35)
+     - see ``route.rst``
+     - 54% placed
 
 Runs 5 and 6 were placed with 4 and 6 threads and runs 7 and 8 built the
 tree with 6 and 8 (``NUM_CORES``), so they repeat only at those counts. Runs
 1 to 4 are recorded in ``placement.rst``. Runs 5 and 6 are in
 ``power_grid.rst``, ``ties.rst`` and ``congestion.rst``, and runs 7 and 8 in
-``clock_tree.rst``.
+``clock_tree.rst``. Runs 9, 9a and 10 are in ``floorplan.rst``, and run 10's
+routing in ``route.rst``. Runs 9 and 10 were placed and built their trees with
+8 threads.

@@ -10,7 +10,18 @@ variant = "base"
 [files]
 synth = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/$final.odb"
-gds = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/6_filled.gds"
+
+# Outline fixed at RTL freeze (dbc95d5) from 52% start utilization
+[[goal]]
+figure = "die_width_um"
+min = 2169.11
+max = 2169.13
+
+[[goal]]
+figure = "die_height_um"
+min = 2014.73
+max = 2014.75
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

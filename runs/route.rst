@@ -1,0 +1,68 @@
+Routing of run 10
+=================
+
+Run 10's clock-tree database went to global routing with the spare groups
+added ahead of it (``flow/pre_global_route.tcl``) and decap set for the start
+of detailed routing (``flow/decap.tcl``). Global routing ran with 8 threads,
+reserves of 0.35, 0.3, 0.1 and 0.1 on Metal2 to Metal5, and congestion allowed.
+
+Spares and decap
+----------------
+
+::
+
+  spares: 62 groups (19 moved off macros or blockages, 19 of them dropped, 0 added for reach), 2 flops and 9 gates each
+  spares: 682 cells, 1.53% of 44699 logic instances, 248 tie cells, farthest flop 168.0 um from a group centre
+
+The 240 um grid has 81 points on this core. Nineteen fall on a macro or the
+keep-out, and each was dropped because every flop stays within reach of the
+others. On a copy of this database the decap step filled 75.0% of the free
+row space (1,233,115 um2 in 101,038 cells) and ``scripts/check_layout`` passed
+10 of 10 items.
+
+Non-default rules on the clock nets
+-----------------------------------
+
+The first attempt kept the tree's double-spacing rule on the clock nets. The
+global router then ran its 30 overflow iterations round after round, taking
+the rule off a few clock nets each time::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_2_clk_regs
+
+It was stopped after five rounds (40 minutes). The rule now comes off all 1,625
+clock nets before global routing.
+
+Global route
+------------
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          305302        179477           58.79%             1 /  4 / 5213
+  Metal3          603768        392603           65.03%             3 /  1 / 952
+  Metal4          442385        203779           46.06%             1 /  7 / 11671
+  Metal5          679620        262617           38.64%             6 /  2 / 3060
+  Total          2031075       1038476           51.13%            11 / 14 / 20896
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reserves, Metal2 to Metal5
+     - Overflow
+   * - 5 (placement only)
+     - 0.65, 0.5, 0.15, 0.15
+     - 101,299
+   * - 9 (placement only)
+     - 0.65, 0.5, 0.15, 0.15
+     - 72,111
+   * - 10 (placement only)
+     - 0.45, 0.35, 0.15, 0.15
+     - 28,117
+   * - 10 (tree, spares)
+     - 0.35, 0.3, 0.1, 0.1
+     - 20,896
+
+The overflow left is vertical, on Metal4 over rows 1 and 2 of the data macros
+and on Metal2 in the west band beside them (``runs/lmem_tile_congestion.png``
+shows run 10's placement).

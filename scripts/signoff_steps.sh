@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Sign-off steps: the flow to a filled GDS, the sign-off command, and the
+# project's own checks on the final database. Every step runs even when an
+# earlier one failed, and the last lines count them.
+set -uo pipefail
+
+results=build/flow/results/ihp-sg13g2/lmem_tile/base
+final_odb=$results/6_final.odb
+out=build/signoff/lmem_tile
+steps=build/signoff/steps
+mkdir -p "$steps"
+names=()
+
+run_step() {
+    local name="$1"
+    shift
+    names+=("$name")
+    echo "=== $name: $*"
+    if "$@" > "$steps/$name.log" 2>&1; then
+        echo "pass" > "$steps/$name.status"
+    else
+        echo "fail" > "$steps/$name.status"
+    fi
+    echo "=== $name: $(cat "$steps/$name.status")"
+}
+
+# Flow, then the sign-off command on what it built
+run_step flow make finish fill-gds
+run_step signoff signoff run signoff/lmem_tile.toml -j 4 --out "$out"
+
+# Own checks, each with the run that shows it failing on a bad input
+run_step check_floorplan make check-floorplan CHECK_ODB="$final_odb"
+run_step check_floorplan_fault make check-floorplan-fault CHECK_ODB="$final_odb"
+run_step scan_shift make scan-shift SCAN_ODB="$final_odb"
+run_step scan_shift_fault make scan-shift-fault SCAN_ODB="$final_odb"
+run_step four_state make four-state
+run_step four_state_netlist make four-state-netlist FOUR_STATE_NETLIST="$results/6_final.v"
+run_step four_state_fault make four-state-fault
+run_step neighbor_reset make neighbor-reset
+run_step neighbor_reset_fault make neighbor-reset-fault
+run_step check_layout make check-layout LAYOUT_ODB="$final_odb"
+run_step check_layout_fault make check-layout-fault LAYOUT_ODB="$final_odb"
+run_step check_clock make check-clock CLOCK_ODB="$final_odb" \
+    CLOCK_SPEF_SLOW="$out/parasitics/slow.spef" CLOCK_SPEF_FAST="$out/parasitics/fast.spef"
+run_step check_clock_fault make check-clock-fault CLOCK_ODB="$results/4_cts.odb"
+run_step check_fill make check-fill
+run_step check_fill_fault make check-fill-fault
+run_step check_ir make check-ir
+run_step check_ir_fault make check-ir-fault
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
+    status=$(cat "$steps/$name.status" 2>/dev/null || echo "fail")
+    echo "--- $name: $status"
+    tail -n 15 "$steps/$name.log" 2>/dev/null | sed 's/^/    /'
+    if [[ "$status" == pass ]]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]

@@ -10,45 +10,63 @@ the PE's four lanes. Inter-thread registers with full and empty bits and three
 over APB, and memory BIST of all twelve macros is started through an IEEE
 1149.1 TAP.
 
-![Placed tile, run 4](runs/lmem_tile_placed.png)
+![Placed tile, run 10](runs/lmem_tile_placed.png)
 
-The picture shows placement run 4: the west band with the four instruction
-banks beside their lanes, the eight data banks in two columns and four rows
-against the east edge with their two channels, and the keep-out (red) at the
+The picture shows placement run 10: the lane logic in the west band, the eight
+data banks in two columns and four rows against the east edge with their bank
+ports in the two channels, the instruction banks in the bands north and south
+of them, the loader's corner at the south-west, and the keep-out (red) at the
 north-east corner.
 
-The design is **not signed off**. It has been taken through placement and a
-first clock tree. Routing closure (global routing still overflows), setup after
-the clock tree, the GDS and the whole sign-off run are the next work.
+The design is **not signed off**. The RTL is frozen (below). The flow has run
+through the clock tree and global routing; detailed routing, the filled GDS
+and the whole sign-off run on it are the next work, and `signoff/pending`
+lists every miss known so far.
+
+## RTL freeze
+
+The RTL is frozen at commit dbc95d5. The last change (the mailbox's next-empty
+term, one gate from the link's push, same value in every state) was called for
+by run 9's worst path. Later RTL changes need a reason from a report, a review
+or a failing test. At the freeze the measured start utilization is 51.99%
+(cells after scan replacement and the macros over the core less the keep-out,
+run 10), which gives a core of 2,121.12 x 1,961.82 um and a die of
+2,169.12 x 2,014.74 um (aspect 1.08). The die outline is held as a goal in
+`signoff/lmem_tile.toml`.
 
 ## Targets and results
 
-Figures name the run that gave them: bench runs through `signoff run --only
-bench`, placement runs in `runs/runs.rst`.
+Figures name the run that gave them: bench and function runs through the
+sign-off command, flow runs in `runs/runs.rst`.
 
 | Target (block implementation specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window) |
+| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window), RTL dbc95d5 |
 | Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run |
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.333 ns | WNS -0.13 ns after placement (ideal clocks); -0.98 ns after the clock tree, open | runs 6 and 8 |
-| Hold at the fast corner | met | +0.05 ns after the clock tree and hold repair, before routing | run 8 |
-| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.54 to 0.66 ns on all twelve | run 8 |
-| Global routing overflow | none | 101,299, mostly over the data macros and in the west band; open | run 5 |
-| Start utilization | 52% | 52.00% | runs 4 and 6 |
-| Outline aspect | within 1.2:1 | core 2121.12 x 1961.82 um, 1.081 | run 6 |
-| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | run 6 |
-| Cells | about 31,000 | 29,217 logic cells after synthesis (37,415 with buffers), 40,944 standard cells placed | synthesis and run 6 |
-| Memory BIST | passes on every macro | all 12 pass on RTL; final netlist not simulated yet | bench run bist |
-| Static IR drop per rail | 1.6% at the workload's power | estimate 0.59% (VDD) and 0.67% (VSS) from the flow's own analysis at default activity, scaled to 113 mW; not the sign-off figure | run 6 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.333 ns | WNS 0.00 ns placed (ideal clocks), -0.21 ns (TNS -1.57 ns) after the clock tree and repair; not routed | run 10 |
+| Hold at the fast corner | met | +0.05 ns after the clock tree and hold repair, before routing | run 10 |
+| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.51 to 0.62 ns on ten macros, 0.35 ns on banks 5 and 7; open | run 10 |
+| Global routing overflow | none | 20,896 (reserves 0.35, 0.3, 0.1, 0.1 on Metal2 to Metal5), over rows 1 and 2 of the data macros and beside them; open | run 10 |
+| Start utilization | 52% | 51.99% | run 10 |
+| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081 | run 10 |
+| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | run 10 |
+| Cells | about 31,000 | 28,986 logic cells (sign-off size check), 37,157 with buffers | sign-off size on run 10's netlist |
+| Memory BIST | passes on every macro | all 12 pass on RTL and on the netlist after the clock tree (sign-off gatesim, 24 of 24); routed netlist not simulated yet | run 10 |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | not measured on this grid; run 6's flow estimate was 0.59% and 0.67% | run 6 |
 | Antenna, density fill, DRC, LVS | clean | not run | |
-| Decap | 70% of free row space | not inserted yet | |
-| Spare cells | about 1.5%, every flop within 200 um | not inserted yet | |
-| Mutants | 26 of 30 over all, 14 of 20 control | 30 of 30, 20 of 20 | function run of RTL eed7124 with bench 6408c68 |
-| Coverage of lines and branches | 90% | passes | the same function run |
+| Decap | 70% of free row space | 75.0% by the decap step's own count; not yet on a routed database | run 10 |
+| Spare cells | about 1.5%, every flop within 200 um | 1.53% (682 cells in 62 groups), farthest flop 168 um | run 10 |
+| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the netlist after the clock tree | run 10 |
+| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | run 10 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | function run on RTL dbc95d5 |
+| Coverage of lines and branches | 90% | 100% (763 of 763), 100% (348 of 348) | the same function run |
 
-`ITR_DEPTH` is 8: the tile comes to 29,217 logic cells at 8 entries a thread,
-the nearest to 31,000 of the legal values 4 to 8 (a quick mapping gave 22,812
-cells at 8 and 19,268 at 4 before the flow's synthesis settings).
+`ITR_DEPTH` is 8: the tile comes to about 29,000 logic cells at 8 entries a
+thread, the nearest to 31,000 of the legal values 4 to 8 (a quick mapping gave
+22,812 cells at 8 and 19,268 at 4 before the flow's synthesis settings).
+
+The block is flat: `lmem_tile` is the only level, so there is no hierarchy to
+time flat and no partition views to balance against a top.
 
 ## Layout of the repository
 
@@ -57,8 +75,8 @@ cells at 8 and 19,268 at 4 before the flow's synthesis settings).
 | `rtl/` | SystemVerilog, one module per file, top `lmem_tile` |
 | `tb/`, `model/` | self-checking testbench and its reference model; `model/murphi` holds the protocol models |
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`), ports and scan ports |
-| `flow/` | ORFS configuration and the block's own Tcl: floorplan, pins, keep-out, grid, scan, placement, clock tree |
-| `scripts/` | the floorplan and scan target check, CI steps |
+| `flow/` | ORFS configuration and the block's own Tcl: floorplan, pins, keep-out, grid, scan, placement, clock gates and tree, spares, decap, routing, metal fill; `flow/stage.sh` runs a stage again when its inputs' content changes |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state, neighbor reset, layout, clock arrival, fill, IR at 1.25 times), CI and sign-off steps |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout picture |
@@ -70,13 +88,21 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs `signoff run signoff/lmem_tile.toml --only lock,design,bench,coverage,mutants`
-beside the flow through global placement (`make global-place`), then the floorplan
-and scan target check on that database (`make check-floorplan`), the same check on
-a deliberately bad database (`make check-floorplan-fault`, which passes only when
-the check fails), and `signoff run --early` on the placed database. It ends with a
-line `N passed, N failed`. On a clean clone it took about 24 minutes (5 passed,
-0 failed).
+It runs `signoff run signoff/lmem_tile.toml --only lock,design,bench,coverage,mutants`,
+then the four-state and two-tile neighbor-reset simulations with their fault
+runs, beside the flow through global placement (`make global-place`), the
+floorplan and scan target check on that database (`make check-floorplan`), the
+same check on a deliberately bad database (`make check-floorplan-fault`, which
+passes only when the check fails), and `signoff run --early` on the placed
+database. It ends with a line `N passed, N failed`. On a clean clone the
+earlier five steps took about 24 minutes; the four simulations add about 70
+seconds.
+
+`make signoff` rebuilds the flow from a clean checkout to a filled GDS, runs
+the whole `signoff run signoff/lmem_tile.toml` and then every own check of
+`scripts/` on the final database, each beside the run that shows it failing on
+a bad input. It takes hours and runs outside CI; its misses go to
+`signoff/pending`.
 
 Other targets:
 
@@ -85,7 +111,10 @@ Other targets:
 | `make bench` | lock, design and the twelve bench runs through the sign-off command |
 | `make function` | bench, coverage and mutants |
 | `make model` | the Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts` | the flow stage by stage, into `build/flow` |
+| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make route`, `make finish` | the flow stage by stage, into `build/flow` |
+| `make signoff` | the whole flow, the sign-off command and the own checks |
+| `make four-state`, `make neighbor-reset` | the four-state and two-tile simulations (`-fault` targets: on bad inputs) |
+| `make scan-shift`, `make check-layout`, `make check-clock`, `make check-ir` | scan shift, decap and spares, clock arrival, IR at 1.25 times (`-fault` targets: on bad inputs) |
 | `make congestion` | global routing of the placed database and its congestion picture |
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make placed-picture` | the layout picture in `runs/` |
