@@ -53,9 +53,10 @@ Placement and pins
 The PE's fetch, operand and writeback ports are on the west edge in lane order,
 lane 0 at the south end. Each mailbox link sits on the edge facing its
 neighbor, and the loader, APB, TAP, scan, ``clk`` and ``rst_n`` ports are on
-the south edge. The Specification of the local memory tile (Floorplan) gives the
-pin sides in full. The die is about 2,161 x 1,967 um until the floorplan run
-fixes the outline at RTL freeze, and the LEF abstract gives every pin position.
+the south edge, with the loader's ports at its west end. The Specification of
+the local memory tile (Floorplan) gives the pin sides in full. The outline was
+fixed at RTL freeze: the die is 2,169.12 x 2,014.74 um, and the LEF abstract
+gives every pin position.
 
 The second row of tiles is placed mirrored about X. Its pins keep their edges
 in the tile's own frame, so in chip coordinates its north edge faces south and
@@ -73,8 +74,9 @@ Mailbox links
 Each tile has a north, an east and a west link, numbered 0, 1 and 2 in
 addresses and registers. Because the second row is mirrored, the north links of
 the two rows face each other. An east link meets the west link of the next tile
-to the east across that tile's PE. The north link sits in the middle of the
-north edge, so the north links of two facing tiles line up. The east link sits
+to the east across that tile's PE. The north link sits on the north edge
+between the north instruction banks and the keep-out, at the same x in every
+tile, so the north links of two facing tiles line up. The east link sits
 on the east edge south of the macro block, while the west link is at the north
 end of the west edge, so a link between two tiles in one row runs across the
 PE from the south part of one tile's east edge to the north end of its
@@ -122,7 +124,7 @@ Power
 The chip grid feeds each rail through six via arrays that land on twelve
 TopMetal1 pins of the tile. They sit at x = W/6, W/2 and 5W/6 on both the north
 and the south edge, where W is the die width, with VDD and VSS side by side.
-For W = 2,161 um that is about 360, 1,081 and 1,801 um. The twelve pins are the
+For W = 2,169.12 um that is about 362, 1,085 and 1,808 um. The twelve pins are the
 sources that the tile's IR sign-off uses.
 
 TopMetal2 belongs to the chip grid. The tile keeps 12 um bands clear for the
