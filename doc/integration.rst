@@ -131,7 +131,14 @@ TopMetal2 belongs to the chip grid. The tile keeps 12 um bands clear for the
 chip's east-west straps, one every 100 um and one over each row of feed points,
 and the tile's GDS holds TopMetal2 fill between those bands only, which the
 TopMetal2 density rule needs. The chip's TopMetal2 must therefore stay inside
-the bands over the tile.
+the bands over the tile. In the tile's frame the two feed-row bands run along
+the south and north edges (y 0 to 12 um and H - 12 to H), and the others are
+centred at y = H/2 + 50 + 100k um, which is 57.37 + 100k for H = 2,014.74 um.
+That set is symmetric about the middle, so a mirrored tile has the same bands.
+H is not a multiple of 100 um, so one 100 um strap grid over two abutted rows
+of tiles matches the bands only if the row pitch is set to a multiple of
+100 um; ``flow/fill.py --band-origin`` moves the bands if the chip fixes
+another origin.
 
 The static IR limit is 2% per rail at 1.25 times the power of the sustained
 workload, or 1.6% at the workload's own power. The chip grid's drop and the

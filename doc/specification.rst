@@ -572,7 +572,8 @@ Placement
   south. Rows 0 and 1 face channel A and rows 2 and 3 face channel B.
 - Each channel is at least 140 um high and holds the bank ports of its four
   macros, so every capture register is within 100 um of its read data pins.
-  Rows 1 and 2 stand back to back.
+  Rows 1 and 2 stand back to back, 2 um apart, since abutted macros break
+  the Metal2 and NWell spacing rules at their edges.
 - The floorplan uses 150 um channels and a 50 um column gap, a little above
   the minimums. The macro block is then 4 x 219.77 + 2 x 150 = 1,179 um high,
   which leaves bands of about 390 um north and south of it. These hold the

@@ -301,17 +301,24 @@ class Filler:
             area = db.Region(cell.begin_shapes_rec(fill_layer)).area() * self.dbu ** 2
             return area, gaps
 
-        # Fill as densely as allowed, then thin the pattern out to the target,
-        # never closer than 3% to the maximum density
+        # Fill as densely as allowed, then thin the pattern out to the target.
+        # The pattern keeps a floor density for uniformity, unless that would
+        # take the layer within 3% of its maximum density.
         wanted = target * self.die_area - existing_area
-        wanted = min(wanted, (maximum - 0.03) * self.die_area - existing_area)
-        ceiling = min(DENSITY_CEILING, tiles[0].max_density(spacing))
-        density = ceiling
+        room = (maximum - 0.03) * self.die_area - existing_area
+        if room <= 0:
+            print(f"{name:10s} existing {100 * existing_area / self.die_area:5.1f}%, too close to the maximum for fill")
+            return cell
+        density = min(DENSITY_CEILING, tiles[0].max_density(spacing))
         area, gaps = run(density)
         for _ in range(2):
-            if area <= wanted or density <= DENSITY_FLOOR:
+            if area <= wanted and area <= room:
                 break
-            density = max(DENSITY_FLOOR, density * max(wanted, 0.0) / area)
+            thinner = max(density * min(max(wanted, 0.0), room) / area,
+                          min(DENSITY_FLOOR, density * room / area))
+            if thinner >= density:
+                break
+            density = thinner
             area, gaps = run(density)
 
         # Tiles are aligned to each free polygon, whose corners lie on the 5 nm
@@ -330,9 +337,9 @@ class Filler:
             area = db.Region(cell.begin_shapes_rec(fill_layer)).area() * self.dbu ** 2
             print(f"{name}: dropped {len(off_grid)} tiles or arrays off the 5 nm grid")
         count = db.Region(cell.begin_shapes_rec(fill_layer)).count()
-        total = (existing_area + area) / self.die_area
-        print(f"{name:10s} existing {100 * existing_area / self.die_area:5.1f}%  fill {100 * area / self.die_area:5.1f}%"
-              f"  total {100 * total:5.1f}%  target {100 * target:4.1f}%  pattern {100 * density:4.1f}%"
+        existing, added = existing_area / self.die_area, area / self.die_area
+        print(f"{name:10s} existing {100 * existing:5.1f}%  fill {100 * added:5.1f}%"
+              f"  total {100 * (existing + added):5.1f}%  target {100 * target:4.1f}%  pattern {100 * density:4.1f}%"
               f"  gaps {'/'.join(f'{gap:.2f}' for gap in gaps)} um  tiles {count}  {time.time() - start:.0f} s")
         sys.stdout.flush()
         return cell
@@ -393,8 +400,7 @@ def front_end_fill(filler, rules):
 
 
 def metal_fill(filler, rules, name, layer):
-    top_metal = layer in (TOPMETAL1, TOPMETAL2)
-    if top_metal:
+    if layer in (TOPMETAL1, TOPMETAL2):
         prefix = "TM1" if layer == TOPMETAL1 else "TM2"
         large, small = rules[f"{prefix}Fil_a1"], rules[f"{prefix}Fil_a"]
         sizes = [(large, large), (small, large), (small, small)]
@@ -414,6 +420,7 @@ def metal_fill(filler, rules, name, layer):
         width, height = (along, across) if horizontal else (across, along)
         tiles.append(Tile(filler.layout, f"{filler.top.name}_FILL_{name.upper()}_{width:g}x{height:g}",
                           [(layer, (0, 0, width, height))], layer, filler.outline_layer))
+
     # Metal1 inside the rows belongs to the cells, and the slivers between its
     # shapes would take long to fill for little density, so Metal1 fill stays
     # out of the cells as Activ fill does

@@ -32,20 +32,23 @@ if {[dict size $data_macros] != 8 || [dict size $fetch_macros] != 4} {
 
 # Data banks: two columns flush with the east edge, four rows centred north
 # to south. Rows 0 and 2 are mirrored so that each pair of rows faces one
-# channel with its pins, and rows 1 and 2 stand back to back.
+# channel with its pins, and rows 1 and 2 stand back to back. Abutted, their
+# edge shapes break Metal2 and NWell spacing (M2.b, NW.b), so a small gap
+# stays between them.
 set data_master [[dict get $data_macros 0] getMaster]
 set data_width [ord::dbu_to_microns [$data_master getWidth]]
 set data_height [ord::dbu_to_microns [$data_master getHeight]]
 set channel $::env(LMEM_CHANNEL)
-set block_height [expr {4 * $data_height + 2 * $channel}]
+set row_gap $::env(LMEM_ROW_GAP)
+set block_height [expr {4 * $data_height + 2 * $channel + $row_gap}]
 set block_y0 [snap [expr {$core_y0 + ($core_height - $block_height) / 2}] 0.42]
 set east_x [expr {$core_x1 - $data_width}]
 set west_x [expr {$east_x - $::env(LMEM_COLUMN_GAP) - $data_width}]
 set row_y [list \
   $block_y0 \
   [expr {$block_y0 + $data_height + $channel}] \
-  [expr {$block_y0 + 2 * $data_height + $channel}] \
-  [expr {$block_y0 + 3 * $data_height + 2 * $channel}]]
+  [expr {$block_y0 + 2 * $data_height + $channel + $row_gap}] \
+  [expr {$block_y0 + 3 * $data_height + 2 * $channel + $row_gap}]]
 set row_orient {MX R0 MX R0}
 dict for {bank inst} $data_macros {
   set row [expr {$bank / 2}]

@@ -66,3 +66,38 @@ Global route
 The overflow left is vertical, on Metal4 over rows 1 and 2 of the data macros
 and on Metal2 in the west band beside them (``runs/lmem_tile_congestion.png``
 shows run 10's placement).
+
+Global route stage of the flow
+------------------------------
+
+The flow's global-route stage was run twice on this database, and neither
+reached detailed routing.
+
+* With repair at global route (the flow's default), the incremental route
+  after ``repair_design`` had not ended 25 minutes after the first route, and
+  the run was stopped.
+* Without it (run 10b, ``SKIP_INCREMENTAL_REPAIR`` and the antenna repair of
+  this stage left out, 6 threads), the first route ended as above in 25
+  minutes, and the incremental route around the power recovery step stopped
+  the stage, since the flow passes ``-allow_congestion`` only to the first
+  route::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+So the flow's global-route stage needs a route with no overflow, and no
+detailed routing was run in this session.
+
+Why Metal4 overflows over the macros
+------------------------------------
+
+The data macro's LEF blocks 46% of Metal4 with obstructions, and its Metal4
+supply pins cover most of the rest: across the middle of the macro 95.1% of
+the width is Metal4, and no gap between shapes is wide enough for a track. So
+nothing crosses a data macro north to south, and every vertical connection
+between channel A and channel B goes round through the 50 um column gap or
+the west band. Run 10's clock-tree database has 215 nets with cells in both
+channels, 182 of them driven by the resizer's buffers (fan-out trees of lane
+write data, addresses and BIST patterns that feed banks in both channels).
+Those are the vertical overflow in the column gap and in the band beside rows
+1 and 2.
