@@ -3,8 +3,8 @@ Design review of the local memory tile
 
 The tile's specification was reviewed before design work by working concrete
 cases through it. Findings R1 to R15 come from that review and S1 to S6 from a
-second reading of the specification. L1 and L2 come from the first global
-route and clock tree runs, and their fixes changed the floorplan and the clock
+second reading of the specification. L1 to L3 come from the first global
+route, clock tree and fill runs, and their fixes changed the floorplan and the clock
 structure, so they were worked through the same way. Every fix is now part of the Specification
 of the local memory tile and the Interface of the local memory tile. A critical
 finding loses data or deadlocks, a major one breaks a rule or a target in some
@@ -205,6 +205,14 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        more than 8 registers, which the IHP fanout limit lets one gate drive
        with no buffer.
      - sign-off timing, setup in every mode
+     - open
+
+   * - L3
+     - Data macro rows 1 and 2 abutted, and the kit's DRC on a test GDS gave
+       Metal2 and NWell spacing errors (M2.b, NW.b) along the shared edge.
+     - major
+     - Rows 1 and 2 stand 2 um apart.
+     - sign-off drc on the filled GDS, floorplan check
      - open
 
 "passes" means that every covering bench run passes through the sign-off bench

@@ -101,3 +101,46 @@ channels, 182 of them driven by the resizer's buffers (fan-out trees of lane
 write data, addresses and BIST patterns that feed banks in both channels).
 Those are the vertical overflow in the column gap and in the band beside rows
 1 and 2.
+
+A wider column gap (run 11)
+---------------------------
+
+Since nothing crosses a data macro north to south, run 11 tried a 120 um
+column gap with a 630 um west band, which keeps the outline (placed with 8
+threads, no other change). Both placements were routed globally by
+``flow/congestion.tcl`` with the reserves 0.35, 0.3, 0.1 and 0.1 and no clock
+tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Metal2
+     - Metal4
+     - Total overflow
+     - Wirelength (m)
+   * - run 10 (50 um gap, 700 um band)
+     - 3,921
+     - 6,604
+     - 12,902
+     - 8.75
+   * - run 11 (120 um gap, 630 um band)
+     - 3,640
+     - 7,023
+     - 13,618
+     - 9.57
+
+The wider gap took little off the gap's own overflow and the narrower band
+lost more, so run 11 was dropped and the floorplan keeps 50 um and 700 um.
+The tree and the spares add about 8,000 to run 10's figure (20,896 above).
+
+Open
+----
+
+The flow's global-route stage cannot reach detailed routing until global
+routing ends with no overflow. What is left is about 13,000 before the tree,
+most of it vertical beside and between macro rows 1 and 2. Two directions
+follow from the diagnosis above and were not tried in this session: fewer
+nets that need both channels (the resizer's buffer trees for lane write data,
+addresses and BIST patterns, which could branch per channel in the west band),
+and a channel or gap that lets vertical routes pass between rows 1 and 2.

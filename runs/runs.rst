@@ -123,11 +123,31 @@ area over the core.
      - 28,117 (global route, reserves 0.45 and 0.35)
      - see ``route.rst``
      - 54% placed
+   * - 10b
+     - dbc95d5
+     - run 10's tree to global route without repair at that stage; stopped by
+       the flow on overflow (GRT-0116)
+     - not judged
+     - not judged
+     - not judged
+     - 20,896 (global route, tree and spares, reserves 0.35 to 0.1)
+     - not run
+     - as 10
+   * - 11
+     - dbc95d5
+     - as 10 with a 120 um column gap and a 630 um west band; global route of
+       the placement
+     - 0.00 after resizing
+     - 0.00
+     - not judged
+     - 13,618 (against 12,902 for run 10's placement, same reserves)
+     - not run
+     - 54%
 
 Runs 5 and 6 were placed with 4 and 6 threads and runs 7 and 8 built the
 tree with 6 and 8 (``NUM_CORES``), so they repeat only at those counts. Runs
 1 to 4 are recorded in ``placement.rst``. Runs 5 and 6 are in
 ``power_grid.rst``, ``ties.rst`` and ``congestion.rst``, and runs 7 and 8 in
-``clock_tree.rst``. Runs 9, 9a and 10 are in ``floorplan.rst``, and run 10's
-routing in ``route.rst``. Runs 9 and 10 were placed and built their trees with
+``clock_tree.rst``. Runs 9, 9a and 10 are in ``floorplan.rst``, and runs 10b and 11 with run
+10's routing in ``route.rst``. Runs 9 and 10 were placed and built their trees with
 8 threads.

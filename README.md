@@ -19,9 +19,12 @@ of them, the loader's corner at the south-west, and the keep-out (red) at the
 north-east corner.
 
 The design is **not signed off**. The RTL is frozen (below). The flow has run
-through the clock tree and global routing; detailed routing, the filled GDS
-and the whole sign-off run on it are the next work, and `signoff/pending`
-lists every miss known so far.
+through the clock tree to global routing, which still overflows, so the flow
+stops before detailed routing. Routing closure, the filled GDS and the whole
+sign-off run on it are the next work, and `signoff/pending` lists every miss
+known so far. `runs/route.rst` gives the diagnosis: no route crosses a data
+macro north to south, because the macros' Metal4 supply pins cover 95% of
+the layer.
 
 ## RTL freeze
 
@@ -46,7 +49,7 @@ sign-off command, flow runs in `runs/runs.rst`.
 | Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.333 ns | WNS 0.00 ns placed (ideal clocks), -0.21 ns (TNS -1.57 ns) after the clock tree and repair; not routed | run 10 |
 | Hold at the fast corner | met | +0.05 ns after the clock tree and hold repair, before routing | run 10 |
 | SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.51 to 0.62 ns on ten macros, 0.35 ns on banks 5 and 7; open | run 10 |
-| Global routing overflow | none | 20,896 (reserves 0.35, 0.3, 0.1, 0.1 on Metal2 to Metal5), over rows 1 and 2 of the data macros and beside them; open | run 10 |
+| Global routing overflow | none | 12,902 on the placement, 20,896 with the clock tree and spares (reserves 0.35, 0.3, 0.1, 0.1 on Metal2 to Metal5), vertical, beside and between data macro rows 1 and 2; open | runs 10 and 10b |
 | Start utilization | 52% | 51.99% | run 10 |
 | Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081 | run 10 |
 | Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | run 10 |
