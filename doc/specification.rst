@@ -748,9 +748,10 @@ Scan is full scan. Every flop is a scan flop, and every clock gate is an
 reset synchronizers are bypassed. There are 8 chains, chains 0 to 5 on ``clk``,
 chain 6 on ``apb_pclk`` and chain 7 on ``tap_tck``, so no chain crosses a
 domain. The TAP's falling-edge flops go first in chain 7. The six core chains
-hold about 900 flops each (an estimate), and their lengths come from the scan
-insertion run in ``runs/``. The macros are not on any chain and are covered by
-BIST.
+hold 1,157 or 1,158 flops each, chain 6 holds 48 and chain 7 holds 102, one of
+them on the falling edge (``make scan-shift`` on run 10's clock-tree
+database, every chain shifting in exactly its length). The spare groups' flops are on no chain. The macros are not on any
+chain and are covered by BIST.
 
 Verification
 ------------
