@@ -48,7 +48,7 @@ sign-off command, flow runs in `runs/runs.rst`.
 | Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run |
 | Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.333 ns | WNS 0.00 ns placed (ideal clocks), -0.21 ns (TNS -1.57 ns) after the clock tree and repair; not routed | run 10 |
 | Hold at the fast corner | met | +0.05 ns after the clock tree and hold repair, before routing | run 10 |
-| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.51 to 0.62 ns on ten macros, 0.35 ns on banks 5 and 7; open | run 10 |
+| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.513 to 0.593 ns on nine macros; 0.484, 0.340 and 0.336 ns on banks 3, 5 and 7 (scripts/check_clock, slow corner); open | run 10 |
 | Global routing overflow | none | 12,902 on the placement, 20,896 with the clock tree and spares (reserves 0.35, 0.3, 0.1, 0.1 on Metal2 to Metal5), vertical, beside and between data macro rows 1 and 2; open | runs 10 and 10b |
 | Start utilization | 52% | 51.99% | run 10 |
 | Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081 | run 10 |
