@@ -3,7 +3,7 @@ Design review of the local memory tile
 
 The tile's specification was reviewed before design work by working concrete
 cases through it. Findings R1 to R15 come from that review and S1 to S6 from a
-second reading of the specification. L1 to L3 come from the first global
+second reading of the specification. L1 to L4 come from the first global
 route, clock tree and fill runs, and their fixes changed the floorplan and the clock
 structure, so they were worked through the same way. Every fix is now part of the Specification
 of the local memory tile and the Interface of the local memory tile. A critical
@@ -213,6 +213,19 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - major
      - Rows 1 and 2 stand 2 um apart.
      - sign-off drc on the filled GDS, floorplan check
+     - open
+   * - L4
+     - Each Metal1 rail met each TopMetal1 strap in a via stack as wide as the
+       strap (10.3 um), through Metal2 to Metal5. On every rail, those stacks
+       closed Metal2 and Metal4 to vertical signals under 40% of the
+       standard-cell area, and global route of run 10's placement overflowed
+       by 12,902, mostly vertically in the west band and over macro rows 1
+       and 2.
+     - major
+     - The stacks take two cuts a layer (``add_pdn_connect -max_columns 2``),
+       about 0.7 um across.
+     - global route of run 12's placement (no overflow), sign-off grid and
+       IR drop
      - open
 
 "passes" means that every covering bench run passes through the sign-off bench

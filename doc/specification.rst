@@ -699,7 +699,12 @@ comes from the workload run's activity at sign-off.
 
 The grid has these layers.
 
-- Metal1 rails along the cell rows.
+- Metal1 rails along the cell rows, each joined to every TopMetal1 strap of
+  its net by a via stack of two cuts a layer, about 0.7 um across. A stack as
+  wide as the strap would close Metal2 and Metal4 to vertical signals under
+  40% of the cell area (design review L4). The cells draw about 33 mA through
+  some 13,000 stacks, a few microamperes each, far under the kit's 0.4 mA a
+  cut.
 - Metal5 horizontal straps, which also cross the macros' Metal4 supply pins.
   ``VDDARRAY!`` of every macro joins ``VDD``.
 - TopMetal1 vertical straps.

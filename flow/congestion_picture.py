@@ -42,9 +42,14 @@ if section:
         canvas.shapes(layers["blockage"]).insert(pya.Box(int(x0), int(y0), int(x1), int(y1)))
 
 # Overflowed gcells, by direction
+# The router writes no report when no gcell overflows; the caller removes
+# the old one before the route, so a missing report means none overflowed
 scale = 1 / design.dbu
 kind = "horizontal"
-for line in open(os.environ["REPORT"]):
+report_lines = open(os.environ["REPORT"]) if os.path.exists(os.environ["REPORT"]) else []
+if not report_lines:
+    print("congestion picture: no report, no overflowed gcell drawn")
+for line in report_lines:
     if line.startswith("violation type"):
         kind = "vertical" if "Vertical" in line else "horizontal"
     found = re.search(r"bbox = \(\s*([\d.]+),\s*([\d.]+)\) - \(\s*([\d.]+),\s*([\d.]+)\)", line)

@@ -114,22 +114,34 @@ detailed_placement
 estimate_parasitics -placement
 
 # The buffer's delay and the wire to the macro differ from the guess, by up
-# to 0.16 ns in run 9, so each macro is moved once to the tap that corrects
-# its measured lead
-foreach entry $srams {
-  lassign $entry prefix mean sram_pin buffer pin_x pin_y
-  set error [expr {$mean - [arrival [get_pins $sram_pin]] - $lead}]
-  if {abs($error) < 0.03} {
-    continue
+# to 0.16 ns in run 9, and a move changes the load of both taps, so each
+# macro moves to the tap that corrects its measured lead, up to three times.
+# Run 10 moved each once and left banks 3, 5 and 7 at 0.34 to 0.48 ns.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved 0
+  foreach entry $srams {
+    lassign $entry prefix mean sram_pin buffer pin_x pin_y
+    set error [expr {$mean - [arrival [get_pins $sram_pin]] - $lead}]
+    if {abs($error) < 0.03} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set old_net [$input getNet]
+    set old_tap [get_pins [[[$old_net getFirstOutput] getInst] getName]/X]
+    set target [expr {[arrival $old_tap] + $error}]
+    $input disconnect
+    set best [lmem_best_tap $taps $target $pin_x $pin_y]
+    $input connect [$best getNet]
+    if {[$best getNet] != $old_net} {
+      incr moved
+    }
   }
-  set input [$buffer findITerm A]
-  set old_tap [get_pins [[[[$input getNet] getFirstOutput] getInst] getName]/X]
-  set target [expr {[arrival $old_tap] + $error}]
-  $input disconnect
-  set best [lmem_best_tap $taps $target $pin_x $pin_y]
-  $input connect [$best getNet]
+  estimate_parasitics -placement
+  utl::report "cts: SRAM lead pass $pass moved $moved macros"
+  if {!$moved} {
+    break
+  }
 }
-estimate_parasitics -placement
 
 foreach entry $srams {
   lassign $entry prefix mean sram_pin buffer

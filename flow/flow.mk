@@ -44,6 +44,7 @@ finish: route
 
 # Global route of the placed database and a picture of its overflow
 congestion:
+	rm -f $(FLOW_WORK)/congestion.rpt
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_SDC=$(FLOW_RESULTS)/3_place.sdc CONGESTION_REPORT=$(FLOW_WORK)/congestion.rpt \
 	  openroad -exit -no_init -threads 4 flow/congestion.tcl > $(FLOW_WORK)/congestion.log
 	grep -A12 'Final congestion report' $(FLOW_WORK)/congestion.log

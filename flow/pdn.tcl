@@ -34,7 +34,15 @@ add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 8.0 -spacings 2.0 -co
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing \
   -pitch $strap_pitch -offset $top_offset -starts_with POWER -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail meets a TopMetal1 strap in a via stack through Metal2 to Metal5.
+# As wide as the strap (10.3 um), those stacks stood on every rail and closed
+# Metal2 and Metal4 to vertical signals under 40% of the standard-cell area,
+# which was most of the vertical overflow of runs 9 to 11 in the west band.
+# Two cuts a layer serve a rail: the cells draw about 33 mA (40 mW at the
+# typical corner, see the specification's power section) through some 13,000
+# stacks, a few microamperes each, against 0.4 mA a cut (the kit's DC limit),
+# so the 20 ohm cuts add well under a millivolt.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 pdngen
 

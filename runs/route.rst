@@ -134,13 +134,60 @@ The wider gap took little off the gap's own overflow and the narrower band
 lost more, so run 11 was dropped and the floorplan keeps 50 um and 700 um.
 The tree and the spares add about 8,000 to run 10's figure (20,896 above).
 
-Open
-----
+Via stacks under the TopMetal1 straps (run 12)
+----------------------------------------------
 
-The flow's global-route stage cannot reach detailed routing until global
-routing ends with no overflow. What is left is about 13,000 before the tree,
-most of it vertical beside and between macro rows 1 and 2. Two directions
-follow from the diagnosis above and were not tried in this session: fewer
-nets that need both channels (the resizer's buffer trees for lane write data,
-addresses and BIST patterns, which could branch per channel in the west band),
-and a channel or gap that lets vertical routes pass between rows 1 and 2.
+The overflow of run 10 lay where the TopMetal1 straps cross the cell rows.
+Each rail met each strap in a via stack through Metal2 to Metal5 as wide as
+the strap, 10.13 um on Metal2 to Metal4, on every rail: 13,418 stacks in the
+floorplan before this change (``via1_2_10330_440_1_25``, 25 cuts a layer). A vertical track
+under a strap meets such a stack every 3.78 um, so Metal2 and Metal4 were
+closed to vertical signals under both straps of every pair, 20.7 um of each
+51.6 um pitch, or 40% of the cell area. The global router derates the layers
+by those shapes, and the west band, which carries most of the north-south
+wiring, overflowed first.
+
+Run 12 gives the stacks two cuts a layer (``add_pdn_connect -max_columns 2``
+in ``flow/pdn.tcl``), about 0.7 um across, and changes nothing else. The
+cells draw about 33 mA through the stacks, a few microamperes each, against
+the kit's 0.4 mA a cut. Placed and routed globally as before (8 threads,
+reserves 0.35, 0.3, 0.1 and 0.1, ``make congestion``)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          476227        184366           38.71%             0 /  0 /  0
+  Metal3          604466        283843           46.96%             0 /  0 /  0
+  Metal4          685245        158027           23.06%             0 /  0 /  0
+  Metal5          688119        159703           23.21%             0 /  0 /  0
+  Total          2454057        785939           32.03%             0 /  0 /  0
+  Total wirelength: 6766243 um
+
+Against run 10's placement, Metal2's resource rose from 305,302 to 476,227
+and Metal4's from 442,385 to 685,245, the overflow fell from 12,902 to 0 and
+the wirelength from 8.75 m to 6.77 m. The route took 7 minutes (25 before).
+
+The flow's global-route stage
+-----------------------------
+
+Run 12 went on through the tree (WNS -0.02 ns, hold +0.05 ns after repair,
+placement parasitics) to the flow's global-route stage, with the spares and no
+non-default rule on the clock nets. Its first route ended with 3 of overflow
+on Metal5, in the channels beside the column gap, and the route after timing
+repair stopped on it (GRT-0232).
+
+Run 12a takes run 12's clock-tree database with the reserves on Metal3 and
+Metal5 lowered to 0.25 and 0.05 (6 threads). Its first route ended with no
+overflow, and so did the flow's routes after design repair, timing repair and
+antenna repair (one diode)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          476227        191906           40.30%             0 /  0 /  0
+  Metal3          659039        309135           46.91%             0 /  0 /  0
+  Metal4          685245        169604           24.75%             0 /  0 /  0
+  Metal5          737757        170683           23.14%             0 /  0 /  0
+  Total          2558268        841328           32.89%             0 /  0 /  0
+  Total wirelength: 7276492 um
+
+The stage took 12.8 minutes. Setup at the slow corner with global-route
+parasitics was -0.19 ns (TNS -1.21 ns) at its end; the worst path runs from a
+bank port's hit flag in channel A to the return multiplexer in the west band
+through a ``sg13g2_buf_1`` that drives 0.50 pF (slew 3.12 ns).

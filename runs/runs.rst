@@ -143,11 +143,34 @@ area over the core.
      - 13,618 (against 12,902 for run 10's placement, same reserves)
      - not run
      - 54%
+   * - 12
+     - dbc95d5
+     - as 10 with via stacks of two cuts a layer under the TopMetal1 straps;
+       tree and repair, flow's global route (reserves 0.35 to 0.1) stopped on
+       3 of overflow (GRT-0232)
+     - +0.03 placed, -0.02 after the tree
+     - 0.00, -0.02
+     - +0.05
+     - 0 (global route of the placement), 3 (flow's first route with tree
+       and spares)
+     - not run
+     - 54% placed
+   * - 12a
+     - dbc95d5
+     - run 12's tree; reserves 0.35, 0.25, 0.1 and 0.05; flow's global route
+       with repair
+     - -0.19 at global route
+     - -1.21
+     - +0.044 (repair margin 0.05 missed by 0.006)
+     - 0 (global route, tree and spares)
+     - see ``route.rst``
+     - 54% placed
 
 Runs 5 and 6 were placed with 4 and 6 threads and runs 7 and 8 built the
 tree with 6 and 8 (``NUM_CORES``), so they repeat only at those counts. Runs
 1 to 4 are recorded in ``placement.rst``. Runs 5 and 6 are in
 ``power_grid.rst``, ``ties.rst`` and ``congestion.rst``, and runs 7 and 8 in
-``clock_tree.rst``. Runs 9, 9a and 10 are in ``floorplan.rst``, and runs 10b and 11 with run
-10's routing in ``route.rst``. Runs 9 and 10 were placed and built their trees with
+``clock_tree.rst``. Runs 9, 9a and 10 are in ``floorplan.rst``, and runs 10b, 11, 12 and 12a with
+run 10's routing in ``route.rst``. Run 12 was placed and built its tree with
+8 threads, and run 12a routed with 6. Runs 9 and 10 were placed and built their trees with
 8 threads.

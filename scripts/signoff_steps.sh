@@ -4,7 +4,9 @@
 # earlier one failed, and the last lines count them.
 set -uo pipefail
 
-results=build/flow/results/ihp-sg13g2/lmem_tile/base
+variant=${FLOW_VARIANT:-base}
+export FLOW_VARIANT=$variant
+results=build/flow/results/ihp-sg13g2/lmem_tile/$variant
 final_odb=$results/6_final.odb
 out=build/signoff/lmem_tile
 steps=build/signoff/steps
@@ -26,7 +28,7 @@ run_step() {
 
 # Flow, then the sign-off command on what it built
 run_step flow make finish fill-gds
-run_step signoff signoff run signoff/lmem_tile.toml -j 4 --out "$out"
+run_step signoff signoff run signoff/lmem_tile.toml -D variant="$variant" -j 4 --out "$out"
 
 # Own checks, each with the run that shows it failing on a bad input
 run_step check_floorplan make check-floorplan CHECK_ODB="$final_odb"
