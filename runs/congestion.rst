@@ -51,8 +51,11 @@ those 20,000, by overflow:
 
 .. image:: lmem_tile_congestion.png
 
-In the picture (run 5) red marks horizontal and purple vertical overflow,
-macros are blue and cells green. The channel mouths and the column gap, which
+The picture now shows run 10's placement routed globally with reserves of
+0.35, 0.3, 0.1 and 0.1 (``route.rst``), with the instruction banks already
+moved north and south; the run 5 picture that this section first described is
+not kept. Red marks horizontal and purple vertical overflow, macros are blue
+and cells green. In run 5 the channel mouths and the column gap, which
 the plan expected to limit routing, carry little of it. The overflow sits over
 the macros and in the west band, and two causes stand out.
 
