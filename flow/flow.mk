@@ -17,7 +17,7 @@ CTS_INPUTS = $(addprefix flow/,cts_macros.tcl clock_gates.tcl cts.tcl rebuffer.t
 ROUTE_INPUTS = $(addprefix flow/,pre_global_route.tcl global_route.tcl spares.tcl decap.tcl)
 FINISH_INPUTS = flow/stage.sh
 
-.PHONY: synth floorplan global-place place cts route finish congestion check-floorplan check-floorplan-fault flow-early placed-picture \
+.PHONY: synth floorplan global-place place cts route finish congestion check-floorplan check-floorplan-fault flow-early placed-picture routed-picture \
         scan-shift scan-shift-fault check-clock check-clock-fault check-ir check-ir-fault check-layout check-layout-fault fill-gds check-fill check-fill-fault
 
 synth:
@@ -80,6 +80,10 @@ placed-picture:
 	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def' > $(FLOW_WORK)/write_def.tcl
 	openroad -exit -no_init $(FLOW_WORK)/write_def.tcl
 	DEF=$(FLOW_WORK)/3_place.def PNG=$(CURDIR)/runs/lmem_tile_placed.png klayout -zz -r flow/picture.py
+
+# Picture of the routed layout from the final GDS
+routed-picture:
+	GDS=$(FLOW_RESULTS)/6_final.gds PNG=$(CURDIR)/runs/lmem_tile_routed.png klayout -zz -r flow/layout_picture.py
 
 # Scan shift through every chain, on SCAN_ODB or the newest flow database
 scan-shift:
@@ -175,3 +179,31 @@ check-fill:
 
 check-fill-fault:
 	$(PYTHON_EXE) scripts/check_fill --fault --work $(FLOW_WORK)/fill_fault --def $(FLOW_RESULTS)/6_final.def $(FILLED_GDS)
+
+# Timing ECO on the routed database of FLOW_VARIANT (flow/eco.tcl). It reads
+# the flow's own extraction of the final database for both corners, or the
+# sign-off extraction's files when ECO_SPEF_SLOW and ECO_SPEF_FAST name them.
+# The result is the flow variant FLOW_VARIANT_eco, which the flow's own report
+# and GDS steps finish, and fill-gds-eco fills: make eco fill-gds-eco
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmem_tile/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lmem_tile/$(ECO_VARIANT)
+ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
+
+.PHONY: eco fill-gds-eco
+eco:
+	test -n "$(ECO_SPEF_SLOW)" && test -f "$(ECO_SPEF_SLOW)" && test -n "$(ECO_SPEF_FAST)" && test -f "$(ECO_SPEF_FAST)"
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb \
+	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	ECO_CONGESTION_REPORT=$(ECO_REPORTS)/eco_congestion.rpt ECO_DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+fill-gds-eco:
+	$(MAKE) -f flow/flow.mk fill-gds FLOW_VARIANT=$(ECO_VARIANT)

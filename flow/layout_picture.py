@@ -1,5 +1,5 @@
 # Picture of the routed lmem_tile from its GDS: the signal layers Metal2 to
-# Metal5 and the TopMetal1 straps, in the kit's colours
+# Metal5 in the kit's colours (the TopMetal1 straps would cover 40% of it)
 # Usage: GDS=... PNG=... klayout -zz -r flow/layout_picture.py
 
 import os
@@ -11,7 +11,6 @@ shown = {
     "Metal3": 30,
     "Metal4": 50,
     "Metal5": 67,
-    "TopMetal1": 126,
 }
 properties = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"
 

@@ -191,3 +191,44 @@ The stage took 12.8 minutes. Setup at the slow corner with global-route
 parasitics was -0.19 ns (TNS -1.21 ns) at its end; the worst path runs from a
 bank port's hit flag in channel A to the return multiplexer in the west band
 through a ``sg13g2_buf_1`` that drives 0.50 pF (slew 3.12 ns).
+
+Detailed routing of run 12a
+---------------------------
+
+The flow's routing stage (6 threads) took 118 minutes. Decap filled 75.0% of
+the free row space (100,288 cells) ahead of it. The first detailed route went
+from 37,070 violations after its first pass (12,051 Metal2 shorts and 5,709
+Metal2 spacing among them) to 17,333, 15,682, 847, 47, 15 and 0 in its eighth
+pass. Antenna repair then found 77, 8 and 1 violations and inserted 153, 18
+and 9 diodes, each round followed by a detailed route that ended with none;
+the last check found 0 pin and 0 net violations. Wire: 6.19 m and 423,249
+vias on Metal1 to Metal5, nothing above.
+
+The flow's final report (its own extraction, slow corner) gave setup WNS
+-1.70 ns and TNS -15.17 ns, with 96 slew, 85 capacitance and 89 fan-out
+violations. The worst path is the one named at global route: the
+``sg13g2_buf_1`` ``place18428`` in channel A drives 0.74 pF to the west band
+(slew 4.65 ns, 2.95 ns of cell delay and 0.92 ns of wire).
+
+Timing ECO on the routed database (run 12a-eco)
+-----------------------------------------------
+
+``make eco`` (``flow/eco.tcl``) reads the routed database with the extracted
+parasitics, repairs slew, capacitance and fan-out, then setup (margin 0.02 ns)
+and hold (margin 0.03 ns), legalises only the new and resized cells among held
+ones, and routes again only the nets whose pins changed. The first ECO read
+the flow's own extraction for both corners (the sign-off extraction was still
+running)::
+
+  eco: before: setup -1.704 ns, hold -0.106 ns, TNS -14.630 ns
+  repair_design: 32 slew, 89 fan-out and 83 capacitance violations; 159 buffers in 192 nets
+  repair_timing: 39 setup endpoints, WNS -0.527 to +0.039 ns (14 cells resized)
+  repair_timing: 62 hold endpoints, 56 hold buffers
+  eco: 231 new or resized cells, 3053 decap cells removed beside them
+  eco: 424 nets to route again
+
+Its first try stopped in detailed placement on one upsized buffer among held
+cells (DPL-0036); decap within 10 um of every new or resized cell now makes
+room. Detailed routing of the 424 nets ended with no violation, but 18 nets
+were then over the antenna ratio, so the ECO now repairs antennas and routes
+again, as the flow's routing stage does (run 12a-eco2).

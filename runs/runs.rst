@@ -158,13 +158,34 @@ area over the core.
    * - 12a
      - dbc95d5
      - run 12's tree; reserves 0.35, 0.25, 0.1 and 0.05; flow's global route
-       with repair
-     - -0.19 at global route
-     - -1.21
-     - +0.044 (repair margin 0.05 missed by 0.006)
+       with repair, detailed route, antenna repair, fill; whole sign-off run
+     - -0.19 at global route; -1.70 routed (flow's extraction); -2.537
+       (sign-off, func, slow)
+     - -1.21; -15.17; -90.29
+     - +0.044 at global route (repair margin 0.05 missed by 0.006); -0.058
+       fast, -0.163 slow (sign-off)
      - 0 (global route, tree and spares)
-     - see ``route.rst``
+     - 0 after detailed routing; sign-off drc in ``route.rst``
      - 54% placed
+   * - 12a-eco
+     - dbc95d5
+     - run 12a's routed database, ``make eco`` with the flow's extraction;
+       18 nets over the antenna ratio after it
+     - +0.039 before routing the changes
+     - 0.00
+     - +0.031 before routing the changes
+     - not judged
+     - 0 after detailed routing
+     - as 12a
+   * - 12a-eco2
+     - dbc95d5
+     - as 12a-eco with antenna repair after the ECO route
+     - as 12a-eco
+     - as 12a-eco
+     - as 12a-eco
+     - not judged
+     - 0 after detailed routing
+     - as 12a
 
 Runs 5 and 6 were placed with 4 and 6 threads and runs 7 and 8 built the
 tree with 6 and 8 (``NUM_CORES``), so they repeat only at those counts. Runs

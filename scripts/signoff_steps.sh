@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
-# Sign-off steps: the flow to a filled GDS, the sign-off command, and the
-# project's own checks on the final database. Every step runs even when an
-# earlier one failed, and the last lines count them.
+# Sign-off steps: the flow to a routed database, the timing ECO on it and the
+# filled GDS of the result, the sign-off command, and the project's own checks
+# on the final database. Every step runs even when an earlier one failed, and
+# the last lines count them.
 set -uo pipefail
 
+# FLOW_VARIANT names the flow's variant (base by default); the ECO writes
+# VARIANT_eco, which is signed off
 variant=${FLOW_VARIANT:-base}
-export FLOW_VARIANT=$variant
-results=build/flow/results/ihp-sg13g2/lmem_tile/$variant
+eco_variant=${variant}_eco
+flow_results=build/flow/results/ihp-sg13g2/lmem_tile/$variant
+results=build/flow/results/ihp-sg13g2/lmem_tile/$eco_variant
 final_odb=$results/6_final.odb
 out=build/signoff/lmem_tile
 steps=build/signoff/steps
@@ -26,9 +30,14 @@ run_step() {
     echo "=== $name: $(cat "$steps/$name.status")"
 }
 
-# Flow, then the sign-off command on what it built
-run_step flow make finish fill-gds
-run_step signoff signoff run signoff/lmem_tile.toml -D variant="$variant" -j 4 --out "$out"
+# Flow, then the sign-off command on what it built. With CHECKS_ONLY=1 both
+# are left out and the own checks read what an earlier run built and wrote.
+if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
+    run_step flow make finish FLOW_VARIANT="$variant"
+    run_step eco make eco fill-gds-eco FLOW_VARIANT="$variant"
+    run_step signoff signoff run signoff/lmem_tile.toml -D variant="$eco_variant" -j 4 --out "$out"
+fi
+export FLOW_VARIANT=$eco_variant
 
 # Own checks, each with the run that shows it failing on a bad input
 run_step check_floorplan make check-floorplan CHECK_ODB="$final_odb"
@@ -43,8 +52,8 @@ run_step neighbor_reset_fault make neighbor-reset-fault
 run_step check_layout make check-layout LAYOUT_ODB="$final_odb"
 run_step check_layout_fault make check-layout-fault LAYOUT_ODB="$final_odb"
 run_step check_clock make check-clock CLOCK_ODB="$final_odb" \
-    CLOCK_SPEF_SLOW="$out/parasitics/slow.spef" CLOCK_SPEF_FAST="$out/parasitics/fast.spef"
-run_step check_clock_fault make check-clock-fault CLOCK_ODB="$results/4_cts.odb"
+    CLOCK_SPEF_SLOW="$(ls "$out"/parasitics/slow_*.spef 2>/dev/null | head -1)" CLOCK_SPEF_FAST="$(ls "$out"/parasitics/fast_*.spef 2>/dev/null | head -1)"
+run_step check_clock_fault make check-clock-fault CLOCK_ODB="$flow_results/4_cts.odb"
 run_step check_fill make check-fill
 run_step check_fill_fault make check-fill-fault
 run_step check_ir make check-ir
