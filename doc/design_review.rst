@@ -195,7 +195,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The instruction banks stand in the bands north and south of the data
        macros, and the west band beside the data macros holds no macro.
      - flow run to global route with no overflow, floorplan check
-     - open
+     - passes
    * - L2
      - A clock gate with 32 registers had two tree levels below it, so the tree
        clocked it about 1.6 ns before the registers that launch its enable,
@@ -213,7 +213,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - major
      - Rows 1 and 2 stand 2 um apart.
      - sign-off drc on the filled GDS, floorplan check
-     - open
+     - passes
    * - L4
      - Each Metal1 rail met each TopMetal1 strap in a via stack as wide as the
        strap (10.3 um), through Metal2 to Metal5. On every rail, those stacks
@@ -226,7 +226,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        about 0.7 um across.
      - global route of run 12's placement (no overflow), sign-off grid and
        IR drop
-     - open
+     - passes
 
 "passes" means that every covering bench run passes through the sign-off bench
 check on the current RTL and that the covering model runs pass under ``make
@@ -235,5 +235,10 @@ at times off the clock edge in mid-transfer, and checks the other's words and
 that no link signal changes between edges. A digital simulation can't show
 metastability, so a Yosys query also checks that every flop driving a link
 output takes its reset from a flop on ``clk``. R12 is held by the floorplan check on placement run 4 (start
-utilization 52.00%). "open" marks the physical items whose covering run (global
+utilization 52.00%). For L1, L3 and L4 "passes" means that run 12a's covering
+runs passed: global route with no overflow, the floorplan check on the routed
+database (110 passed), the grid and IR of its sign-off run, and its sign-off
+drc, which shows no violation between data macro rows 1 and 2 (its three NW.b1
+violations lie at other macro edges and are listed as pending). L2 stays open:
+setup misses in run 12a's sign-off run. "open" marks the physical items whose covering run (global
 route, clock tree, IR drop, filled GDS, spare cells) has not been made yet.

@@ -231,4 +231,39 @@ Its first try stopped in detailed placement on one upsized buffer among held
 cells (DPL-0036); decap within 10 um of every new or resized cell now makes
 room. Detailed routing of the 424 nets ended with no violation, but 18 nets
 were then over the antenna ratio, so the ECO now repairs antennas and routes
-again, as the flow's routing stage does (run 12a-eco2).
+again, as the flow's routing stage does (run 12a-eco2, routed with 2 and then
+0 antenna violations; not signed off).
+
+Sign-off of run 12a and of its ECO
+----------------------------------
+
+``signoff run signoff/lmem_tile.toml -D variant=r12a --record`` (6 cores, 88
+minutes) judged run 12a's routed, filled design in every mode at every
+corner. SIGNOFF FAIL. Lock, design, size, bench, coverage, mutants, gatesim,
+equiv, rtl, structure, crossings, placement and macros pass. Grid, routing,
+antenna, power, ir, lvs, corners, parasitics, sdc, constrained, exceptions,
+goals and record pass every item of their own and failed only because the
+pending list still held a row for them, which is now removed; record wrote
+19 figures to ``runs/signoff.csv``. Four checks stay open::
+
+  slack       setup func/bist: -2.537 slow, +1.318 typical, +2.098 fast (ns)
+              setup shift: -1.699, -1.104, -0.770 (tap_tdo output only)
+              hold, every mode: -0.163 slow, -0.088 typical, -0.058 fast
+  clocks      clk port registers 0.840 ns from the mean (20 of 2,220), clock-pin slew 400.9 ps typical (6 pins)
+  electrical  slew 268 pins and capacitance 144 pins over at the slow corner
+  drc         3 violations, all NW.b1 beside data macro edges
+  ir          0.688% VDD, 0.803% VSS at 120.6 mW (limit 1.6%)
+  lvs         clean: 278,092 instances, 47,354 nets, 1,189 ports
+
+The same command on run 12a-eco (``-D variant=r12a_eco``, 4 cores) found the
+hold misses gone in every mode and corner, but setup at the slow corner fell
+to -4.118 ns (443 endpoints, TNS -253.2 ns), slew to 524 pins and capacitance
+to 190, and 18 nets broke an antenna rule. The cause is in the ECO's own
+repair: the nets it adds have no parasitics (EST-0027), so ``repair_design``
+sees no wire on them. It put a ``sg13g2_buf_1`` (``wire24497``) at
+(414.7, 1315.4) in the west band to drive loads in both channels, from
+(606.7, 744.7) to (1292.2, 1326.8), and that net reads 982 fF. The ECO is
+therefore not part of ``make signoff``. Its next form estimates every net's
+wire from placement before the repair, and the nets that feed both channels
+need buffer trees that split in the west band, as the global route of run 10
+already showed.

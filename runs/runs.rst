@@ -170,10 +170,10 @@ area over the core.
    * - 12a-eco
      - dbc95d5
      - run 12a's routed database, ``make eco`` with the flow's extraction;
-       18 nets over the antenna ratio after it
-     - +0.039 before routing the changes
-     - 0.00
-     - +0.031 before routing the changes
+       18 nets over the antenna ratio after it; whole sign-off run
+     - +0.039 before routing the changes; -4.118 (sign-off, func, slow)
+     - 0.00; -253.2
+     - met in every mode and corner (sign-off)
      - not judged
      - 0 after detailed routing
      - as 12a

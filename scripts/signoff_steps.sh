@@ -1,16 +1,16 @@
 #!/usr/bin/env bash
-# Sign-off steps: the flow to a routed database, the timing ECO on it and the
-# filled GDS of the result, the sign-off command, and the project's own checks
-# on the final database. Every step runs even when an earlier one failed, and
-# the last lines count them.
+# Sign-off steps: the flow to a filled GDS, the sign-off command, and the
+# project's own checks on the final database. Every step runs even when an
+# earlier one failed, and the last lines count them. The timing ECO (make eco)
+# is not among them yet: its first runs on run 12a made setup worse
+# (runs/route.rst).
 set -uo pipefail
 
-# FLOW_VARIANT names the flow's variant (base by default); the ECO writes
-# VARIANT_eco, which is signed off
+# FLOW_VARIANT names the flow's variant, base by default
 variant=${FLOW_VARIANT:-base}
-eco_variant=${variant}_eco
+export FLOW_VARIANT=$variant
 flow_results=build/flow/results/ihp-sg13g2/lmem_tile/$variant
-results=build/flow/results/ihp-sg13g2/lmem_tile/$eco_variant
+results=$flow_results
 final_odb=$results/6_final.odb
 out=build/signoff/lmem_tile
 steps=build/signoff/steps
@@ -33,11 +33,9 @@ run_step() {
 # Flow, then the sign-off command on what it built. With CHECKS_ONLY=1 both
 # are left out and the own checks read what an earlier run built and wrote.
 if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
-    run_step flow make finish FLOW_VARIANT="$variant"
-    run_step eco make eco fill-gds-eco FLOW_VARIANT="$variant"
-    run_step signoff signoff run signoff/lmem_tile.toml -D variant="$eco_variant" -j 4 --out "$out"
+    run_step flow make finish fill-gds
+    run_step signoff signoff run signoff/lmem_tile.toml -D variant="$variant" -j 4 --out "$out"
 fi
-export FLOW_VARIANT=$eco_variant
 
 # Own checks, each with the run that shows it failing on a bad input
 run_step check_floorplan make check-floorplan CHECK_ODB="$final_odb"

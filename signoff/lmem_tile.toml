@@ -1,12 +1,11 @@
 include = "signoff/lmem_tile.limits.toml"
 design = "design.json"
 
-# The final database of the base flow after its timing ECO (make eco) by
-# default; -D final=3_place judges an earlier stage, -D variant=NAME another
-# flow variant
+# The final database of the base flow by default; -D final=3_place judges an
+# earlier stage, -D variant=NAME another flow variant (base_eco after make eco)
 [vars]
 final = "6_final"
-variant = "base_eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/1_2_yosys.v"

@@ -10,21 +10,26 @@ the PE's four lanes. Inter-thread registers with full and empty bits and three
 over APB, and memory BIST of all twelve macros is started through an IEEE
 1149.1 TAP.
 
-![Placed tile, run 10](runs/lmem_tile_placed.png)
+![Routed tile, run 12a](runs/lmem_tile_routed.png)
 
-The picture shows placement run 10: the lane logic in the west band, the eight
-data banks in two columns and four rows against the east edge with their bank
-ports in the two channels, the instruction banks in the bands north and south
-of them, the loader's corner at the south-west, and the keep-out (red) at the
-north-east corner.
+The picture shows run 12a routed, Metal2 to Metal5 (`make routed-picture`):
+the lane logic in the west band, the eight data banks in two columns and four
+rows against the east edge with their bank ports in the two channels, the
+instruction banks in the bands north and south of them, and the keep-out at
+the north-east corner. The placement picture of run 10 is
+`runs/lmem_tile_placed.png`.
 
-The design is **not signed off**. The RTL is frozen (below). The flow has run
-through the clock tree to global routing, which still overflows, so the flow
-stops before detailed routing. Routing closure, the filled GDS and the whole
-sign-off run on it are the next work, and `signoff/pending` lists every miss
-known so far. `runs/route.rst` gives the diagnosis: no route crosses a data
-macro north to south, because the macros' Metal4 supply pins cover 95% of
-the layer.
+The design is **not signed off**. Run 12a is routed with no router, antenna or
+LVS fault, filled, and went through one whole `signoff run` in every mode
+(`func`, `shift`, `bist`) at the slow, typical and fast corners: SIGNOFF FAIL,
+with setup, hold, slew, capacitance, clock-skew and three DRC misses open. The
+first timing ECO on its routed database (`make eco`, run 12a-eco) cleared the
+hold misses but made setup worse (-4.118 ns), because the buffers that it adds
+see no wire; `runs/route.rst` gives both sign-off runs, and `signoff/pending`
+lists every miss with its figure. The global-route overflow
+that stopped earlier runs came from the power grid's via stacks under the
+TopMetal1 straps, which closed Metal2 and Metal4 to vertical signals under 40%
+of the cell area (design review L4, `runs/route.rst`).
 
 ## RTL freeze
 
@@ -44,25 +49,26 @@ sign-off command, flow runs in `runs/runs.rst`.
 
 | Target (block implementation specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window), RTL dbc95d5 |
+| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window), sign-off run of run 12a |
 | Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run |
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | 8.333 ns | WNS 0.00 ns placed (ideal clocks), -0.21 ns (TNS -1.57 ns) after the clock tree and repair; not routed | run 10 |
-| Hold at the fast corner | met | +0.05 ns after the clock tree and hold repair, before routing | run 10 |
-| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.513 to 0.593 ns on nine macros; 0.484, 0.340 and 0.336 ns on banks 3, 5 and 7 (scripts/check_clock, slow corner); open | run 10 |
-| Global routing overflow | none | 12,902 on the placement, 20,896 with the clock tree and spares (reserves 0.35, 0.3, 0.1, 0.1 on Metal2 to Metal5), vertical, beside and between data macro rows 1 and 2; open | runs 10 and 10b |
+| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty | 8.333 ns | func and bist: -2.537 ns slow (291 endpoints), +1.318 ns typical, +2.098 ns fast; shift: -1.699, -1.104, -0.770 ns (tap_tdo only, see `signoff/pending`); open | sign-off run of run 12a, before the ECO |
+| Hold, every mode at every corner | met | -0.163 ns slow, -0.088 ns typical, -0.058 ns fast (15 to 29 endpoints); open | sign-off run of run 12a, before the ECO |
+| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.510 to 0.696 ns on four macros, 0.276 to 0.467 ns on eight (scripts/check_clock, slow corner, sign-off extraction); open | run 12a |
+| Global routing overflow | none | 0 on the placement (run 12) and with the tree and spares in the flow's routing stage (run 12a) | runs 12 and 12a |
+| Router violations, antenna, LVS | clean | 0 after detailed routing; 0 nets over an antenna rule; LVS clean (278,092 instances, 47,354 nets) | sign-off run of run 12a |
+| DRC, filled GDS, no waiver | clean | 3 (NW.b1 beside data macro edges); open | sign-off run of run 12a |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.688% VDD, 0.803% VSS at 120.6 mW; 1.004% at 1.25 times (scripts/ir_scaled) | sign-off run of run 12a |
 | Start utilization | 52% | 51.99% | run 10 |
-| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081 | run 10 |
-| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | run 10 |
-| Cells | about 31,000 | 28,986 logic cells (sign-off size check), 37,157 with buffers | sign-off size on run 10's netlist |
-| Memory BIST | passes on every macro | all 12 pass on RTL and on the netlist after the clock tree (sign-off gatesim, 24 of 24); routed netlist not simulated yet | run 10 |
-| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | not measured on this grid; run 6's flow estimate was 0.59% and 0.67% | run 6 |
-| Antenna, density fill, DRC, LVS | clean | not run | |
-| Decap | 70% of free row space | 75.0% by the decap step's own count; not yet on a routed database | run 10 |
-| Spare cells | about 1.5%, every flop within 200 um | 1.53% (682 cells in 62 groups), farthest flop 168 um | run 10 |
-| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the netlist after the clock tree | run 10 |
-| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | run 10 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | function run on RTL dbc95d5 |
-| Coverage of lines and branches | 90% | 100% (763 of 763), 100% (348 of 348) | the same function run |
+| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die 2,169.12 x 2,014.74 um | run 10; goals of the sign-off run of run 12a |
+| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | sign-off run of run 12a |
+| Cells | about 31,000 | 28,986 logic cells (sign-off size check), 37,157 with buffers | sign-off run of run 12a |
+| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed netlist (sign-off gatesim, 24 of 24) | sign-off run of run 12a |
+| Decap | 70% of free row space | 75.0% (scripts/check_layout on the routed database) | run 12a |
+| Spare cells | about 1.5%, every flop within 200 um | 1.48% (682 of 46,102 logic instances in 62 groups), farthest flop 169.9 um | run 12a |
+| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed netlist | sign-off run of run 12a |
+| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | sign-off run of run 12a |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off run of run 12a |
+| Coverage of lines and branches | 90% | 100% (763 of 763), 100% (348 of 348) | sign-off run of run 12a |
 
 `ITR_DEPTH` is 8: the tile comes to about 29,000 logic cells at 8 entries a
 thread, the nearest to 31,000 of the legal values 4 to 8 (a quick mapping gave
@@ -103,8 +109,10 @@ commit 8c90ff9 it took 21 minutes (9 passed, 0 failed).
 `make signoff` rebuilds the flow from a clean checkout to a filled GDS, runs
 the whole `signoff run signoff/lmem_tile.toml` and then every own check of
 `scripts/` on the final database, each beside the run that shows it failing on
-a bad input. It takes hours and runs outside CI; its misses go to
-`signoff/pending`.
+a bad input. It takes about four hours (run 12a: routing 118 minutes on 6
+threads, the sign-off run 88 minutes on 6 cores) and runs outside CI; its
+misses go to `signoff/pending`. The timing ECO (`make eco`) is not part of it
+until it improves on the routed result.
 
 Other targets:
 
@@ -119,7 +127,9 @@ Other targets:
 | `make scan-shift`, `make check-layout`, `make check-clock`, `make check-ir` | scan shift, decap and spares, clock arrival, IR at 1.25 times (`-fault` targets: on bad inputs) |
 | `make congestion` | global routing of the placed database and its congestion picture |
 | `make flow-early` | `signoff run --early` on the placed database |
-| `make placed-picture` | the layout picture in `runs/` |
+| `make eco`, `make fill-gds-eco` | the timing ECO on the routed database and the filled GDS of its result (variant `FLOW_VARIANT_eco`) |
+| `make fill-gds`, `make check-fill` | metal fill of the final GDS and its check |
+| `make placed-picture`, `make routed-picture` | the layout pictures in `runs/` |
 
 `build/` holds every result and is never committed.
 
