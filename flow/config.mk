@@ -88,7 +88,9 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Routing: spare groups before global routing, decap before detailed routing,
 # filler alone in what is left
-# Global routing may end with overflow, which the detailed router clears
+# The first global route may end with overflow so that its report shows where;
+# the flow's later incremental routes stop on any (GRT-0116), and detailed
+# routing starts only from a route without overflow
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_DETAIL_ROUTE_TCL = $(LMEM_FLOW)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

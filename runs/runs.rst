@@ -187,6 +187,10 @@ area over the core.
      - 0 after detailed routing
      - as 12a
 
+``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
+variant=r12a --record`` wrote it from run 12a's whole sign-off run, and the
+sign-off check ``record`` compares later runs with it.
+
 Runs 5 and 6 were placed with 4 and 6 threads and runs 7 and 8 built the
 tree with 6 and 8 (``NUM_CORES``), so they repeat only at those counts. Runs
 1 to 4 are recorded in ``placement.rst``. Runs 5 and 6 are in
