@@ -104,7 +104,7 @@ floorplan and scan target check on that database (`make check-floorplan`), the
 same check on a deliberately bad database (`make check-floorplan-fault`, which
 passes only when the check fails), and `signoff run --early` on the placed
 database. It ends with a line `N passed, N failed`. On a clean clone of
-commit 8c90ff9 it took 21 minutes (9 passed, 0 failed).
+commit 4686963 it took 20 minutes (9 passed, 0 failed).
 
 `make signoff` rebuilds the flow from a clean checkout to a filled GDS, runs
 the whole `signoff run signoff/lmem_tile.toml` and then every own check of
