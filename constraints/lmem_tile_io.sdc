@@ -48,9 +48,9 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # TAP, on tap_tck; tap_tdo leaves on the falling edge
 set tap_clock [at_mean_arrival tap_tck]
-set_input_delay {*}$tap_clock -max 20.0 [get_ports {tap_tms tap_tdi}]
+set_input_delay {*}$tap_clock -max $tap_budget [get_ports {tap_tms tap_tdi}]
 set_input_delay {*}$tap_clock -min 0.0 [get_ports {tap_tms tap_tdi}]
-set_output_delay {*}$tap_clock -max 20.0 [get_ports tap_tdo]
+set_output_delay {*}$tap_clock -max $tap_budget [get_ports tap_tdo]
 set_output_delay {*}$tap_clock -min 0.0 [get_ports tap_tdo]
 
 # Asynchronous resets

@@ -81,12 +81,23 @@ output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# TAP
+# TAP, with TCK at 20 MHz
 [[timing.port]]
 name = "tap_*"
-modes = ["func", "shift", "bist"]
+modes = ["func", "bist"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# TAP in scan shift, where TCK runs at 25 MHz: the same 40% of the TCK period
+# as 20 ns at 20 MHz, since TDO leaves on the falling edge and a fixed 20 ns
+# would leave nothing of the 40 ns period
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -123,3 +134,10 @@ min = 8.0
 [[goal]]
 figure = "bench_writebacks_per_cycle"
 min = 4.0
+
+# Outline fixed at RTL freeze from 52% start utilization:
+# die 2,169.12 x 2,014.74 um
+[[goal]]
+figure = "die_area_um2"
+min = 4368000
+max = 4372400
