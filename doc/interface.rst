@@ -479,7 +479,11 @@ after the sampled value falls, the ports are forced to the values above. One edg
 later the rest of the core domain is reset. Hold ``rst_n`` low for at least 6
 cycles. At power-up the core's outputs are undefined until the third rising
 edge of ``clk`` after ``rst_n`` falls, since the reset acts only through those
-flip-flops. After ``rst_n`` rises, the ports keep those values for 6 more edges: the
+flip-flops. In functional use ``scan_en`` and ``scan_mode`` must be held at 0
+from power-up, before ``rst_n`` falls. After scan insertion the two flip-flops
+are scan flip-flops, so while ``scan_en`` is unknown they sample their scan
+input instead of ``rst_n`` and the ports stay unknown.
+After ``rst_n`` rises, the ports keep those values for 6 more edges: the
 core is out of reset after 4 edges and the ports open 2 edges later. The first
 request can be presented in the cycle in which ``pe_op_stall`` first reads 0.
 The status bit ``core_ready`` in STATUS is high once the ports are open.

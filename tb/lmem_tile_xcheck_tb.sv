@@ -15,7 +15,9 @@ module lmem_tile_xcheck_tb;
   always #(APB_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
   always #(TCK_PERIOD_NS / 2.0) tap_tck = ~tap_tck;
 
-  // Every input starts unknown, and the resets fall first
+  // Every input starts unknown, and the resets fall first. scan_en and
+  // scan_mode are held at 0 from power-up, as in functional use, because the
+  // reset sampling flops are scan flops and take rst_n only with scan_en at 0.
   logic          rst_n = 'x;
   logic [3:0]    pe_if_valid = 'x;
   logic [3:0]    pe_if_thread = 'x;
@@ -44,8 +46,8 @@ module lmem_tile_xcheck_tb;
   logic          tap_trst_n = 'x;
   logic          tap_tms = 'x;
   logic          tap_tdi = 'x;
-  logic          scan_en = 'x;
-  logic          scan_mode = 'x;
+  logic          scan_en = 1'b0;
+  logic          scan_mode = 1'b0;
   logic [7:0]    scan_in = 'x;
 
   wire [3:0]     pe_if_stall;
@@ -139,6 +141,8 @@ module lmem_tile_xcheck_tb;
   // Checks
   int cycle = 0;
   int failures = 0;
+  int first_failure = -1;
+  int last_failure = -1;
   int core_checks = 0;
   int apb_checks = 0;
   int tap_checks = 0;
@@ -152,6 +156,9 @@ module lmem_tile_xcheck_tb;
 
   task automatic report(input string name, input integer value);
     failures = failures + 1;
+    if (first_failure < 0)
+      first_failure = cycle;
+    last_failure = cycle;
     if (failures <= 20)
       $display("FAIL cycle %0d: %s is %b", cycle, name, value);
   endtask
@@ -363,8 +370,6 @@ module lmem_tile_xcheck_tb;
     // reset with unknown inputs
     wait (cycle == 3);
     @(negedge clk);
-    scan_en = 0;
-    scan_mode = 0;
     tap_tms = 1;
     wait (cycle == RESET_CYCLES);
     @(negedge clk);
@@ -429,6 +434,8 @@ module lmem_tile_xcheck_tb;
     end
     if (failures == 0)
       $display("PASS");
+    else if (first_failure >= 0)
+      $display("FAIL: %0d failures, unknown outputs in cycles %0d to %0d", failures, first_failure, last_failure);
     else
       $display("FAIL: %0d failures", failures);
     $finish;
