@@ -56,6 +56,8 @@ run_step check_fill make check-fill
 run_step check_fill_fault make check-fill-fault
 run_step check_ir make check-ir
 run_step check_ir_fault make check-ir-fault
+run_step handoff_results make handoff-results
+run_step handoff_results_fault make handoff-results-fault
 
 passed=0
 failed=0

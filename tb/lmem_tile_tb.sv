@@ -3163,6 +3163,9 @@ module lmem_tile_tb;
     logic [31:0] status;
     logic [31:0] value;
     poll_bist_done(status);
+    for (int macro = 0; macro < 12; macro++)
+      if (mask[macro])
+        $display("note: BIST macro %0d pass bit %0d in a run with mask %03h", macro, status[2 + macro], mask);
     if (status[13:2] !== mask || status[0] !== 1'b0)
       fail($sformatf("BIST_STATUS reads %04h after a run with mask %03h", status[13:0], mask));
     wait_cycles(40);
