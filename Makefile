@@ -47,3 +47,4 @@ signoff:
 	bash scripts/signoff_steps.sh
 
 include flow/flow.mk
+include flow/views.mk

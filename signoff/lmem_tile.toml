@@ -73,6 +73,15 @@ scheme = "qualified"
 from = ["u_tap.bist_mask"]
 reason = "BIST mask held while the start level is high; the BIST controller takes it on the synchronized start's rising edge"
 
+# Hand-off views: the committed LEF and Liberty equal the ones make views writes
+[[rebuilt]]
+committed = "views/lmem_tile.lef"
+built = "build/flow/views/$variant/lmem_tile.lef"
+
+[[rebuilt]]
+committed = "views/lmem_tile_*.lib"
+built = "build/flow/views/$variant/lmem_tile_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lmem_tile_func.sdc", "constraints/lmem_tile_io.sdc", "constraints/lmem_tile_scan.sdc"]
