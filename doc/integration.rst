@@ -37,7 +37,8 @@ Hand-off views
        bands on TopMetal2
    * - Liberty, slow, typical and fast
      - timing model of the ports at 1.08 V and 125 C, 1.20 V and 25 C, and
-       1.32 V and -40 C
+       1.32 V and -40 C, each written with that corner alone loaded and
+       without a driving cell on the inputs
    * - Verilog netlist
      - the final netlist without supply pins, spare groups included, for
        simulation and timing
@@ -45,11 +46,22 @@ Hand-off views
      - the same netlist with ``VDD`` and ``VSS`` on every cell, for LVS at the
        top
    * - SPEF, one per corner
-     - parasitics extracted from the final routing, with the RC of the slow,
-       typical and fast corners
+     - parasitics extracted from the final routing with the flow's own
+       settings, slow at the kit's rules times 1.12, typical at nominal and
+       fast at 0.88; on run 12a they equal the sign-off extraction net by net
    * - SDC, one per mode
      - the constraints the block is closed with in ``func``, ``shift`` and
        ``bist``
+
+The Liberty models are nominal. They carry no OCV derate, because the model
+writer ignores it, so the top must derate the tile's arcs itself (the tile's
+own 5% derates take up to 0.344 ns off a port's slack at the slow corner, run
+12a). Each output arc holds the slowest path only, and the fastest
+clock-to-output of the tile is up to 1.87 ns earlier at the slow corner and
+0.67 ns earlier at the fast corner (``pe_op_stall[1]``, run 12a), so hold at
+the top must not rely on the models' clock-to-output. ``scripts/check_views``
+holds each model to the tile's own timing with its SPEF within 0.01 ns for
+setup, hold and insertion delay, and 0.1 ns for clock-to-output.
 
 The static IR drop, memory BIST, workload power, clock insertion delay, port
 timing, pin, macro and spare-group tables are not views. They are in the

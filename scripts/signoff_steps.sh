@@ -34,6 +34,7 @@ run_step() {
 # are left out and the own checks read what an earlier run built and wrote.
 if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
     run_step flow make finish fill-gds
+    run_step views make views
     run_step signoff signoff run signoff/lmem_tile.toml -D variant="$variant" -j 4 --out "$out"
 fi
 
@@ -56,6 +57,8 @@ run_step check_fill make check-fill
 run_step check_fill_fault make check-fill-fault
 run_step check_ir make check-ir
 run_step check_ir_fault make check-ir-fault
+run_step check_views make check-views
+run_step check_views_fault make check-views-fault
 run_step handoff_results make handoff-results
 run_step handoff_results_fault make handoff-results-fault
 

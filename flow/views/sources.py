@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Inputs of the hand-off views: libraries, parasitics, constraints and GDS
+# Inputs of the hand-off views: libraries, extraction rules, constraints and GDS,
+# and sign-off's SPEF when a sign-off run of the same database is named
 
 import argparse
 import glob
@@ -30,13 +31,35 @@ def tcl_list(items):
     return "[list " + " ".join("{" + item + "}" for item in items) + "]"
 
 
+def signoff_spef(folder, odb, odb_digest):
+    # Sign-off's SPEF belongs to this database only if its run read it
+    report_path = os.path.join(folder, "report.json")
+    if not os.path.isfile(report_path):
+        fail(f"no {report_path}")
+    with open(report_path) as stream:
+        inputs = json.load(stream).get("inputs", {})
+    odb_real = os.path.realpath(odb)
+    recorded = [digest for path, digest in inputs.items() if os.path.realpath(path) == odb_real]
+    if not recorded:
+        fail(f"the sign-off run in {folder} did not read {odb}")
+    if recorded[0] != odb_digest:
+        fail(f"{odb} changed after the sign-off run in {folder}")
+
+    spefs = {}
+    for corner in CORNERS:
+        found = sorted(glob.glob(os.path.join(folder, "parasitics", f"{corner}_*.spef")))
+        if len(found) != 1:
+            fail(f"{len(found)} {corner} SPEF files in {folder}/parasitics")
+        spefs[corner] = found[0]
+    return spefs
+
+
 def main():
     parser = argparse.ArgumentParser(description="collect the inputs of the hand-off views")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--signoff", required=True, help="sign-off run folder of the same database")
-    parser.add_argument("--flow-spef", required=True, help="the flow's own extraction, for a missing typical SPEF")
-    parser.add_argument("--libraries", required=True, help="ORFS print-*_LIB_FILES output")
+    parser.add_argument("--signoff", help="sign-off run folder of the same database, whose SPEF is taken")
+    parser.add_argument("--settings", required=True, help="output of the ORFS print targets")
     parser.add_argument("--config", default="signoff/lmem_tile.toml")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -45,10 +68,10 @@ def main():
         if not os.path.isfile(path):
             fail(f"no {path}")
 
-    # Liberty of each corner, as the flow reads it
+    # Liberty of each corner and the extraction rules, as the flow reads them
     libraries = {}
-    technology = ""
-    with open(args.libraries) as stream:
+    technology = rules = ""
+    with open(args.settings) as stream:
         for line in stream:
             key, _, value = line.partition(":")
             corner = key.strip().split("_")[0].lower()
@@ -56,40 +79,26 @@ def main():
                 libraries[corner] = value.split()
             elif key.strip() == "TECH_LEF":
                 technology = value.strip()
+            elif key.strip() == "RCX_RULES":
+                rules = value.strip()
     if not os.path.isfile(technology):
-        fail(f"no technology LEF in {args.libraries}")
+        fail(f"no technology LEF in {args.settings}")
+    if not os.path.isfile(rules):
+        fail(f"no extraction rules in {args.settings}")
+    with open(rules) as stream:
+        if not stream.readline().startswith("Extraction Rules for OpenRCX"):
+            fail(f"{rules} is not an OpenRCX rules file")
     for corner in CORNERS:
         if not libraries.get(corner):
-            fail(f"no Liberty files for the {corner} corner in {args.libraries}")
+            fail(f"no Liberty files for the {corner} corner in {args.settings}")
         for path in libraries[corner]:
             if not os.path.isfile(path):
                 fail(f"no {path}")
 
-    # The sign-off extraction belongs to this database only if its run read it
-    report_path = os.path.join(args.signoff, "report.json")
-    if not os.path.isfile(report_path):
-        fail(f"no {report_path}")
-    with open(report_path) as stream:
-        inputs = json.load(stream).get("inputs", {})
-    odb_real = os.path.realpath(args.odb)
-    recorded = [digest for path, digest in inputs.items() if os.path.realpath(path) == odb_real]
     odb_digest = sha256(args.odb)
-    if not recorded:
-        fail(f"the sign-off run in {args.signoff} did not read {args.odb}")
-    if recorded[0] != odb_digest:
-        fail(f"{args.odb} changed after the sign-off run in {args.signoff}")
-
-    notes = []
     spefs = {}
-    for corner in CORNERS:
-        found = sorted(glob.glob(os.path.join(args.signoff, "parasitics", f"{corner}_*.spef")))
-        if len(found) == 1:
-            spefs[corner] = found[0]
-        elif not found and corner == "typ" and os.path.isfile(args.flow_spef):
-            spefs[corner] = args.flow_spef
-            notes.append(f"typ SPEF from the flow's extraction {args.flow_spef}, none from sign-off")
-        else:
-            fail(f"{len(found)} {corner} SPEF files in {args.signoff}/parasitics")
+    if args.signoff:
+        spefs = signoff_spef(args.signoff, args.odb, odb_digest)
 
     # Modes as sign-off reads them
     with open(args.config, "rb") as stream:
@@ -107,6 +116,7 @@ def main():
         stream.write(f"set views_tech_lef {{{technology}}}\n")
         for corner in CORNERS:
             stream.write(f"set views_libs({corner}) {tcl_list(libraries[corner])}\n")
+        stream.write(f"set views_rcx_rules {{{rules}}}\n")
         for name, files in modes.items():
             stream.write(f"set views_sdc({name}) {tcl_list(os.path.abspath(path) for path in files)}\n")
 
@@ -114,16 +124,16 @@ def main():
         stream.write(f"database  {args.odb}  {odb_digest}\n")
         stream.write(f"gds  {args.gds}  {sha256(args.gds)}\n")
         for corner in CORNERS:
-            stream.write(f"spef {corner}  {spefs[corner]}  {sha256(spefs[corner])}\n")
+            if spefs:
+                stream.write(f"spef {corner}  {spefs[corner]}  {sha256(spefs[corner])}\n")
+            else:
+                stream.write(f"spef {corner}  extracted from the database, flow/views/extract.tcl\n")
             for path in libraries[corner]:
                 stream.write(f"liberty {corner}  {path}\n")
+        stream.write(f"rcx rules  {rules}  {sha256(rules)}\n")
         stream.write(f"technology  {technology}\n")
         for name, files in modes.items():
             stream.write(f"sdc {name}  {' '.join(files)}\n")
-        for note in notes:
-            stream.write(f"note  {note}\n")
-    for note in notes:
-        print(f"views: note: {note}")
 
 
 if __name__ == "__main__":

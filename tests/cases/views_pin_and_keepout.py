@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Bad views for scripts/check_views: the west link's valid pin moves to the
-# north edge inside the keep-out, and a Metal3 obstruction goes into the
-# keep-out clear of it
+# north edge inside the keep-out, a Metal3 obstruction goes into the keep-out
+# clear of it, and the typical SPEF is the fast one
 # Usage: tests/cases/views_pin_and_keepout.py --views DIR --out DIR
 
 import argparse
@@ -15,8 +15,9 @@ args = parser.parse_args()
 
 os.makedirs(args.out, exist_ok=True)
 for name in os.listdir(args.views):
-    if name.startswith("lmem_tile") and name != "lmem_tile.lef":
+    if name.startswith("lmem_tile") and name not in ("lmem_tile.lef", "lmem_tile_typ.spef"):
         os.symlink(os.path.abspath(os.path.join(args.views, name)), os.path.join(args.out, name))
+os.symlink(os.path.abspath(os.path.join(args.views, "lmem_tile_fast.spef")), os.path.join(args.out, "lmem_tile_typ.spef"))
 os.symlink(os.path.abspath(os.path.join(args.views, "sources.tcl")), os.path.join(args.out, "sources.tcl"))
 
 with open(os.path.join(args.views, "lmem_tile.lef")) as stream:
