@@ -12,7 +12,7 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} 
 }
 read_db $::env(PLACED_ODB)
 read_sdc $::env(PLACED_SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 
 set flow [file dirname [info script]]
 source $flow/fastroute.tcl

@@ -1,0 +1,137 @@
+Metal fill and timing (run 12a)
+===============================
+
+Metal fill is drawn only into the GDS (``flow/fill.py``, ``6_filled.gds``),
+after the database is written, so neither the flow's extraction nor
+sign-off's sees it. We put run 12a's fill back into a copy of the routed
+database, extracted it with sign-off's rules and timed the same paths with
+and without it.
+
+What was run
+------------
+
+``flow/fill_shapes.py`` read the fill rectangles of Metal1 to Metal5 from the
+fill cell of ``6_filled.gds`` (KLayout)::
+
+  Metal1: 10845 fill rectangles
+  Metal2: 92122 fill rectangles
+  Metal3: 72705 fill rectangles
+  Metal4: 75043 fill rectangles
+  Metal5: 83779 fill rectangles
+
+``flow/fill_extract.tcl`` adds them to the database in one of three forms
+(``RC_FILL_KIND`` of ``flow/rc_timing.tcl``). We extracted each with the
+flow's new settings (``flow/rc.tcl``, sign-off's rules
+at the slow corner's capacitance) and compared the SPEF with the extraction
+without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form in the database
+     - What OpenRCX does with it
+   * - Fill shapes (``dbFill``)
+     - ignores them, SPEF identical to no fill
+   * - Routing obstructions of the block
+     - ignores them, SPEF identical to no fill
+   * - Special wires of a ground net ``FILL``
+     - counts them, as ground capacitance of the nets around them
+
+So the only form the extractor sees is fill tied to ground, and that is the
+approximation used here. Grounded fill overstates the capacitance that real,
+floating fill adds, and the extraction without fill understates it, so the
+two runs bound the effect. We did not model floating fill.
+
+Fill added 4.4% to the capacitance of all 46,229 nets (median net 2.0%, 90th
+percentile 9.6%) and 4.1% to the 200 data nets of the worst setup paths.
+Resistance did not change.
+
+``flow/rc_timing.tcl`` then timed both versions in one session, func mode,
+slow and fast corners (3 threads)::
+
+  rc_timing: extract slow setup worst -2.5371 ns, TNS -89.8359 ns, 284 endpoints
+  fill: 334494 rectangles added as ground
+  rc_timing: fill slow setup worst -2.8453 ns, TNS -177.9351 ns, 531 endpoints
+  rc_timing: fill fast hold worst -0.0978 ns, TNS -1.6302 ns, 42 endpoints
+
+Results
+-------
+
+.. list-table:: Run 12a, func mode, WNS / TNS in ns
+   :header-rows: 1
+
+   * - Extraction
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - Without fill (sign-off's extraction)
+     - -2.537 / -89.84
+     - -0.163 / -0.83
+     - +2.121
+     - -0.058 / -0.66
+   * - Fill tied to ground
+     - -2.845 / -177.94
+     - -0.176 / -0.90
+     - +1.866
+     - -0.098 / -1.63
+
+The worst setup path is the same with and without fill. Its
+``sg13g2_buf_1`` ``place18428`` drives 0.862 pF instead of 0.824 pF, its slew
+goes from 5.21 to 5.45 ns, and the slack from -2.537 to -2.845 ns. On the
+worst hold path at the fast corner (bank 4's ``B_DIN[3]``) the data arrives
+0.125 ns later but the capture clock 0.150 ns later, so the slack goes from
+-0.058 to -0.082 ns. The worst hold endpoint with fill is another one, a
+mailbox word's scan input at -0.098 ns.
+
+Over the endpoints that matter for closure (``scripts/compare_slacks``, the
+same endpoints before and after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Endpoints
+     - Slack change, median
+     - 5% worst
+     - Worst
+   * - Setup, slow, slack within 0.3 ns of zero
+     - 594
+     - -0.194 ns
+     - -0.271 ns
+     - -0.375 ns
+   * - Setup, fast, slack under 3 ns
+     - 537
+     - -0.108 ns
+     - -0.241 ns
+     - -0.272 ns
+   * - Hold, slow, slack within 0.3 ns of zero
+     - 306
+     - +0.004 ns
+     - -0.014 ns
+     - -0.024 ns
+   * - Hold, fast, slack within 0.3 ns of zero
+     - 3,083
+     - +0.003 ns
+     - -0.014 ns
+     - -0.078 ns
+
+Fill costs setup on every path, about 0.19 ns (2% of the clock period) at
+the slow corner. Hold moves both ways, because the clock tree slows down with
+the data. Until fill is part of the extraction that timing reads, closure
+keeps 0.3 ns of setup margin at the slow corner and 0.1 ns of hold margin at
+both corners. This comes on top of the 0.25 ns setup uncertainty in the
+constraints, and at global route on top of the estimate's own 0.25 ns (see
+Extraction and estimates against sign-off).
+
+Not checked
+-----------
+
+- Floating fill was not modelled, so the figures are an upper bound. OpenRCX
+  counts none of the forms of unconnected fill that we tried.
+- TopMetal1 and TopMetal2 fill was left out. No signal is routed above Metal5,
+  so only the Metal5 wires under it would see it.
+- The typical corner and the shift and bist modes were not timed.
+- Run 12a's worst paths have slews of several nanoseconds, which makes them
+  more sensitive to capacitance than a repaired path would be. The figures
+  should be measured again on a run without electrical violations.
