@@ -3,8 +3,8 @@ Design review of the local memory tile
 
 The tile's specification was reviewed before design work by working concrete
 cases through it. Findings R1 to R15 come from that review and S1 to S6 from a
-second reading of the specification. L1 to L4 come from the first global
-route, clock tree and fill runs, and their fixes changed the floorplan and the clock
+second reading of the specification. L1 to L5 come from the first global
+route, clock tree, fill and sign-off runs, and their fixes changed the floorplan and the clock
 structure, so they were worked through the same way. Every fix is now part of the Specification
 of the local memory tile and the Interface of the local memory tile. A critical
 finding loses data or deadlocks, a major one breaks a rule or a target in some
@@ -99,7 +99,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - TopMetal2 fill between the chip's reserved bands, and no fill below
        TopMetal2 in the keep-out.
      - sign-off drc with density
-     - open
+     - passes
    * - R11
      - About 360 nets passed a 120 um channel mouth with about 385 usable
        tracks, before pin escape.
@@ -107,7 +107,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Channels at least 140 um high and a gap of at least 40 um between
        the macro columns.
      - flow run to global route with no overflow
-     - open
+     - passes
    * - R12
      - The area was sized with plain flops, and with scan flops 52% start
        utilization became 53.5%.
@@ -131,13 +131,13 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The block grid is designed for 1% at the workload's power, with a
        TopMetal1 ring and 10% of Metal5 for each rail.
      - sign-off ir
-     - open
+     - passes
    * - R15
      - On a 280 um grid a spare group moved off a macro left flops 244 um away.
      - minor
      - Spare groups on a 240 um grid.
      - spare-cell reach script
-     - open
+     - passes
    * - S1
      - A read of word X presented one cycle after lane 3's write to X, which
        waited on the PE's inputs behind a stalled bank 0 write, saw no held
@@ -227,6 +227,17 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - global route of run 12's placement (no overflow), sign-off grid and
        IR drop
      - passes
+   * - L5
+     - Rows were cut 2 um from the macros. A macro's NWell reaches 0.225 um
+       past its outline and a cell's overhangs its row by 0.24 um at the ends
+       and 0.39 um at the top, so cell and macro NWell came within 1.4 to
+       1.76 um, and sign-off drc of run 12a found three NW.b1 violations
+       (1.8 um).
+     - major
+     - Rows are cut 2.5 um from every macro, and the floorplan check measures
+       the NWell clearance of every row against every macro.
+     - floorplan check, sign-off drc on the filled GDS
+     - open
 
 "passes" means that every covering bench run passes through the sign-off bench
 check on the current RTL and that the covering model runs pass under ``make
@@ -234,11 +245,16 @@ model``. For R9 a second bench joins two tiles by a link, resets one of them
 at times off the clock edge in mid-transfer, and checks the other's words and
 that no link signal changes between edges. A digital simulation can't show
 metastability, so a Yosys query also checks that every flop driving a link
-output takes its reset from a flop on ``clk``. R12 is held by the floorplan check on placement run 4 (start
-utilization 52.00%). For L1, L3 and L4 "passes" means that run 12a's covering
-runs passed: global route with no overflow, the floorplan check on the routed
-database (110 passed), the grid and IR of its sign-off run, and its sign-off
-drc, which shows no violation between data macro rows 1 and 2 (its three NW.b1
-violations lie at other macro edges and are listed as pending). L2 stays open:
-setup misses in run 12a's sign-off run. "open" marks the physical items whose covering run (global
-route, clock tree, IR drop, filled GDS, spare cells) has not been made yet.
+output takes its reset from a flop on ``clk``. R12 is held by the floorplan
+check on placement run 4 (start utilization 52.00%). For R10, R11, R14, R15,
+L1, L3 and L4 "passes" means that run 12a's covering runs passed: global route
+with no overflow (R11, L1, L4), the floorplan check on the routed database
+(110 passed), its sign-off drc with density, which found TopMetal2 and every
+other layer within their density rules (R10) and no violation between data
+macro rows 1 and 2 (L3), the grid and IR drop of its sign-off run, 0.688% on
+VDD and 0.803% on VSS at the workload's power against the 1% design target
+(R14, L4), and the spare-cell script, with the farthest flop 169.9 um from a
+group (R15). R13 and L2 stay open because run 12a's sign-off run missed hold
+at the macro inputs and setup on enable paths. L5 is open until a run with the
+wider cut goes through sign-off drc; the floorplan check fails on run 12a's
+placement, on four rows beside data banks 0, 1, 6 and 7.

@@ -20,10 +20,12 @@ ifneq ($(ITR_DEPTH),)
 export VERILOG_TOP_PARAMS = ITR_DEPTH $(ITR_DEPTH)
 endif
 
-# Constraints: the func mode, read in this order
+# Constraints: the func mode, read in this order, with the scan controls
+# left free (flow/scan_free.sdc)
 export LMEM_SDC_FILES = $(LMEM_ROOT)/constraints/lmem_tile_func.sdc \
                         $(LMEM_ROOT)/constraints/lmem_tile_io.sdc \
-                        $(LMEM_ROOT)/constraints/lmem_tile_scan.sdc
+                        $(LMEM_ROOT)/constraints/lmem_tile_scan.sdc \
+                        $(LMEM_FLOW)/scan_free.sdc
 export SDC_FILE = $(LMEM_FLOW)/lmem_tile.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
@@ -39,6 +41,18 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(DATA_MACRO)_fast_1p32V_m55C.li
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(DATA_MACRO).gds \
                         $(SRAM_VIEWS)/gds/$(FETCH_MACRO).gds
 export CORNERS = slow fast
+
+# Parasitics fitted to the sign-off extraction (flow/rc.tcl). The final
+# report extracts once, so its rules carry the slow corner's capacitance. The
+# platform's config.mk sets RCX_RULES after this file is read, hence the
+# override.
+export LAYER_PARASITICS_FILE = $(LMEM_FLOW)/rc.tcl
+override export RCX_RULES := $(shell python3 $(LMEM_FLOW)/rcx_rules.py --scale 1.12 \
+  --rules $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+  --output $(WORK_HOME)/rcx/sg13g2_max.rules)
+ifeq ($(RCX_RULES),)
+$(error flow/rcx_rules.py wrote no rules file)
+endif
 
 # Synthesis
 export ABC_AREA = 1
@@ -70,6 +84,10 @@ export POST_PDN_TCL = $(LMEM_FLOW)/feed_pins.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.50
+# Repairs aim 20% inside the slew and capacitance limits: run 12a's global
+# route estimate found 37 slew misses where sign-off's extraction found 268
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN ?= 1
 export PRE_RESIZE_TCL = $(LMEM_FLOW)/resize.tcl
 export POST_RESIZE_TCL = $(LMEM_FLOW)/repair_place.tcl
@@ -82,9 +100,14 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LMEM_FLOW)/cts_macros.tcl
 export POST_CTS_TCL = $(LMEM_FLOW)/cts.tcl
-export LMEM_SRAM_CLOCK_LEAD = 0.6
+# SRAM lead aimed at the middle of design review R13's 0.5 to 0.75 ns. With
+# the platform's RC, run 12a lost up to 0.19 ns of it between the tree and
+# sign-off; with the fitted RC the estimate is the extraction's.
+export LMEM_SRAM_CLOCK_LEAD = 0.65
 export LMEM_GATE_FANOUT = 8
-export HOLD_SLACK_MARGIN = 0.05
+# Hold margin: the estimate is up to 0.07 ns optimistic against the
+# extraction, and grounded metal fill cost up to 0.08 ns more (run 12a)
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing: spare groups before global routing, decap before detailed routing,
 # filler alone in what is left

@@ -7,9 +7,49 @@ foreach sdc_file $::env(LMEM_SDC_FILES) {
 }
 estimate_parasitics -placement
 report_worst_slack -max
+set block [ord::get_db_block]
+
+# Each clock gate drives the root buffer of its own subtree, which the tree
+# builder puts at the centre of the registers. In run 12a a mailbox gate
+# (sg13g2_slgcp_1) drove 0.14 pF to a root 140 um away with 0.56 ns of slew,
+# which left its registers 0.84 ns behind the mean of the clk port registers.
+# The root moves beside its gate and drives the distance itself.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf* [[$root getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $root setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  incr moved
+}
+utl::report "cts: $moved gated subtree roots moved beside their gates"
+
+# The H-tree's branch points fall over the macros for registers in the west
+# band, so that level-five nets in run 12a reached up to 970 um and left
+# 400 ps of slew at some register clock pins (typical corner, 150 ps allowed).
+repair_clock_nets -max_wire_length 300
+detailed_placement
+estimate_parasitics -placement
 
 # Buffer outputs on the core clock tree, gates excluded, as taps
-set block [ord::get_db_block]
 set taps {}
 set nets [list [$block findNet clk]]
 while {[llength $nets]} {
@@ -150,6 +190,7 @@ foreach entry $srams {
   utl::report [format "cts: %s registers %.3f ns, macro %.3f ns, lead %.3f ns, from %s" \
     $prefix $mean $macro [expr {$mean - $macro}] [$tap getName]]
 }
+source $::env(LMEM_FLOW)/port_clock.tcl
 report_clock_skew
 
 repair_timing_helper -setup -max_iterations 500

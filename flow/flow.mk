@@ -10,10 +10,10 @@ STAGE = ORFS="$(ORFS)" FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) bash 
 export FLOW_VARIANT
 
 # Inputs of each stage, whose content decides whether it runs again
-SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/config.mk
+SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/scan_free.sdc flow/rc.tcl flow/rcx_rules.py flow/config.mk
 FLOORPLAN_INPUTS = $(addprefix flow/,size.tcl checks.tcl scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl feed_pins.tcl tracks.tcl)
 PLACE_INPUTS = $(addprefix flow/,resize.tcl repair_place.tcl scan_stitch.tcl scan_domains.tcl check_place.tcl fastroute.tcl)
-CTS_INPUTS = $(addprefix flow/,cts_macros.tcl clock_gates.tcl cts.tcl rebuffer.tcl)
+CTS_INPUTS = $(addprefix flow/,cts_macros.tcl clock_gates.tcl cts.tcl port_clock.tcl rebuffer.tcl)
 ROUTE_INPUTS = $(addprefix flow/,pre_global_route.tcl global_route.tcl spares.tcl decap.tcl)
 FINISH_INPUTS = flow/stage.sh
 
@@ -57,8 +57,8 @@ congestion:
 check-floorplan:
 	PLACED_ODB=$(CHECK_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan
 
-# The same check on a database with a misplaced macro and pin must fail, on
-# exactly those two faults
+# The same check on a database with a misplaced macro and pin must fail on
+# those two faults, and on one with a row beside a macro on that row alone
 check-floorplan-fault:
 	@rm -rf $(FLOW_WORK)/fault && mkdir -p $(FLOW_WORK)/fault
 	IN_ODB=$(CHECK_ODB) OUT_ODB=$(FLOW_WORK)/fault/3_place.odb \
@@ -70,7 +70,16 @@ check-floorplan-fault:
 	@grep '^FAIL' $(FLOW_WORK)/fault/check.txt
 	@grep -q '^FAIL  bank 3 orientation R0' $(FLOW_WORK)/fault/check.txt
 	@grep -q '^FAIL  every signal pin on its edge.*mbx_n_in_valid' $(FLOW_WORK)/fault/check.txt
-	@echo "check_floorplan failed on the bad floorplan, as it must"
+	IN_ODB=$(CHECK_ODB) OUT_ODB=$(FLOW_WORK)/fault/row_beside_macro.odb \
+	  openroad -exit -no_init -threads 4 tests/cases/row_beside_macro.tcl
+	@if PLACED_ODB=$(FLOW_WORK)/fault/row_beside_macro.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \
+	    openroad -exit -no_init -threads 4 scripts/check_floorplan > $(FLOW_WORK)/fault/row_check.txt; then \
+	  cat $(FLOW_WORK)/fault/row_check.txt; echo "check_floorplan passed a row beside a macro"; exit 1; \
+	fi
+	@grep '^FAIL' $(FLOW_WORK)/fault/row_check.txt
+	@test "$$(grep -c '^FAIL' $(FLOW_WORK)/fault/row_check.txt)" = 1
+	@grep -q '^FAIL  rows clear of macro NWell by 1.8 um (1 too close) .*g_dbank.5.*ROW_BESIDE_BANK5' $(FLOW_WORK)/fault/row_check.txt
+	@echo "check_floorplan failed on the bad floorplans, as it must"
 
 # Constraints and placement through the sign-off command
 flow-early:
@@ -207,3 +216,14 @@ eco:
 
 fill-gds-eco:
 	$(MAKE) -f flow/flow.mk fill-gds FLOW_VARIANT=$(ECO_VARIANT)
+
+# Hand-off result tables of the sign-off run into doc/handoff_results.rst;
+# RUN names the run when the flow variant is not rNN
+.PHONY: handoff-results handoff-results-fault
+handoff-results:
+	scripts/handoff_results $(if $(RUN),--run "$(RUN)") build/signoff/lmem_tile
+
+# The same on copies of the sign-off folder without the VSS branch currents and
+# without a BIST verdict, which must fail and leave their output alone
+handoff-results-fault:
+	scripts/handoff_results --fault

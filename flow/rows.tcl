@@ -1,6 +1,9 @@
 # Rows cut around the macros and out of the keep-out
 
-cut_rows -halo_width_x 2 -halo_width_y 2
+# NW.b1 wants 1.8 um between a macro's NWell, which reaches 0.225 um past its
+# outline, and a cell's, which overhangs the row by 0.24 um at the ends and
+# 0.39 um at the top. With 2 um, run 12a broke it in three places.
+cut_rows -halo_width_x 2.5 -halo_width_y 2.5
 
 # cut_rows leaves placement blockages alone, so rows under the keep-out are
 # shortened here, keeping the Metal1 rails out of it
