@@ -78,7 +78,7 @@ check-floorplan-fault:
 	fi
 	@grep '^FAIL' $(FLOW_WORK)/fault/row_check.txt
 	@test "$$(grep -c '^FAIL' $(FLOW_WORK)/fault/row_check.txt)" = 1
-	@grep -q '^FAIL  rows clear of macro NWell by 1.8 um (1 too close) .*g_dbank.5.*ROW_BESIDE_BANK5' $(FLOW_WORK)/fault/row_check.txt
+	@grep -q '^FAIL  rows clear of macro NWell by 1.8 um (1 too close) .*g_dbank.*7.*ROW_BESIDE_BANK7' $(FLOW_WORK)/fault/row_check.txt
 	@echo "check_floorplan failed on the bad floorplans, as it must"
 
 # Constraints and placement through the sign-off command
