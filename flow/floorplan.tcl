@@ -84,7 +84,6 @@ dict for {lane inst} $fetch_macros {
   lassign [dict get $fetch_slots $lane] x y orient
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
-set north_east_end [expr {$north_east + $fetch_width}]
 set south_east_end [expr {$south_east + $fetch_width}]
 foreach inst [concat [dict values $data_macros] [dict values $fetch_macros]] {
   $inst setPlacementStatus FIRM
@@ -187,10 +186,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set west_pins [concat $west_pins [ports_like mbx_w_*]]
 place_edge $west_pins west $core_y0 $core_y1
 
-# North link between the instruction banks and the keep-out
+# North link over the gap between the north instruction banks. Between the
+# banks and the keep-out (run 13b) its valid reached the read arbiter's
+# starved flags and the mailbox's slot gates over 2.7 mm and missed setup by
+# 0.59 ns after the tree.
 set north_pins [ports_like mbx_n_*]
-set middle [expr {($north_east_end + $die_x1 - $keepout) / 2}]
-place_edge $north_pins north [expr {$middle - 100}] [expr {$middle + 100}]
+place_edge $north_pins north [expr {$north_west + $fetch_width + 10}] [expr {$north_east - 10}]
 
 # East link beside the band south of the macros, so that it crosses no macro
 place_edge [ports_like mbx_e_*] east [expr {$core_y0 + 20}] [expr {$block_y0 - 20}]
