@@ -1,6 +1,7 @@
 # Clock domains of the scan flops, shared by the stitching and its check
 
-# The input pin that drives a net, through buffers, as {iterm} or {bterm}
+# The input pin that drives a net, through buffers and delay cells, as {iterm}
+# or {bterm}
 proc lmem_source {net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -13,7 +14,7 @@ proc lmem_source {net} {
       return {}
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       return [list iterm $driver]
     }
     set net [[$inst findITerm A] getNet]
