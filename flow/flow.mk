@@ -190,15 +190,16 @@ check-fill-fault:
 	$(PYTHON_EXE) scripts/check_fill --fault --work $(FLOW_WORK)/fill_fault --def $(FLOW_RESULTS)/6_final.def $(FILLED_GDS)
 
 # Timing ECO on the routed database of FLOW_VARIANT (flow/eco.tcl). It reads
-# the flow's own extraction of the final database for both corners, or the
-# sign-off extraction's files when ECO_SPEF_SLOW and ECO_SPEF_FAST name them.
-# The result is the flow variant FLOW_VARIANT_eco, which the flow's own report
-# and GDS steps finish, and fill-gds-eco fills: make eco fill-gds-eco
+# the slow and fast SPEF that make views extracts from the final database
+# (equal to the sign-off extraction), or the files that ECO_SPEF_SLOW and
+# ECO_SPEF_FAST name. The result is the flow variant FLOW_VARIANT_eco, which
+# the flow's own report and GDS steps finish, and fill-gds-eco fills:
+# make views eco fill-gds-eco
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmem_tile/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lmem_tile/$(ECO_VARIANT)
-ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
-ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
+ECO_SPEF_SLOW ?= $(FLOW_WORK)/views/$(FLOW_VARIANT)/lmem_tile_slow.spef
+ECO_SPEF_FAST ?= $(FLOW_WORK)/views/$(FLOW_VARIANT)/lmem_tile_fast.spef
 
 .PHONY: eco fill-gds-eco
 eco:
@@ -207,7 +208,7 @@ eco:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb \
-	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
 	ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	ECO_CONGESTION_REPORT=$(ECO_REPORTS)/eco_congestion.rpt ECO_DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

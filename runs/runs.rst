@@ -186,6 +186,56 @@ area over the core.
      - not judged
      - 0 after detailed routing
      - as 12a
+   * - 12a-eco3
+     - dbc95d5
+     - run 12a's routed database, ``make eco`` with sign-off's extraction: 543
+       drivers sized up, setup repair by sizing and pin swaps, 53 hold buffers,
+       1,449 nets routed again; sign-off timing, routing and antenna
+     - +0.001 before routing the changes; -0.164 (sign-off, func, slow, 16
+       endpoints)
+     - 0.00; -0.70
+     - +0.071 slow, +0.047 typical, +0.027 fast (sign-off, every mode)
+     - not judged
+     - 0 after detailed routing and four antenna rounds; 0 antenna nets
+     - as 12a
+   * - 13
+     - dbc95d5
+     - fitted RC, free scan controls with 4 ns outside, new tree steps;
+       stopped after the tree (``closure.rst``)
+     - -2.459 after the tree (``scan_out[3]``)
+     - -365.7 (2,666 endpoints, 519 of 600 listed from the scan controls)
+     - +0.100 after the tree
+     - not routed
+     - not routed
+     - 59% after the tree
+   * - 13b
+     - dbc95d5
+     - as 13 with the scan ports at 0 ns outside; stopped in global route
+     - 0.00 placed; -0.59 after the tree (25 endpoints, ``mbx_n_in_valid``)
+     - -10.1 after the tree
+     - +0.100 after the tree
+     - 2 on Metal5 (first route); the route after repair did not end in
+       15 minutes
+     - not routed
+     - 59% after the tree
+   * - 13c
+     - dbc95d5
+     - run 13b's tree; reserves 0.35, 0.2, 0.1 and 0 on Metal2 to Metal5
+     - -0.356 at global route (20 endpoints)
+     - -3.5 at global route
+     - +0.100 at global route
+     - 0 (first route, 227 s), 7.38 m
+     - see below
+     - 59% at global route
+   * - 14
+     - dbc95d5
+     - as 13c with the north link over the north instruction bank gap
+     - -0.36 after the tree; -0.297 at global route (8 endpoints)
+     - -3.15 after the tree; -1.6 at global route
+     - +0.100 at global route
+     - 0 (first route), 6.92 m
+     - see below
+     - 59% at global route
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and the
