@@ -123,7 +123,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Each macro is clocked 0.5 to 0.75 ns ahead of its bank-port registers,
        and delay cells pad the rest.
      - sign-off timing, hold in every mode at both corners
-     - open
+     - passes
    * - R14
      - The power grid took the whole limit for the block (1.56% estimated) and
        left nothing for the chip grid.
@@ -254,7 +254,11 @@ other layer within their density rules (R10) and no violation between data
 macro rows 1 and 2 (L3), the grid and IR drop of its sign-off run, 0.688% on
 VDD and 0.803% on VSS at the workload's power against the 1% design target
 (R14, L4), and the spare-cell script, with the farthest flop 169.9 um from a
-group (R15). R13 and L2 stay open because run 12a's sign-off run missed hold
-at the macro inputs and setup on enable paths. L5 is open until a run with the
-wider cut goes through sign-off drc; the floorplan check fails on run 12a's
-placement, on four rows beside data banks 0, 1, 6 and 7.
+group (R15). R13 passes on run 13c's sign-off run, whose hold is met in every
+mode at every corner (+0.138 ns slow, +0.051 ns fast), though the SRAM clock
+lead that stands for it is below 0.5 ns on four macros after routing
+(``scripts/check_clock``, 0.298 to 0.470 ns). L2 stays open because four clock
+gates' enable paths still miss setup at the slow corner in run 13c. L5 is open
+until a run with the wider cut passes sign-off drc. The floorplan check fails
+on run 12a's placement, on four rows beside data banks 0, 1, 6 and 7, and
+passes on run 13c's.

@@ -91,15 +91,18 @@ pin is on the edge that faces what it connects to.
        scan east of the instruction banks
    * - north
      - Metal2
-     - north mailbox link, between the north instruction banks and the
-       keep-out
+     - north mailbox link, over the gap between the two north instruction
+       banks
    * - east
      - Metal3
      - east mailbox link, south of the data macros
 
 In run 12a the PE pins run from y = 84 um (lane 0) to 1,788 um (lane 3), the
-west link from 1,790 to 1,930 um, the north link from x = 1,587 to 1,780 um and
-the east link from y = 53 to 390 um. The exact position of every bus and the
+west link from 1,790 to 1,930 um and the east link from y = 53 to 390 um. The
+north link stood between the north instruction banks and the keep-out (x =
+1,587 to 1,780 um) up to run 13c. From run 14 on it stands over the gap
+between the north instruction banks (x = 699 to 732 um), which took 1,000 um
+off the paths from its valid pin to the read arbiter in the west band. The exact position of every bus and the
 span of each lane are in the Hand-off results of the local memory tile (Pins).
 
 The eight tiles stand in two rows of four. A tile in row r, column c (columns
@@ -121,8 +124,9 @@ chip's process and temperature monitor. It is a hard placement blockage with
 routing obstructions on Metal1 to TopMetal1, and no fill goes in it on those
 layers. The top places the monitor there as a fixed instance inside the tile's
 outline and routes to it on those layers across the tile's north or east edge.
-The nearest signal pins are the north link, 239 um to the west, and none of the
-tile's own routing enters the area. TopMetal2 over the keep-out holds fill
+The nearest signal pins are the north link, 239 um to the west up to run 13c
+and about 1,290 um from run 14 on, and none of the tile's own routing enters
+the area. TopMetal2 over the keep-out holds fill
 between the chip's bands like the rest of the tile.
 
 In the mirrored row the keep-out is at the southeast corner in chip

@@ -101,3 +101,21 @@ Run 14: north link over the instruction bank gap
 Run 14 places the north link's pins over the 70 um gap between the two north
 instruction banks, about 1,000 um west of where they stood, and is otherwise
 run 13c.
+
+Run 13c routed
+--------------
+
+Detailed routing of run 13c took 122 minutes on 7 threads (0 violations
+after the first pass set, then two rounds of antenna repair: 103 nets and 228
+diodes, then 17 nets and 55 diodes, then none). The flow's final report now
+extracts at the slow corner's capacitance, as sign-off does::
+
+  wns max -0.37
+  tns max -4.37
+  setup violation count 41
+  max slew violation count 37
+  max cap violation count 5
+
+The slew misses sit on a few long nets whose antenna diodes hang on the same
+wire (``_40167_/A2`` at 4.11 ns for 2.51). These are what the timing ECO on
+the routed database is for.
