@@ -8,12 +8,13 @@ edge. The ports and registers are specified in the Interface of the local
 memory tile and the design in the Specification of the local memory tile. This
 document gives what the chip needs to place, feed, clock and test the tile.
 
-The figures below come from run 12a, the last routed run, and from its whole
-sign-off run. The tile is not signed off yet, so they describe that database
-and will be replaced by those of the final one. The detailed tables are
-generated from the sign-off output folder into the Hand-off results of the
-local memory tile (``scripts/handoff_results``), so the final run only
-regenerates them.
+The figures in the text below come from run 12a and its whole sign-off run,
+where they name it. The detailed tables are generated from the sign-off output
+folder into the Hand-off results of the local memory tile
+(``scripts/handoff_results``), which now hold run 13c, the last routed run
+(IR drop 0.735% on ``VDD`` and 0.671% on ``VSS`` at 122.0 mW). The tile is not
+signed off yet, so every figure describes its own run and will be replaced by
+those of the final one.
 
 Hand-off views
 --------------
@@ -312,10 +313,9 @@ synchronizers so that each reset follows its pin, and holds ``rst_n``,
 clocks at 40 ns and ``scan_en`` at 1. Capture takes one pulse with ``scan_en``
 at 0 and ``scan_mode`` still at 1. In functional use both ``scan_en`` and
 ``scan_mode`` are tied to 0 from power-up, before ``rst_n`` falls. The spare
-flops and the macros are on no chain, and the macros are covered by BIST. In the sign-off run of run 12a ``tap_tdo``
-missed its output budget in ``shift`` by 1.70 ns at the slow corner. The shift
-budget of the TAP ports is 16 ns since then, and it has not been timed on a
-routed database yet.
+flops and the macros are on no chain, and the macros are covered by BIST. In
+``shift`` the TAP ports have 16 ns outside (40% of the 40 ns TCK period), and
+run 13c meets setup in that mode by 1.560 ns at the slow corner.
 
 Memory BIST
 -----------

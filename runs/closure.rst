@@ -119,3 +119,58 @@ extracts at the slow corner's capacitance, as sign-off does::
 The slew misses sit on a few long nets whose antenna diodes hang on the same
 wire (``_40167_/A2`` at 4.11 ns for 2.51). These are what the timing ECO on
 the routed database is for.
+
+Sign-off of run 13c
+-------------------
+
+The whole sign-off run of run 13c (``signoff run signoff/lmem_tile.toml -D
+variant=r13c -j 10``, after ``make views``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 12a
+     - Run 13c
+   * - Setup, func and bist, slow
+     - -2.537 ns, 291 endpoints, TNS -90.29 ns
+     - -0.368 ns, 41 endpoints, TNS -4.235 ns
+   * - Setup, shift, slow
+     - -1.699 ns (``tap_tdo``, 20 ns budget)
+     - +1.560 ns
+   * - Hold, slow / typical / fast
+     - -0.163 / -0.088 / -0.058 ns
+     - +0.138 / +0.119 / +0.051 ns
+   * - Slew, capacitance pins over, slow
+     - 268, 144
+     - 37, 5
+   * - clk port registers about the mean, slow
+     - -0.405 / +0.840 ns
+     - -0.275 / +0.386 ns
+   * - Clock-pin slew at typical
+     - 400.9 ps on 6 pins
+     - met
+   * - SRAM lead, slow (``scripts/check_clock``)
+     - 0.276 to 0.696 ns
+     - 0.298 to 0.700 ns, four macros under 0.5 ns
+
+The worst setup path is again a bank hit flag in channel A into the return
+multiplexer in the west band. Its wire is buffered now, but a
+``sg13g2_buf_2`` from placement repair drives 608 fF after detailed routing,
+and the ``sg13g2_inv_1`` behind it takes 2.18 ns on the resulting 1.89 ns
+slew. The other misses are mailbox paths (11 into the bank ports, 11 from the
+north link's valid, which run 14 moves) and four clock gates' enables. These
+are the sizes that the timing ECO raises on the routed database (run
+12a-eco3), which is the next step.
+
+The SRAM lead was 0.553 to 0.700 ns on every macro after the tree and lost up
+to 0.33 ns to the routing and the repairs after it (``g_dbank[0]`` 0.571 to
+0.321 ns, ``u_fetch.g_lane[1]`` 0.631 to 0.298 ns). Hold at the macro inputs
+is still met at every corner, but the lead wants a correction after global
+route as well.
+
+Own checks on run 13c: floorplan 111 passed (after the scan walk learnt to
+pass delay cells), layout 10 passed (decap 75.1%, farthest flop 173.5 um from
+a spare group), scan shift through all 8 chains, four-state on the routed
+netlist, fill 40 passed, views 43 passed, and each fault run failed as it
+must. ``scripts/check_clock`` failed on the four SRAM leads above.

@@ -220,12 +220,15 @@ area over the core.
      - 59% after the tree
    * - 13c
      - dbc95d5
-     - run 13b's tree; reserves 0.35, 0.2, 0.1 and 0 on Metal2 to Metal5
-     - -0.356 at global route (20 endpoints)
-     - -3.5 at global route
-     - +0.100 at global route
-     - 0 (first route, 227 s), 7.38 m
-     - see below
+     - run 13b's tree; reserves 0.35, 0.2, 0.1 and 0 on Metal2 to Metal5;
+       detailed route, two antenna rounds, fill, views; whole sign-off run
+     - -0.356 at global route (20 endpoints); -0.37 routed (flow's
+       extraction); -0.368 (sign-off, func, slow, 41 endpoints)
+     - -3.5; -4.37; -4.235
+     - +0.100 at global route; +0.051 fast, +0.138 slow (sign-off, every
+       mode)
+     - 0 (first route, 227 s), 7.38 m; 6.24 m routed
+     - 0 after detailed routing; sign-off drc 0
      - 59% at global route
    * - 14
      - dbc95d5
@@ -234,12 +237,14 @@ area over the core.
      - -3.15 after the tree; -1.6 at global route
      - +0.100 at global route
      - 0 (first route), 6.92 m
-     - see below
+     - detailed routing started with 4 threads, not finished in this record
      - 59% at global route
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
-variant=r12a --record`` wrote it from run 12a's whole sign-off run, and the
-sign-off check ``record`` compares later runs with it.
+variant=r12a --record`` wrote it from run 12a's whole sign-off run, and
+``signoff run signoff/lmem_tile.toml -D variant=r13c --only
+slack,exceptions,record --record`` renewed its slack and exception figures
+from run 13c. The sign-off check ``record`` compares later runs with it.
 
 Runs 5 and 6 were placed with 4 and 6 threads and runs 7 and 8 built the
 tree with 6 and 8 (``NUM_CORES``), so they repeat only at those counts. Runs
@@ -249,3 +254,6 @@ tree with 6 and 8 (``NUM_CORES``), so they repeat only at those counts. Runs
 run 10's routing in ``route.rst``. Run 12 was placed and built its tree with
 8 threads, and run 12a routed with 6. Runs 9 and 10 were placed and built their trees with
 8 threads.
+
+Runs 13 to 14 were placed, built their trees and routed globally with 4
+threads; run 13c was routed in detail with 7 and run 14 with 4.

@@ -10,26 +10,33 @@ the PE's four lanes. Inter-thread registers with full and empty bits and three
 over APB, and memory BIST of all twelve macros is started through an IEEE
 1149.1 TAP.
 
-![Routed tile, run 12a](runs/lmem_tile_routed.png)
+![Routed tile, run 13c](runs/lmem_tile_routed.png)
 
-The picture shows run 12a routed, Metal2 to Metal5 (`make routed-picture`):
+The picture shows run 13c routed, Metal2 to Metal5 (`make routed-picture`):
 the lane logic in the west band, the eight data banks in two columns and four
 rows against the east edge with their bank ports in the two channels, the
 instruction banks in the bands north and south of them, and the keep-out at
 the north-east corner. The placement picture of run 10 is
 `runs/lmem_tile_placed.png`.
 
-The design is **not signed off**. Run 12a is routed with no router, antenna or
-LVS fault, filled, and went through one whole `signoff run` in every mode
+The design is **not signed off**. Run 13c is routed with no router or
+antenna fault, filled, and went through one whole `signoff run` in every mode
 (`func`, `shift`, `bist`) at the slow, typical and fast corners: SIGNOFF FAIL,
-with setup, hold, slew, capacitance, clock-skew and three DRC misses open. The
-first timing ECO on its routed database (`make eco`, run 12a-eco) cleared the
-hold misses but made setup worse (-4.118 ns), because the buffers that it adds
-see no wire; `runs/route.rst` gives both sign-off runs, and `signoff/pending`
-lists every miss with its figure. The global-route overflow
-that stopped earlier runs came from the power grid's via stacks under the
-TopMetal1 straps, which closed Metal2 and Metal4 to vertical signals under 40%
-of the cell area (design review L4, `runs/route.rst`).
+with DRC (0), LVS, IR, clocks, hold and every function check passing. The
+verdict came from two pending rows that the run no longer needed (drc,
+clocks), which are now removed, and from its figures against run 12a's
+record, which is now renewed, so the open items are those below. Setup is
+met everywhere but at the slow corner in `func` and `bist`, where 41 endpoints
+miss by up to 0.368 ns (run 12a: 291 endpoints, -2.537 ns). Slew (37 pins) and
+capacitance (5 pins) on a few long nets, and the SRAM clock lead of four
+macros, are still open. `signoff/pending` lists
+every miss with its figure, and `runs/closure.rst` tells how run 12a's misses
+were traced and fixed. The largest cause was the flow's parasitic estimate,
+which read Metal5 at less than half the sign-off extraction's capacitance, so
+no repair saw the long nets as they are; the flow now uses RC fitted to the
+extraction (`runs/extraction.rst`). The timing ECO on the routed database
+(`make eco`) took run 12a from -2.537 to -0.164 ns (run 12a-eco3), and is not yet
+part of `make signoff` (`runs/eco.rst`).
 
 ## RTL freeze
 
@@ -49,26 +56,29 @@ sign-off command, flow runs in `runs/runs.rst`.
 
 | Target (block implementation specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window), sign-off run of run 12a |
+| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window), sign-off run of run 13c |
 | Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run |
-| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty | 8.333 ns | func and bist: -2.537 ns slow (291 endpoints), +1.318 ns typical, +2.098 ns fast; shift: -1.699, -1.104, -0.770 ns (tap_tdo only, see `signoff/pending`); open | sign-off run of run 12a, before the ECO |
-| Hold, every mode at every corner | met | -0.163 ns slow, -0.088 ns typical, -0.058 ns fast (15 to 29 endpoints); open | sign-off run of run 12a, before the ECO |
-| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.510 to 0.696 ns on four macros, 0.276 to 0.467 ns on eight (scripts/check_clock, slow corner, sign-off extraction); open | run 12a |
-| Global routing overflow | none | 0 on the placement (run 12) and with the tree and spares in the flow's routing stage (run 12a) | runs 12 and 12a |
-| Router violations, antenna, LVS | clean | 0 after detailed routing; 0 nets over an antenna rule; LVS clean (278,092 instances, 47,354 nets) | sign-off run of run 12a |
-| DRC, filled GDS, no waiver | clean | 3 (NW.b1 beside data macro edges); open | sign-off run of run 12a |
-| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.688% VDD, 0.803% VSS at 120.6 mW; 1.004% at 1.25 times (scripts/ir_scaled) | sign-off run of run 12a |
+| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty | 8.333 ns | func and bist: -0.368 ns slow (41 endpoints, TNS -4.235 ns), +1.219 ns typical, +1.967 ns fast; shift: +1.560, +2.913, +3.234 ns; open | sign-off run of run 13c |
+| Hold, every mode at every corner | met | +0.138 ns slow, +0.119 ns typical, +0.051 ns fast, every mode | sign-off run of run 13c |
+| Slew and capacitance (Liberty, SDC) | within limits | 37 pins over slew (worst 4.112 ns for 2.507) and 5 over capacitance at the slow corner; open | sign-off run of run 13c |
+| Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns | both met (sign-off clocks); clk port registers -0.275/+0.386 ns at the slow corner (scripts/check_clock) | run 13c |
+| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.553 to 0.700 ns after the tree; after routing 0.298 to 0.470 ns on four macros, the rest in the window (scripts/check_clock, slow corner); open | run 13c |
+| Global routing overflow | none | 0 on the first route and after every repair | run 13c |
+| Router violations, antenna, LVS | clean | 0 router violations, 0 nets over an antenna rule; LVS clean (275,129 instances, 48,384 nets, 1,189 ports) | sign-off run of run 13c |
+| DRC, filled GDS, no waiver | clean | 0 (862 KLayout rules and density, macros as black boxes; run 12a had 3 NW.b1) | sign-off run of run 13c |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.735% VDD, 0.671% VSS at 122.0 mW; 0.919% at 1.25 times (scripts/ir_scaled) | sign-off run of run 13c |
 | Start utilization | 52% | 51.99% | run 10 |
-| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die 2,169.12 x 2,014.74 um | run 10; goals of the sign-off run of run 12a |
-| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | sign-off run of run 12a |
-| Cells | about 31,000 | 28,986 logic cells (sign-off size check), 37,157 with buffers | sign-off run of run 12a |
-| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed netlist (sign-off gatesim, 24 of 24) | sign-off run of run 12a |
-| Decap | 70% of free row space | 75.0% (scripts/check_layout on the routed database) | run 12a |
-| Spare cells | about 1.5%, every flop within 200 um | 1.48% (682 of 46,102 logic instances in 62 groups), farthest flop 169.9 um | run 12a |
-| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed netlist | sign-off run of run 12a |
-| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | sign-off run of run 12a |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off run of run 12a |
-| Coverage of lines and branches | 90% | 100% (763 of 763), 100% (348 of 348) | sign-off run of run 12a |
+| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die 2,169.12 x 2,014.74 um (locked goal) | run 10; sign-off run of run 13c |
+| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | sign-off run of run 13c |
+| Cells | about 31,000 | 28,986 logic cells (sign-off size check) | sign-off run of run 13c |
+| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed netlist (sign-off gatesim, 24 of 24) | sign-off run of run 13c |
+| Decap | 70% of free row space | 75.1% (scripts/check_layout on the routed database) | run 13c |
+| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of 47,272 logic instances in 62 groups), farthest flop 173.5 um | run 13c |
+| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed netlist | sign-off run of run 13c |
+| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | sign-off run of run 13c |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off run of run 13c |
+| Coverage of lines and branches | 90% | 100% (763 of 763), 100% (348 of 348) | sign-off run of run 13c |
+| Hand-off views | rebuilt equal to the committed LEF and Liberty | rebuilt 4 of 4; scripts/check_views 43 passed, 0 failed | run 13c |
 
 `ITR_DEPTH` is 8: the tile comes to about 29,000 logic cells at 8 entries a
 thread, the nearest to 31,000 of the legal values 4 to 8 (a quick mapping gave
@@ -85,7 +95,7 @@ time flat and no partition views to balance against a top.
 | `tb/`, `model/` | self-checking testbench and its reference model; `model/murphi` holds the protocol models |
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`), ports and scan ports |
 | `flow/` | ORFS configuration and the block's own Tcl: floorplan, pins, keep-out, grid, scan, placement, clock gates and tree, spares, decap, routing, metal fill; `flow/stage.sh` runs a stage again when its inputs' content changes |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state, neighbor reset, layout, clock arrival, fill, IR at 1.25 times), CI and sign-off steps |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state, neighbor reset, layout, clock arrival, fill, IR at 1.25 times, hand-off views), the hand-off result tables, parasitic comparisons, CI and sign-off steps |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, hand-off results (generated), design review |
 | `views/` | the hand-off LEF abstract and Liberty models (slow, typical, fast), generated by `make views` and committed |
@@ -105,15 +115,18 @@ floorplan and scan target check on that database (`make check-floorplan`), the
 same check on a deliberately bad database (`make check-floorplan-fault`, which
 passes only when the check fails), and `signoff run --early` on the placed
 database. It ends with a line `N passed, N failed`. On a clean clone of
-commit 4686963 it took 20 minutes (9 passed, 0 failed).
+commit 504f37c it took 21 minutes (9 passed, 0 failed).
 
-`make signoff` rebuilds the flow from a clean checkout to a filled GDS, runs
-the whole `signoff run signoff/lmem_tile.toml` and then every own check of
-`scripts/` on the final database, each beside the run that shows it failing on
-a bad input. It takes about four hours (run 12a: routing 118 minutes on 6
-threads, the sign-off run 88 minutes on 6 cores) and runs outside CI; its
-misses go to `signoff/pending`. The timing ECO (`make eco`) is not part of it
-until it improves on the routed result.
+`make signoff` rebuilds the flow from a clean checkout to a filled GDS, builds
+the hand-off views, runs the whole `signoff run signoff/lmem_tile.toml` and
+then every own check of `scripts/` on the final database, each beside the run
+that shows it failing on a bad input. It takes about four and a half hours
+(run 13c: detailed routing 122 minutes on 7 threads, the sign-off run about
+90 minutes with `-j 10`) and runs outside CI; its misses go to
+`signoff/pending`. The timing ECO (`make eco`) is not part of it yet. Its
+trial on run 12a (run 12a-eco3) met hold and took setup from -2.537 to
+-0.164 ns, and its detailed routing took close to three hours on 4 threads
+(`runs/eco.rst`).
 
 Other targets:
 
@@ -130,6 +143,8 @@ Other targets:
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make eco`, `make fill-gds-eco` | the timing ECO on the routed database and the filled GDS of its result (variant `FLOW_VARIANT_eco`) |
 | `make fill-gds`, `make check-fill` | metal fill of the final GDS and its check |
+| `make views`, `make check-views` | the hand-off views of the final database into `build/flow/views/VARIANT` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) and their check against the design (`check-views-fault`: on bad views); `make views-commit` copies the LEF and Liberty into `views/` |
+| `make handoff-results` | the IR, BIST, power, clock and port tables of the sign-off run into `doc/handoff_results.rst` (`-fault`: on bad inputs) |
 | `make placed-picture`, `make routed-picture` | the layout pictures in `runs/` |
 
 `build/` holds every result and is never committed.
