@@ -237,7 +237,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Rows are cut 2.5 um from every macro, and the floorplan check measures
        the NWell clearance of every row against every macro.
      - floorplan check, sign-off drc on the filled GDS
-     - open
+     - passes
 
 "passes" means that every covering bench run passes through the sign-off bench
 check on the current RTL and that the covering model runs pass under ``make
@@ -258,7 +258,7 @@ group (R15). R13 passes on run 13c's sign-off run, whose hold is met in every
 mode at every corner (+0.138 ns slow, +0.051 ns fast), though the SRAM clock
 lead that stands for it is below 0.5 ns on four macros after routing
 (``scripts/check_clock``, 0.298 to 0.470 ns). L2 stays open because four clock
-gates' enable paths still miss setup at the slow corner in run 13c. L5 is open
-until a run with the wider cut passes sign-off drc. The floorplan check fails
-on run 12a's placement, on four rows beside data banks 0, 1, 6 and 7, and
-passes on run 13c's.
+gates' enable paths still miss setup at the slow corner in run 13c. L5 passes
+on run 13c, whose sign-off drc found no violation and whose placement passes
+the floorplan check, which fails on run 12a's placement on four rows beside
+data banks 0, 1, 6 and 7.
