@@ -8,13 +8,13 @@ lmem_tile,bench_writebacks_per_cycle,4
 lmem_tile,cell_area_um2,969120
 lmem_tile,core_area_um2,4.16126e+06
 lmem_tile,die_area_um2,4.37021e+06
-lmem_tile,excepted_endpoints,1888
+lmem_tile,excepted_endpoints,1886
 lmem_tile,exceptions,21
-lmem_tile,hold_slack_ns,-0.162554
+lmem_tile,hold_slack_ns,0.051378
 lmem_tile,max_delays_ns,8.333
 lmem_tile,period_ns,8.333
 lmem_tile,power_mw,120.57
-lmem_tile,setup_slack_ns,-2.53709
+lmem_tile,setup_slack_ns,-0.368424
 lmem_tile,synth_cells,37157
 lmem_tile,timed_endpoints,52820
 lmem_tile,wire_length_um,6.18808e+06
