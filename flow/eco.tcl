@@ -18,12 +18,14 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} 
 read_db $::env(ECO_INPUT_ODB)
 
 # Sign-off's func mode with the built tree, as after clock tree synthesis
-# (flow/cts.tcl). The flow's own list may add overlays for its repairs, such
-# as free scan controls, that sign-off never judges, so it is not used here.
+# (flow/cts.tcl), with the scan controls left free as in the flow
+# (flow/scan_free.sdc), so that hold in shift is seen at every scan input
+# that the ECO delays.
 set ::clock_tree_built 1
 foreach sdc_file {lmem_tile_func.sdc lmem_tile_io.sdc lmem_tile_scan.sdc} {
   read_sdc [file dirname $flow]/constraints/$sdc_file
 }
+read_sdc $flow/scan_free.sdc
 source $flow/rc.tcl
 source $flow/global_route.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -48,17 +50,7 @@ lmem_report "before"
 
 set block [ord::get_db_block]
 
-# Filler comes out, and goes back in after routing; decap stays
-set filler 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-    incr filler
-  }
-}
-utl::report "eco: $filler filler cells removed"
-
-# Each cell's master, and each net's pins, before the repair
+# Each cell's master, and each net's pins, before the ECO
 proc lmem_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -70,14 +62,25 @@ proc lmem_net_pins {net} {
   return [lsort $pins]
 }
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 set net_pins [dict create]
+set guides [dict create]
 foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_pins [$net getName] [lmem_net_pins $net]
+  if {[$net isSpecial]} {
+    continue
   }
+  dict set net_pins [$net getName] [lmem_net_pins $net]
+  set net_guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend net_guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set guides [$net getName] $net_guides
 }
 
 proc lmem_resized {inst} {
@@ -85,18 +88,165 @@ proc lmem_resized {inst} {
   expr {![dict exists $::masters $name] || [dict get $::masters $name] != [[$inst getMaster] getName]}
 }
 
-proc lmem_changed {net} {
+# 2 for a net whose pins or cell positions changed, 1 for one whose pins
+# stand where they did on cells of another size, 0 for an unchanged net
+proc lmem_change {net} {
   set name [$net getName]
   if {![dict exists $::net_pins $name] || [dict get $::net_pins $name] != [lmem_net_pins $net]} {
-    return 1
+    return 2
   }
+  set change 0
   foreach iterm [$net getITerms] {
-    if {[lmem_resized [$iterm getInst]]} {
-      return 1
+    set inst [$iterm getInst]
+    if {![dict exists $::locations [$inst getName]] || [dict get $::locations [$inst getName]] != [$inst getLocation]} {
+      return 2
+    }
+    if {[lmem_resized $inst]} {
+      set change 1
     }
   }
-  return 0
+  return $change
 }
+
+# SRAM clock lead. The tree clocks each macro 0.65 ns ahead of the mean of its
+# own registers by the placement estimate, and routing moved up to 0.33 ns of
+# that (run 13c: 0.298 ns on u_fetch.g_lane[1]). A macro outside design review
+# R13's 0.5 to 0.75 ns at the slow corner moves its clock buffer's input to the
+# nearby tap whose extracted arrival corrects the lead. Late arrivals carry the
+# 5% derate, so the window is scaled by 1.05 to the nominal one that
+# check_clock judges. Until the estimate below, the new pin of a tap net has no
+# wire, since the resizer must not estimate the nets that it sizes.
+proc lmem_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc lmem_input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set taps {}
+set nets [list [$block findNet clk]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] == "NULL"} {
+      continue
+    }
+    if {![string match sram_clock_buffer_* [$inst getName]]} {
+      lappend taps $output
+    }
+    lappend nets [$output getNet]
+  }
+}
+
+# A macro's clock pin, its registers' prefix and its late lead over them
+proc lmem_sram_lead {net register_clocks} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  set sram [$load getInst]
+  set sram_pin [get_pins "[$sram getName]/[[$load getMTerm] getName]"]
+  regsub {\.u_ram\.u_macro$} [string map {\\ {}} [$sram getName]] {} prefix
+  set arrivals {}
+  foreach entry $register_clocks {
+    lassign $entry name time
+    if {[string first $prefix. $name] == 0} {
+      lappend arrivals $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list $prefix [expr {$mean - [lmem_arrival $sram_pin]}]]
+}
+
+proc lmem_register_clocks {} {
+  set register_clocks {}
+  foreach pin [get_pins */CLK] {
+    if {[get_property $pin is_register_clock]} {
+      lappend register_clocks [list [get_full_name $pin] [lmem_arrival $pin]]
+    }
+  }
+  return $register_clocks
+}
+
+set register_clocks [lmem_register_clocks]
+set lead_low [expr {0.5 * 1.05}]
+set lead_high [expr {0.75 * 1.05}]
+set lead_target [expr {0.625 * 1.05}]
+set estimated_nets {}
+set lead_moved 0
+foreach net [$block getNets] {
+  if {![regexp {^sram_clock_\d+$} [$net getName]]} {
+    continue
+  }
+  set buffer [[$net getFirstOutput] getInst]
+  lassign [lmem_sram_lead $net $register_clocks] prefix lead
+  if {$lead >= $lead_low && $lead <= $lead_high} {
+    continue
+  }
+
+  # The tap net whose arrival is nearest the corrected one, at its nearest
+  # pin, at 0.05 ns for each 100 um to the buffer, since the new wire has only
+  # an estimate. An upper net of the tree qualifies where it passes the
+  # macro's buffer. The tap in use costs its measured error alone.
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  set target [expr {[lmem_arrival [get_pins [$buffer getName]/A]] + $lead - $lead_target}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set best ""
+  set best_cost [expr {abs($lead - $lead_target)}]
+  foreach tap $taps {
+    set tap_net [$tap getNet]
+    if {$tap_net == $old_net || [lmem_input_count $tap_net] >= 8} {
+      continue
+    }
+    foreach iterm [$tap_net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
+      set arrival [lmem_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      set cost [expr {abs($arrival - $target) + $distance / 2000.0}]
+      if {$cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best == ""} {
+    utl::report [format "eco: %s lead %.3f ns, no better tap" $prefix [expr {$lead / 1.05}]]
+    continue
+  }
+  $input disconnect
+  $input connect [$best getNet]
+  lappend estimated_nets [$old_net getName] [[$best getNet] getName]
+  incr lead_moved
+  utl::report [format "eco: %s lead %.3f ns, clock buffer moved to %s" $prefix [expr {$lead / 1.05}] [[$best getInst] getName]]
+}
+utl::report "eco: $lead_moved SRAM clock buffers moved to another tap"
+lmem_report "SRAM lead"
+
+# Filler comes out, and goes back in after routing; decap stays
+set filler 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr filler
+  }
+}
+utl::report "eco: $filler filler cells removed"
 
 # The global router follows the nets that the repair changes
 global_route -start_incremental
@@ -171,12 +321,191 @@ foreach net [$block getNets] {
 utl::report "eco: $resized drivers sized up, $largest already at their family's largest size"
 lmem_report "sizing"
 
-# The resizer keeps the extracted parasitics of the nets that it sizes. Hold
-# buffers stand beside the registers that they delay, and their short new
-# nets are timed without wire.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -sequence "sizeup,swap"
+# Repeaters on long nets. On run 13c two nets from placement repair carried
+# 0.88 and 0.95 pF over routes of several millimetres, and their far loads
+# saw 2.7 to 2.9 ns of slew (2.51 allowed) with the driver sized up, since the
+# wire's own resistance sets it. The loads that see over 2 ns, antenna
+# diodes aside, move to a buffer at their centre. Every such net is routed
+# again from a global route that sees no other net, and in run 13c-eco2,
+# with a bar of 1.5 ns, 34 nets took repeaters and several came out longer
+# than before, so the bar stays near the limit.
+set repeated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "SIGNAL" || [dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net == "NULL" || [$sta_net capacitance $scene max] < 0.4e-12} {
+    continue
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] > 2.0} {
+      lappend far $pin
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -load_pins $far -location [list $x $y] \
+    -buffer_name eco_repeater_[expr {$repeated + 1}] -net_name eco_repeater_net_[expr {$repeated + 1}]
+  lappend estimated_nets [$net getName] [get_full_name [get_nets -of_objects [lindex $far 0]]]
+  incr repeated
+  utl::report [format "eco: %s, %d loads over 2 ns of slew moved to a repeater at (%.1f, %.1f) um" \
+    [$net getName] [llength $far] $x $y]
+}
+utl::report "eco: $repeated repeaters on long nets"
+lmem_report "repeaters"
+
+# The resizer keeps the extracted parasitics of the nets that it sizes.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_iterations 500 -sequence "sizeup,swap"
 lmem_report "repair_timing -setup"
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_iterations 500
+
+# Useful skew on what sizing left. Run 13c's last misses were mailbox link
+# inputs into u_read_arbiter.starved and into the enables of the north
+# mailbox's slot clock gates. These registers and gates are clocked up to 0.3
+# ns before the port registers' mean that the input budget counts from, while
+# the paths that leave them have over 1.2 ns to spare. Such an endpoint takes
+# a delay cell on its clock pin, beside it on the same leaf, the smallest that
+# meets its setup, as long as every path out of the registers that it clocks
+# keeps its setup and every input of theirs its hold.
+set skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set skew_margin 0.05
+set skew_target 0.1
+
+proc lmem_slack {inst mterm side} {
+  return [get_property [get_pins "[$inst getName]/$mterm"] slack_$side]
+}
+
+# Registers that a clock pin reaches through the tree's buffers
+proc lmem_clocked_registers {inst} {
+  if {[$inst findITerm GCLK] == "NULL"} {
+    return [list $inst]
+  }
+  set registers {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$sink getMaster] getName]]} {
+        lappend nets [[$sink findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] == "CLK"} {
+        lappend registers $sink
+      }
+    }
+  }
+  return $registers
+}
+
+# Setup of the paths out of the registers, hold at their inputs and the
+# clock gate's enable
+proc lmem_skew_slacks {inst registers} {
+  set setup_out 1e9
+  set hold_in 1e9
+  if {[$inst findITerm GATE] != "NULL"} {
+    set hold_in [expr {min([lmem_slack $inst GATE min], [lmem_slack $inst SCE min])}]
+  }
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      if {[$iterm getSigType] != "SIGNAL" || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      set mterm [[$iterm getMTerm] getName]
+      if {$mterm == "CLK"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set setup_out [expr {min($setup_out, [lmem_slack $register $mterm max])}]
+      } else {
+        set hold_in [expr {min($hold_in, [lmem_slack $register $mterm min])}]
+      }
+    }
+  }
+  return [list $setup_out $hold_in]
+}
+
+set skew_endpoints {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_property $path endpoint]
+  set pin_name [get_property $endpoint lib_pin_name]
+  if {[get_property $endpoint direction] == "input" && $pin_name in {D GATE}} {
+    lappend skew_endpoints [list [sta::sta_to_db_inst [get_cells -of_objects $endpoint]] $pin_name]
+  }
+}
+set skewed 0
+set skew_index 0
+foreach entry $skew_endpoints {
+  lassign $entry inst endpoint_pin
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_sdfrbp* $master] && ![string match sg13g2_slgcp* $master]} {
+    continue
+  }
+  set setup_in [lmem_slack $inst $endpoint_pin max]
+  set registers [lmem_clocked_registers $inst]
+  lassign [lmem_skew_slacks $inst $registers] setup_out hold_in
+  if {$setup_in >= 0 || $setup_out < 2 * $skew_margin || $hold_in < 2 * $skew_margin} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set leaf [$clock_iterm getNet]
+  lassign [$inst getLocation] x y
+  incr skew_index
+  insert_buffer -buffer_cell [lindex $skew_cells 0] -net [get_nets [$leaf getName]] \
+    -load_pins [get_pins "[$inst getName]/CLK"] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_skew_buffer_$skew_index -net_name eco_skew_net_$skew_index
+  set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+  set buffer_name [$buffer getName]
+  set choice ""
+  foreach cell $skew_cells {
+    replace_cell $buffer_name $cell
+    lassign [lmem_skew_slacks $inst $registers] trial_out trial_hold
+    if {$trial_out < $skew_margin || $trial_hold < $skew_margin} {
+      break
+    }
+    set choice $cell
+    if {[lmem_slack $inst $endpoint_pin max] >= $skew_target} {
+      break
+    }
+  }
+  if {$choice == ""} {
+    set skew_net [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $skew_net
+    continue
+  }
+  replace_cell $buffer_name $choice
+  lassign [lmem_skew_slacks $inst $registers] trial_out trial_hold
+  utl::report [format "eco: %s/%s clock through %s, setup %.3f to %.3f ns, out %.3f ns, hold %.3f ns (%d registers)" \
+    [$inst getName] $endpoint_pin $choice $setup_in [lmem_slack $inst $endpoint_pin max] $trial_out $trial_hold [llength $registers]]
+  incr skewed
+}
+utl::report "eco: $skewed clock pins delayed"
+lmem_report "useful skew"
+
+# Hold buffers stand beside the registers that they delay, and their short
+# new nets are timed without wire. The margin covers the moved SRAM clocks'
+# new wires, which cost up to 0.03 ns of fast-corner hold in the forecast on
+# run 13c.
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.0 -max_iterations 500
 lmem_report "repair_timing -hold"
 
 # Only new and resized cells move; the rest stand where they were routed.
@@ -239,39 +568,86 @@ foreach inst $held {
 check_placement
 global_route -end_incremental
 
-set changed_nets 0
+set rewired_nets {}
+set resized_nets {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [lmem_changed $net]} {
-    incr changed_nets
+  if {[$net isSpecial]} {
+    continue
+  }
+  switch [lmem_change $net] {
+    2 {lappend rewired_nets $net}
+    1 {lappend resized_nets $net}
   }
 }
+
+# The forecast before routing: every new net, and both nets of each moved
+# SRAM clock buffer, take a placement estimate, the rest their extraction
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+foreach name $estimated_nets {
+  est::estimate_parasitic_net [sta::find_net $name]
+}
 lmem_report "legalised"
+set register_clocks [lmem_register_clocks]
+foreach net [$block getNets] {
+  if {[regexp {^sram_clock_\d+$} [$net getName]]} {
+    lassign [lmem_sram_lead $net $register_clocks] prefix lead
+    utl::report [format "eco: legalised, %s lead %.3f ns" $prefix [expr {$lead / 1.05}]]
+  }
+}
 
 if {[info exists ::env(ECO_PRE_ROUTE)] && $::env(ECO_PRE_ROUTE)} {
   exit
 }
 
-# Wires of every net whose pins changed or whose cells were sized go; the
-# global router lays only those, since it passes over every net that still
-# has a wire, and the detailed router lays them among the others
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [lmem_changed $net]} {
+# Nets whose pins changed or moved lose their wires, and the global router
+# lays only those, since it passes over every net that still has a wire. It
+# sees no other net's demand, so its routes can run where the detailed router
+# finds no room. Nets of resized cells therefore get back the global routes
+# that they were laid on, which the database held before the ECO, and lose
+# their wires only then. In run 13c-eco2, which routed them again globally,
+# one of them (net19935) went from 0.262 to 0.564 pF and the flow's report
+# fell to -1.00 ns.
+proc lmem_destroy_wires {nets} {
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
 }
-utl::report "eco: $changed_nets nets to route again"
+lmem_destroy_wires $rewired_nets
+utl::report "eco: [llength $rewired_nets] nets routed again, [llength $resized_nets] laid again on their global routes"
 global_route -allow_congestion -verbose -congestion_report_file $::env(ECO_CONGESTION_REPORT)
+foreach net $resized_nets {
+  if {![llength [dict get $guides [$net getName]]]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry [dict get $guides [$net getName]] {
+    lassign $entry layer via_layer x0 y0 x1 y1 jumper to_term
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+}
+lmem_destroy_wires $resized_nets
 global_connect
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
 
 # Antenna repair and routing again, as the flow's routing stage does; run 12a's
-# first ECO left 18 nets over the ratio without it
+# first ECO left 18 nets over the ratio without it. Each round reruns the
+# detailed router over the whole die (22 to 31 minutes at 4 threads on run
+# 12a-eco3, whose four rounds mended 78, 12, 3 and 1 nets), so the repair aims
+# 20% under the ratio to leave fewer nets for the next round.
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 5} {
-  repair_antennas
+  repair_antennas -ratio_margin 20
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
   incr antenna_rounds
 }

@@ -55,7 +55,7 @@ congestion:
 
 # Floorplan and scan targets on the placed database
 check-floorplan:
-	PLACED_ODB=$(CHECK_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan
+	PLACED_ODB=$(CHECK_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb openroad -exit -no_init -threads 4 scripts/check_floorplan
 
 # The same check on a database with a misplaced macro and pin must fail on
 # those two faults, and on one with a row beside a macro on that row alone
@@ -192,9 +192,11 @@ check-fill-fault:
 # Timing ECO on the routed database of FLOW_VARIANT (flow/eco.tcl). It reads
 # the slow and fast SPEF that make views extracts from the final database
 # (equal to the sign-off extraction), or the files that ECO_SPEF_SLOW and
-# ECO_SPEF_FAST name. The result is the flow variant FLOW_VARIANT_eco, which
-# the flow's own report and GDS steps finish, and fill-gds-eco fills:
+# ECO_SPEF_FAST name. The result is the flow variant ECO_VARIANT
+# (FLOW_VARIANT_eco by default), which the flow's own report and GDS steps
+# finish, and fill-gds-eco fills:
 # make views eco fill-gds-eco
+# make signoff runs two passes, the second on the first's result.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmem_tile/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lmem_tile/$(ECO_VARIANT)

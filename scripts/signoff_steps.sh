@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
-# Sign-off steps: the flow to a filled GDS, the sign-off command, and the
-# project's own checks on the final database. Every step runs even when an
-# earlier one failed, and the last lines count them. The timing ECO (make eco)
-# is not among them yet: its first runs on run 12a made setup worse
-# (runs/route.rst).
+# Sign-off steps: the flow to a filled GDS, the timing ECO on it, the
+# sign-off command on the ECO's database, and the project's own checks on it.
+# Every step runs even when an earlier one failed, and the last lines count
+# them.
 set -uo pipefail
 
-# FLOW_VARIANT names the flow's variant, base by default
+# FLOW_VARIANT names the flow's variant, base by default. Each ECO pass
+# writes the variant NAME_ecoN from the one before, and the last is the final
+# database.
 variant=${FLOW_VARIANT:-base}
-export FLOW_VARIANT=$variant
+eco_passes=${ECO_PASSES:-2}
+final_variant=${variant}_eco${eco_passes}
 flow_results=build/flow/results/ihp-sg13g2/lmem_tile/$variant
-results=$flow_results
+results=build/flow/results/ihp-sg13g2/lmem_tile/$final_variant
 final_odb=$results/6_final.odb
 out=build/signoff/lmem_tile
 steps=build/signoff/steps
@@ -32,15 +34,27 @@ run_step() {
 
 # Flow, then the sign-off command on what it built. With CHECKS_ONLY=1 both
 # are left out and the own checks read what an earlier run built and wrote.
+# Each ECO pass reads the SPEF of the views of the database before it. Run
+# 13c needed two: the first left the misses that its own new routes made
+# (runs/eco.rst).
+threads=${NUM_CORES:-8}
 if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
-    run_step flow make finish fill-gds
-    run_step views make views
-    run_step signoff signoff run signoff/lmem_tile.toml -D variant="$variant" -j 4 --out "$out"
+    run_step flow make finish fill-gds FLOW_VARIANT="$variant" NUM_CORES="$threads"
+    source_variant=$variant
+    for pass in $(seq 1 "$eco_passes"); do
+        run_step "views_$source_variant" make views FLOW_VARIANT="$source_variant"
+        run_step "eco_$pass" make eco fill-gds-eco FLOW_VARIANT="$source_variant" \
+            ECO_VARIANT="${variant}_eco$pass" NUM_CORES="$threads"
+        source_variant=${variant}_eco$pass
+    done
+    run_step views make views FLOW_VARIANT="$final_variant"
+    run_step signoff signoff run signoff/lmem_tile.toml -D variant="$final_variant" -j "$threads" --out "$out"
 fi
+export FLOW_VARIANT=$final_variant
 
 # Own checks, each with the run that shows it failing on a bad input
-run_step check_floorplan make check-floorplan CHECK_ODB="$final_odb"
-run_step check_floorplan_fault make check-floorplan-fault CHECK_ODB="$final_odb"
+run_step check_floorplan make check-floorplan CHECK_ODB="$final_odb" FLOW_VARIANT="$variant"
+run_step check_floorplan_fault make check-floorplan-fault CHECK_ODB="$final_odb" FLOW_VARIANT="$variant"
 run_step scan_shift make scan-shift SCAN_ODB="$final_odb"
 run_step scan_shift_fault make scan-shift-fault SCAN_ODB="$final_odb"
 run_step four_state make four-state

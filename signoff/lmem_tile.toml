@@ -2,7 +2,8 @@ include = "signoff/lmem_tile.limits.toml"
 design = "design.json"
 
 # The final database of the base flow by default; -D final=3_place judges an
-# earlier stage, -D variant=NAME another flow variant (base_eco after make eco)
+# earlier stage, -D variant=NAME another flow variant (base_eco2 after the two
+# ECO passes of make signoff)
 [vars]
 final = "6_final"
 variant = "base"
