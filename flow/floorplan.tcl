@@ -84,6 +84,7 @@ dict for {lane inst} $fetch_macros {
   lassign [dict get $fetch_slots $lane] x y orient
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
+set north_east_end [expr {$north_east + $fetch_width}]
 set south_east_end [expr {$south_east + $fetch_width}]
 foreach inst [concat [dict values $data_macros] [dict values $fetch_macros]] {
   $inst setPlacementStatus FIRM
@@ -186,12 +187,15 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set west_pins [concat $west_pins [ports_like mbx_w_*]]
 place_edge $west_pins west $core_y0 $core_y1
 
-# North link over the gap between the north instruction banks. Between the
-# banks and the keep-out (run 13b) its valid reached the read arbiter's
-# starved flags and the mailbox's slot gates over 2.7 mm and missed setup by
-# 0.59 ns after the tree.
+# North link between the instruction banks and the keep-out. Its valid
+# reaches the read arbiter's starved flags and the north mailbox's slot gates
+# over about 2.7 mm, and the timing ECO clocks those registers later
+# (runs/eco.rst). Over the gap between the north banks (run 14) its paths
+# were shorter, but the global route's last report fell to -1.05 ns, against
+# -0.64 ns here, and detailed routing converged far more slowly.
 set north_pins [ports_like mbx_n_*]
-place_edge $north_pins north [expr {$north_west + $fetch_width + 10}] [expr {$north_east - 10}]
+set middle [expr {($north_east_end + $die_x1 - $keepout) / 2}]
+place_edge $north_pins north [expr {$middle - 100}] [expr {$middle + 100}]
 
 # East link beside the band south of the macros, so that it crosses no macro
 place_edge [ports_like mbx_e_*] east [expr {$core_y0 + 20}] [expr {$block_y0 - 20}]

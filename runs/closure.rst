@@ -174,3 +174,54 @@ pass delay cells), layout 10 passed (decap 75.1%, farthest flop 173.5 um from
 a spare group), scan shift through all 8 chains, four-state on the routed
 netlist, fill 40 passed, views 43 passed, and each fault run failed as it
 must. ``scripts/check_clock`` failed on the four SRAM leads above.
+
+Run 14 routed, and why the north link went back
+-----------------------------------------------
+
+Run 14's repair at global route ended at -0.297 ns on 8 endpoints, but the
+stage's own report, written after antenna repair, read -1.05 ns (run 13c:
+-0.64 ns). Its worst path was a bank hit flag into the return multiplexer,
+where a ``sg13g2_buf_2`` from placement repair drove 0.61 pF. Detailed
+routing on 7 threads then converged far more slowly than run 13c's, with its
+violations at the east edge of the west band (x 500 to 700 um, y 900 to
+1,200 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 7
+     - 11
+     - 12
+   * - Run 13c
+     - 39,377
+     - 19,157
+     - 17,844
+     - 1,192
+     - 33
+     - 14
+     - 0
+     - ended
+     - ended
+   * - Run 14
+     - 43,274
+     - 22,382
+     - 21,319
+     - 3,438
+     - 1,379
+     - 748
+     - 493
+     - 98
+     - 95
+
+Run 14 was stopped in its twelfth pass, after 2 h 36 min, with 95
+violations left. The timing ECO now clocks the north link's endpoints later
+(runs/eco.rst), which takes their misses away on run 13c's floorplan, so the
+north link stands again between the north instruction banks and the keep-out,
+as in run 13c.
