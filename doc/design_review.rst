@@ -205,7 +205,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        more than 8 registers, which the IHP fanout limit lets one gate drive
        with no buffer.
      - sign-off timing, setup in every mode
-     - open
+     - passes
 
    * - L3
      - Data macro rows 1 and 2 abutted, and the kit's DRC on a test GDS gave
@@ -254,11 +254,12 @@ other layer within their density rules (R10) and no violation between data
 macro rows 1 and 2 (L3), the grid and IR drop of its sign-off run, 0.688% on
 VDD and 0.803% on VSS at the workload's power against the 1% design target
 (R14, L4), and the spare-cell script, with the farthest flop 169.9 um from a
-group (R15). R13 passes on run 13c's sign-off run, whose hold is met in every
-mode at every corner (+0.138 ns slow, +0.051 ns fast), though the SRAM clock
-lead that stands for it is below 0.5 ns on four macros after routing
-(``scripts/check_clock``, 0.298 to 0.470 ns). L2 stays open because four clock
-gates' enable paths still miss setup at the slow corner in run 13c. L5 passes
-on run 13c, whose sign-off drc found no violation and whose placement passes
-the floorplan check, which fails on run 12a's placement on four rows beside
-data banks 0, 1, 6 and 7.
+group (R15). R13 passes on run 13c-eco4's sign-off run, whose hold is met in
+every mode at every corner, and ``scripts/check_clock`` measures every SRAM
+clock 0.553 to 0.678 ns ahead of its registers on that database at the slow
+corner (run 13c: 0.298 to 0.470 ns on four macros after routing, before the
+timing ECO corrected the leads). L2 passes on the same run, where no clock
+gate's enable misses setup in any mode or corner (four missed at the slow
+corner in run 13c). L5 passes on run 13c, whose sign-off drc found no
+violation and whose placement passes the floorplan check, which fails on run
+12a's placement on four rows beside data banks 0, 1, 6 and 7.

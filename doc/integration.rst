@@ -8,13 +8,10 @@ edge. The ports and registers are specified in the Interface of the local
 memory tile and the design in the Specification of the local memory tile. This
 document gives what the chip needs to place, feed, clock and test the tile.
 
-The figures in the text below come from run 12a and its whole sign-off run,
-where they name it. The detailed tables are generated from the sign-off output
-folder into the Hand-off results of the local memory tile
-(``scripts/handoff_results``), which now hold run 13c, the last routed run
-(IR drop 0.735% on ``VDD`` and 0.671% on ``VSS`` at 122.0 mW). The tile is not
-signed off yet, so every figure describes its own run and will be replaced by
-those of the final one.
+The figures below come from the final database, run 13c-eco4, and its whole
+sign-off run, unless they name another run. The detailed tables are generated
+from that run's sign-off output folder into the Hand-off results of the local
+memory tile (``scripts/handoff_results``).
 
 Hand-off views
 --------------
@@ -49,7 +46,7 @@ Hand-off views
    * - SPEF, one per corner
      - parasitics extracted from the final routing with the flow's own
        settings, slow at the kit's rules times 1.12, typical at nominal and
-       fast at 0.88; on run 12a they equal the sign-off extraction net by net
+       fast at 0.88; they equal the sign-off extraction net by net (run 12a)
    * - SDC, one per mode
      - the constraints the block is closed with in ``func``, ``shift`` and
        ``bist``
@@ -92,19 +89,17 @@ pin is on the edge that faces what it connects to.
        scan east of the instruction banks
    * - north
      - Metal2
-     - north mailbox link, over the gap between the two north instruction
-       banks
+     - north mailbox link, between the north instruction banks and the
+       keep-out
    * - east
      - Metal3
      - east mailbox link, south of the data macros
 
-In run 12a the PE pins run from y = 84 um (lane 0) to 1,788 um (lane 3), the
+The PE pins run from y = 84 um (lane 0) to 1,788 um (lane 3), the
 west link from 1,790 to 1,930 um and the east link from y = 53 to 390 um. The
-north link stood between the north instruction banks and the keep-out (x =
-1,587 to 1,780 um) up to run 13c. From run 14 on it stands over the gap
-between the north instruction banks (x = 699 to 732 um), which took 1,000 um
-off the paths from its valid pin to the read arbiter in the west band. The exact position of every bus and the
-span of each lane are in the Hand-off results of the local memory tile (Pins).
+north link stands between the north instruction banks and the keep-out (x =
+1,587 to 1,780 um). The exact position of every bus and the span of each lane
+are in the Hand-off results of the local memory tile (Pins).
 
 The eight tiles stand in two rows of four. A tile in row r, column c (columns
 numbered from the west) is placed unmirrored in row 0, the south row, and
@@ -125,9 +120,8 @@ chip's process and temperature monitor. It is a hard placement blockage with
 routing obstructions on Metal1 to TopMetal1, and no fill goes in it on those
 layers. The top places the monitor there as a fixed instance inside the tile's
 outline and routes to it on those layers across the tile's north or east edge.
-The nearest signal pins are the north link, 239 um to the west up to run 13c
-and about 1,290 um from run 14 on, and none of the tile's own routing enters
-the area. TopMetal2 over the keep-out holds fill
+The nearest signal pins are the north link, 239 um to the west, and none of
+the tile's own routing enters the area. TopMetal2 over the keep-out holds fill
 between the chip's bands like the rest of the tile.
 
 In the mirrored row the keep-out is at the southeast corner in chip
@@ -159,27 +153,26 @@ The tile has one supply pair, ``VDD`` and ``VSS``, and the macros'
 ``VDDARRAY!`` joins ``VDD``. The chip grid feeds each rail through six via
 arrays that land on twelve TopMetal1 pins, three on the south and three on the
 north edge for each rail, with VDD and VSS side by side about x = W/6, W/2 and
-5W/6. In run 12a the pin centres are at x = 354.355, 1,077.455 and 1,800.555 um
+5W/6. The pin centres are at x = 354.355, 1,077.455 and 1,800.555 um
 for ``VDD`` and 14.33 um further east for ``VSS``. A ``VDD`` pin is
 10.33 x 6.46 um and a ``VSS`` pin 10.33 x 16.46 um. These twelve pins are the
 ideal sources of the tile's IR sign-off, which is static.
 
 The static IR limit is 2% per rail at 1.25 times the power of the sustained
 workload, or 1.6% at the workload's own power, and the chip grid's drop and the
-tile's add up. The tile's grid was designed for 1% at the workload's power. Run
-12a gives 0.688% on ``VDD`` and 0.803% on ``VSS`` at 120.6 mW, so at 1.25 times
-the tile takes 0.860% and 1.004% and leaves the chip grid 1.140% (13.7 mV) and
-0.996% (12.0 mV) of the 2% down to the feed pins. The chip grid must stay
-within the smaller of the two, 12.0 mV at 1.25 times the workload's power or
-9.6 mV at the workload's power. The worst drop sits in the cell rows between
-the two data macro columns, at about (1,420, 847) um on ``VDD`` and (1,418,
-1,221) um on ``VSS``.
+tile's add up. The tile's grid was designed for 1% at the workload's power. The
+final database gives 0.733% on ``VDD`` and 0.663% on ``VSS`` at 122.0 mW, so at
+1.25 times the tile takes 0.917% and 0.829% and leaves the chip grid 1.083%
+(13.0 mV) and 1.171% (14.1 mV) of the 2% down to the feed pins. The chip grid
+must stay within the smaller of the two, 13.0 mV at 1.25 times the workload's
+power or 10.4 mV at the workload's power. The worst drop sits at about
+(1,002, 778) um on ``VDD`` and (1,066, 646) um on ``VSS``.
 
-The workload draws 120.6 mW in run 12a, 41.7 mW of it in the macros, so each
-rail carries 100.5 mA at 1.2 V and the eight tiles about 0.80 A a rail. This is
+The workload draws 122.0 mW, 41.6 mW of it in the macros, so each rail carries
+101.7 mA at 1.2 V and the eight tiles about 0.81 A a rail. This is
 an estimate, because it comes from the typical corner and from activity without
-cell delays. The feed points nearest the lane logic carry the most, 21.5 and
-20.2 mA through the west pair of ``VDD`` against 12.4 to 13.1 mA through the
+cell delays. The feed points nearest the lane logic carry the most, 21.95 and
+20.38 mA through the west pair of ``VDD`` against 13.16 mA and less through the
 east pair. The Hand-off results of the local memory tile (Static IR drop, Power
 of the workload) give every feed point, both rails and the breakdown.
 
@@ -204,10 +197,10 @@ Clocks and resets
    * - ``tap_tck``, ``tap_trst_n``
      - 20 MHz, asynchronous to both others. Same reset rule as APB.
 
-The tile's clock tree starts at its ``clk`` pin. In run 12a the mean arrival at
-the registers, which is the tile's insertion delay, is 3.24 ns at the slow
-corner, 2.10 ns at the typical and 1.46 ns at the fast corner (0.69, 0.43 and
-0.29 ns for ``apb_pclk``, 0.66, 0.42 and 0.28 ns for ``tap_tck``). The top's
+The tile's clock tree starts at its ``clk`` pin. The mean arrival at the
+registers, which is the tile's insertion delay, is 3.70 ns at the slow corner,
+2.36 ns at the typical and 1.62 ns at the fast corner (1.13, 0.72 and 0.49 ns
+for ``apb_pclk``, 0.85, 0.54 and 0.36 ns for ``tap_tck``). The top's
 clock tree treats each tile's ``clk`` pin as a sink with that delay. All eight
 tiles have the same tree, so balancing their pins balances their registers, and
 the links see only the skew between the pins of neighbors.
@@ -341,17 +334,17 @@ A run needs ``clk`` and takes about 5,200 cycles (43 us). While it runs every
 core port refuses transfers, so the PE stalls. Bank contents are undefined
 afterwards, so programs and data are loaded again through the loader, and a
 core reset stops a run and clears its result. In the gate-level simulation of
-the final netlist of run 12a all twelve macros pass. The Hand-off results of
+the final netlist of run 13c-eco4 all twelve macros pass. The Hand-off results of
 the local memory tile (Memory BIST) give one row per macro.
 
 Spare groups
 ------------
 
-Run 12a holds 62 spare groups on a 240 um grid, each of two scan flops
+Run 13c-eco4 holds 62 spare groups on a 240 um grid, each of two scan flops
 (``sg13g2_sdfrbpq_1``) and nine gates (``inv_2``, ``nand2_1``, ``nor2_1``,
 ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``buf_2``, ``and2_1`` and ``or2_1``), 682
-cells or 1.48% of the logic instances. Every flop of the design is within
-169.9 um of a group's centre. Each group is named after its grid point
+cells or 1.44% of the logic instances. Every flop of the design is within
+173.5 um of a group's centre. Each group is named after its grid point
 (``spare_g3_5`` is column 3, row 5), grid points on a macro or the keep-out
 were dropped, and the Hand-off results of the local memory tile (Spare groups)
 give the centre of every group.
@@ -390,10 +383,10 @@ final database alone.
      - Value
      - Why it is an estimate
    * - Workload power and current per rail
-     - 120.6 mW, 100.5 mA a rail (run 12a)
+     - 122.0 mW, 101.7 mA a rail (run 13c-eco4)
      - typical corner only, activity from a run without cell delays
    * - Chip grid's share of the IR limit
-     - 12.0 mV at 1.25 times the workload's power (run 12a)
+     - 13.0 mV at 1.25 times the workload's power (run 13c-eco4)
      - follows from the power above, with the tile fed from ideal sources
    * - BIST run time
      - about 5,200 cycles

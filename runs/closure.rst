@@ -225,3 +225,13 @@ violations left. The timing ECO now clocks the north link's endpoints later
 (runs/eco.rst), which takes their misses away on run 13c's floorplan, so the
 north link stands again between the north instruction banks and the keep-out,
 as in run 13c.
+
+Closure on run 13c
+------------------
+
+The last misses of run 13c were closed on its routed database by two passes of
+the timing ECO (runs 13c-eco3 and 13c-eco4, ``eco.rst``): setup -0.368 ns on
+41 endpoints became +0.099 ns, 37 slew and 5 capacitance pins became none,
+and every SRAM clock now leads its registers by 0.553 to 0.678 ns, with hold
+met at every corner (+0.017 ns at the fast one). Run 13c-eco4 is the final
+database, and ``make signoff`` runs both ECO passes.

@@ -3,13 +3,15 @@ Timing ECO on the routed database
 
 ``make eco`` (``flow/eco.tcl``) repairs timing on a routed, filled flow
 variant and writes a new variant that the flow's report and GDS steps
-finish. It reads sign-off's extracted parasitics for the slow and the fast
-corner, so that it starts from the figures that sign-off gives, and it reads
-sign-off's func-mode constraints itself, since the flow's own list adds
-overlays for its repairs (free scan controls) that sign-off never judges.
-Only new and resized cells move, and only the nets that they touch are routed
-again. Runs 12a-eco3 and later take run 12a's database and sign-off's
-extraction of it::
+finish. It reads the slow and fast SPEF that ``make views`` extracts from the
+routed database, which equal sign-off's extraction, so that it starts from
+the figures that sign-off gives. It reads sign-off's func-mode constraints
+and, from run 13c-eco2 on, the flow's free scan controls
+(``flow/scan_free.sdc``), so that shift hold is seen wherever the ECO delays
+a clock. Only new and resized cells move, and only the nets that they touch
+are routed again. ``make signoff`` runs it on the routed database, and the
+sign-off command judges its result. Runs 12a-eco3 took run 12a's database and
+sign-off's extraction of it::
 
   make eco FLOW_VARIANT=r12a ECO_VARIANT=r12a_eco3 NUM_CORES=4 \
     ECO_SPEF_SLOW=.../parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=.../parasitics/fast_1p32V_m40C.spef
@@ -223,11 +225,154 @@ What is left, and what was not checked
   are over 150 ps at the typical corner (6 in run 12a, worst 399.9 ps).
   The sdc, constrained and exceptions checks pass.
 
-Estimates of new nets in the committed script
----------------------------------------------
+Runs 13c-eco2 and 13c-eco3: SRAM lead, repeaters, useful skew, kept routes
+---------------------------------------------------------------------------
 
-Run 12a-eco3 estimated the nets that it changed with the platform's
-``setRC.tcl``. The committed ``flow/eco.tcl`` sources ``flow/rc.tcl``, the
-RC fitted to the sign-off extraction (runs/extraction.rst), and reads the slow
-and fast SPEF that ``make views`` extracts from the routed database. That
-version has not been run yet.
+Run 13c's sign-off run left 41 setup endpoints (-0.368 ns), 37 slew and 5
+capacitance pins, and four SRAM macros clocked less than 0.5 ns ahead of
+their registers. The sizing-only ECO on run 13c's database left 16 endpoints
+at -0.159 ns and 16 pins over the slew limit before routing, every one of them
+from the north link's ``mbx_n_in_valid`` or on two nets from placement repair.
+Three steps were added for those causes.
+
+SRAM lead. The macros' clock buffers hang on taps chosen by the placement
+estimate, and after routing ``g_dbank[0]``, ``g_dbank[4]``, ``g_dbank[6]`` and
+``u_fetch.g_lane[1]`` led their registers by 0.30 to 0.47 ns. The ECO measures
+each lead with the extraction and moves a buffer whose lead is outside 0.5 to
+0.75 ns to the tap net whose arrival, at its nearest pin, best corrects it,
+at a cost of 0.05 ns for each 100 um of new wire. An upper net of the tree
+qualifies where it passes the buffer. Late arrivals carry the 5% derate, so
+the window is scaled by 1.05 to match check_clock's nominal arrivals. With the
+taps' driver positions alone, ``g_dbank[4]`` and ``g_dbank[6]`` found no
+better tap.
+
+Repeaters. Two nets from placement repair carried 0.88 and 0.95 pF over
+routes of several millimetres, and their far loads saw 2.7 to 2.9 ns of slew
+(2.51 ns allowed) with the driver already sized up, since the wire's own
+resistance sets it. The loads that see more than 2 ns move to an
+``sg13g2_buf_8`` at their centre (10 nets on run 13c).
+
+Useful skew. The last misses were ``mbx_n_in_valid`` into
+``u_read_arbiter.starved`` and into the enables of the north mailbox's slot
+clock gates. Those registers and gates are clocked up to 0.3 ns before the
+port registers' mean, which the input budget counts from, and the paths that
+leave them have over 1.2 ns to spare. Such an endpoint takes an
+``sg13g2_buf_1`` or ``sg13g2_dlygate4sd1_1`` on its clock pin, the smallest that
+gives it 0.1 ns, as long as every path out of the registers that it clocks
+keeps 0.05 ns of setup and every input of theirs 0.05 ns of hold. On run 13c,
+8 starved flags and 10 slot gates took one. The setup repair keeps 0.1 ns,
+and hold repair 0.06 ns.
+
+The ECO's forecast before routing gives a placement estimate to every new net
+and to both nets of each moved SRAM clock buffer, and the extraction to the
+rest::
+
+  eco: legalised, slow: setup -0.022 ns (TNS -0.022 ns), hold 0.138 ns
+  eco: legalised, fast: setup 1.951 ns (TNS 0.000 ns), hold 0.006 ns
+  eco: legalised: 1 setup and 0 hold endpoints, 0 slew and 0 capacitance pins over
+
+Run 13c-eco2 routed every changed net again from the global router, which
+sees no other net's demand, since it passes over every net that has a wire.
+The flow's own report of the result fell to -1.00 ns (TNS -22.48 ns). Against
+run 13c's extraction, 161 nets came out over 20 fF heavier, among them nets
+whose only change was the size of a cell: ``net19935``, driven by an
+``sg13g2_buf_4`` that the ECO had sized, went from 0.262 to 0.564 pF, and an
+``sg13g2_inv_1`` behind it took 1.07 ns. Keeping the wires of the resized
+nets through the final global route was not enough either: on a first try of
+that, the global router reported 620 routed nets where only 307 had lost
+their wires, so the nets of resized cells were given new routes as well.
+
+Run 13c-eco3 keeps every net's guides from before the ECO. A net whose pins
+and cells stand where they did, on cells of another size, gets its old guides
+back after the global route and is laid again on them. Only nets whose pins
+changed or whose cells moved are routed globally again (307 of each kind).
+Its first detailed route took 25 minutes on 8 threads (10,709, 1,158, 952, 16
+and 0 violations), and antenna repair followed.
+
+Sign-off of run 13c-eco3 (``signoff run ... -D variant=r13c_eco3``) found
+setup met everywhere but at the slow corner in func and bist, where 4
+endpoints miss by up to 0.184 ns (TNS -0.243 ns), and hold met everywhere but
+at the fast corner, where three address pins of ``g_dbank[4]``'s macro miss
+by up to 0.013 ns::
+
+  fail setup/func/slow_1p08V_125C: -0.18439 ns (at least 0), g_mailbox[0].u_mailbox.out_full$_DFFE_PN0P_/Q
+       to g_dbank[7].u_bank_port.wr_word[23]$_DFF_P_/D; 4 of 16319 endpoints miss, by 0.2433 ns in all
+  fail hold/func/fast_1p32V_m40C: -0.013427 ns (at least 0), g_dbank[4].u_bank_port.rd_addr[0]$_DFF_P_/Q
+       to g_dbank[4].u_bank_port.u_ram.u_macro/A_ADDR[0]; 3 of 16296 endpoints miss, by 0.01858 ns in all
+
+The setup path crosses two nets that the ECO left alone in run 13c
+(``place19326``, an ``sg13g2_buf_4`` with 0.51 pF, and ``_57250_``, an
+``sg13g2_nand3_1`` with 0.11 pF, which has no larger size). The hold misses
+follow the move of ``g_dbank[4]``'s clock buffer: its routed lead came to
+0.486 ns, not the 0.523 ns forecast. Three of the four moved SRAM clocks came
+out 0.04 to 0.12 ns below their forecast (``u_fetch.g_lane[1]`` 0.403 ns for
+0.521), since the new wire on a tap net had only a placement estimate.
+
+Run 13c-eco4 is a second pass of the same ECO on run 13c-eco3's routed
+database, with the SPEF of its views. It moved three SRAM clock buffers
+again, sized 12 drivers (``place19326`` to ``sg13g2_buf_8`` among them), took
+one repeater and padded the three macro address pins::
+
+  eco: before, slow: setup -0.185 ns (TNS -0.243 ns), hold 0.130 ns
+  eco: before, fast: setup 2.053 ns (TNS 0.000 ns), hold -0.013 ns
+  eco: legalised, slow: setup 0.117 ns (TNS 0.000 ns), hold 0.097 ns
+  eco: legalised, fast: setup 2.053 ns (TNS 0.000 ns), hold 0.033 ns
+  eco: legalised: 0 setup and 0 hold endpoints, 0 slew and 0 capacitance pins over
+  eco: 58 nets routed again, 34 laid again on their global routes
+
+It took 51 minutes on 8 threads: the first detailed route (1,255, 109, 75 and
+0 violations), one antenna round of 2 nets and 4 diodes, and the flow's report
+and GDS. The flow's own report of the result reads 0.00 ns of worst and total
+slack, no slew or capacitance pin over. The whole sign-off run of run
+13c-eco4 (``signoff run signoff/lmem_tile.toml -D variant=r13c_eco4 -j 12
+--record``, after ``make views`` and ``make views-commit``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 13c
+     - Run 13c-eco3
+     - Run 13c-eco4
+   * - Setup, func and bist, slow / typical / fast (ns)
+     - -0.368 (41 endpoints) / +1.219 / +1.967
+     - -0.184 (4 endpoints) / not read / not read
+     - +0.099 / +1.300 / +2.022
+   * - Setup, shift, slow / typical / fast (ns)
+     - +1.560 / +2.913 / +3.234
+     - met
+     - +1.554 / +2.913 / +3.234
+   * - Hold, every mode, slow / typical / fast (ns)
+     - +0.138 / +0.119 / +0.051
+     - met / met / -0.013 (3 endpoints)
+     - +0.134 / +0.096 / +0.017
+   * - Slew and capacitance pins over
+     - 37 and 5
+     - 0 and 0
+     - 0 and 0
+   * - SRAM lead, slow (``scripts/check_clock``)
+     - 0.298 to 0.748 ns, four under 0.5
+     - 0.403 to 0.753 ns (the ECO's own measure)
+     - 0.553 to 0.678 ns
+   * - clk port registers about the mean, slow
+     - -0.275 / +0.386 ns
+     - not read
+     - -0.282 / +0.392 ns
+   * - Decap share (``scripts/check_layout``)
+     - 75.1%
+     - not read
+     - 73.6%
+   * - Verdict
+     - FAIL (slack, electrical)
+     - FAIL (slack)
+     - PASS
+
+The useful skew leaves the clk port registers' spread as it was, since the
+delayed registers were early ones. The ECO's decap removal beside the cells
+it changes took the decap share from 75.1% to 73.6% over the two passes.
+
+What was not done: ``make signoff`` has not run the two passes from a clean
+clone in one invocation. The views in ``views/`` were copied from run
+13c-eco4's views before its sign-off run, so its ``rebuilt`` check shows that
+the copy is whole, not that a rebuild reproduces it. ``runs/signoff.csv`` was
+recorded by that run, so its ``record`` check judged nothing.

@@ -230,21 +230,58 @@ area over the core.
      - 0 (first route, 227 s), 7.38 m; 6.24 m routed
      - 0 after detailed routing; sign-off drc 0
      - 59% at global route
+   * - 13c-eco2
+     - dbc95d5
+     - run 13c's routed database, ``make eco`` with SRAM lead correction,
+       repeaters and useful skew, every changed net routed again from a new
+       global route (``eco.rst``)
+     - -0.022 before routing; -1.00 routed (flow's extraction, 57 endpoints)
+     - -22.48 routed
+     - +0.006 fast before routing
+     - not judged
+     - 0 after detailed routing and antenna repair
+     - as 13c
+   * - 13c-eco3
+     - dbc95d5
+     - as 13c-eco2, with the nets of resized cells laid again on their old
+       global routes; whole sign-off run, failed on slack alone
+     - -0.022 before routing; -0.18 routed (flow's extraction); -0.184
+       (sign-off, func and bist, slow, 4 endpoints)
+     - -0.24; -0.243
+     - -0.013 fast (sign-off, ``g_dbank[4]`` address pins, 3 endpoints)
+     - not judged
+     - 0 after detailed routing and two antenna rounds
+     - as 13c
+   * - 13c-eco4
+     - dbc95d5
+     - ``make eco`` on run 13c-eco3's routed database; whole sign-off run;
+       the final database
+     - +0.117 before routing; 0.00 routed (flow's extraction); +0.099
+       (sign-off, func and bist, slow)
+     - 0.00; 0.00
+     - +0.134 slow, +0.096 typical, +0.017 fast (sign-off, every mode)
+     - not judged
+     - 0 after detailed routing and one antenna round; sign-off drc 0
+     - as 13c
    * - 14
      - dbc95d5
-     - as 13c with the north link over the north instruction bank gap
-     - -0.36 after the tree; -0.297 at global route (8 endpoints)
+     - as 13c with the north link over the north instruction bank gap;
+       detailed routing stopped in pass 12 (``closure.rst``)
+     - -0.36 after the tree; -0.297 after repair at global route (8
+       endpoints), -1.05 in the stage's report after antenna repair (run 13c:
+       -0.64)
      - -3.15 after the tree; -1.6 at global route
      - +0.100 at global route
      - 0 (first route), 6.92 m
-     - detailed routing started with 4 threads, not finished in this record
+     - 95 router violations in pass 12 after 2 h 36 min on 7 threads (run
+       13c: 0 in pass 7)
      - 59% at global route
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and
-``signoff run signoff/lmem_tile.toml -D variant=r13c --only
-slack,exceptions,record --record`` renewed its slack and exception figures
-from run 13c. The sign-off check ``record`` compares later runs with it.
+``signoff run signoff/lmem_tile.toml -D variant=r13c_eco4 --record``
+rewrote it from run 13c-eco4's whole sign-off run. The sign-off check
+``record`` compares later runs with it.
 
 Runs 5 and 6 were placed with 4 and 6 threads and runs 7 and 8 built the
 tree with 6 and 8 (``NUM_CORES``), so they repeat only at those counts. Runs
@@ -256,4 +293,5 @@ run 10's routing in ``route.rst``. Run 12 was placed and built its tree with
 8 threads.
 
 Runs 13 to 14 were placed, built their trees and routed globally with 4
-threads; run 13c was routed in detail with 7 and run 14 with 4.
+threads; runs 13c and 14 were routed in detail with 7, and the ECOs of run 13c
+ran with 8.

@@ -5,16 +5,16 @@ lmem_tile,bench_operands_per_cycle,8
 lmem_tile,bench_workload_end_ns,13313.6
 lmem_tile,bench_workload_start_ns,3312.76
 lmem_tile,bench_writebacks_per_cycle,4
-lmem_tile,cell_area_um2,969120
+lmem_tile,cell_area_um2,987631
 lmem_tile,core_area_um2,4.16126e+06
 lmem_tile,die_area_um2,4.37021e+06
-lmem_tile,excepted_endpoints,1886
+lmem_tile,excepted_endpoints,1894
 lmem_tile,exceptions,21
-lmem_tile,hold_slack_ns,0.051378
+lmem_tile,hold_slack_ns,0.016863
 lmem_tile,max_delays_ns,8.333
 lmem_tile,period_ns,8.333
-lmem_tile,power_mw,120.57
-lmem_tile,setup_slack_ns,-0.368424
+lmem_tile,power_mw,122.045
+lmem_tile,setup_slack_ns,0.099377
 lmem_tile,synth_cells,37157
-lmem_tile,timed_endpoints,52820
-lmem_tile,wire_length_um,6.18808e+06
+lmem_tile,timed_endpoints,52823
+lmem_tile,wire_length_um,6.23948e+06

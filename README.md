@@ -10,33 +10,35 @@ the PE's four lanes. Inter-thread registers with full and empty bits and three
 over APB, and memory BIST of all twelve macros is started through an IEEE
 1149.1 TAP.
 
-![Routed tile, run 13c](runs/lmem_tile_routed.png)
+![Routed tile, run 13c-eco4](runs/lmem_tile_routed.png)
 
-The picture shows run 13c routed, Metal2 to Metal5 (`make routed-picture`):
+The picture shows run 13c-eco4, the final database, routed, Metal2 to Metal5
+(`make routed-picture`):
 the lane logic in the west band, the eight data banks in two columns and four
 rows against the east edge with their bank ports in the two channels, the
 instruction banks in the bands north and south of them, and the keep-out at
 the north-east corner. The placement picture of run 10 is
 `runs/lmem_tile_placed.png`.
 
-The design is **not signed off**. Run 13c is routed with no router or
-antenna fault, filled, and went through one whole `signoff run` in every mode
-(`func`, `shift`, `bist`) at the slow, typical and fast corners: SIGNOFF FAIL,
-with DRC (0), LVS, IR, clocks, hold and every function check passing. The
-verdict came from two pending rows that the run no longer needed (drc,
-clocks), which are now removed, and from its figures against run 12a's
-record, which is now renewed, so the open items are those below. Setup is
-met everywhere but at the slow corner in `func` and `bist`, where 41 endpoints
-miss by up to 0.368 ns (run 12a: 291 endpoints, -2.537 ns). Slew (37 pins) and
-capacitance (5 pins) on a few long nets, and the SRAM clock lead of four
-macros, are still open. `signoff/pending` lists
-every miss with its figure, and `runs/closure.rst` tells how run 12a's misses
-were traced and fixed. The largest cause was the flow's parasitic estimate,
-which read Metal5 at less than half the sign-off extraction's capacitance, so
-no repair saw the long nets as they are; the flow now uses RC fitted to the
-extraction (`runs/extraction.rst`). The timing ECO on the routed database
-(`make eco`) took run 12a from -2.537 to -0.164 ns (run 12a-eco3), and is not yet
-part of `make signoff` (`runs/eco.rst`).
+The final database is run 13c-eco4: run 13c, routed, with two passes of the
+timing ECO on the routed database (`runs/eco.rst`). Its whole `signoff run`
+in every mode (`func`, `shift`, `bist`) at the slow, typical and fast corners
+gave SIGNOFF PASS (30 checks passed; frozen, levels and faults have nothing to judge, and record wrote the figures), and every own check of `scripts/` passes on it (floorplan 111, layout, clock arrival 26 and 14, fill 40, views 43, scan shift through all 8 chains, four-state on RTL and on the routed netlist, neighbor reset, IR at 1.25 times, each beside its fault run).
+Setup is met by +0.099 ns at the slow corner and hold by +0.017 ns at the fast
+one, with no pin over its slew or capacitance limit, every SRAM clock 0.553 to
+0.678 ns ahead of its registers, DRC 0 and LVS clean. The project's rule
+counts the tile as signed off only when one `make signoff` from a clean clone
+gives this, and that has not been run yet: run 13c and its two ECO passes were
+run stage by stage, and the committed views were copied from run 13c-eco4
+before its sign-off run. `runs/closure.rst` tells how run 12a's misses
+(-2.537 ns on 291 endpoints, hold -0.163 ns, 268 slew and 144 capacitance
+pins, three NW.b1) were traced and fixed. The largest cause was the flow's
+parasitic estimate, which read Metal5 at less than half the sign-off
+extraction's capacitance, so no repair saw the long nets as they are; the
+flow now uses RC fitted to the extraction (`runs/extraction.rst`). The last
+0.37 ns came off in the ECO, by sizing, repeaters, later clocks on the north
+link's endpoints and corrected SRAM clock taps, with the nets of resized cells
+laid again on their old global routes.
 
 ## RTL freeze
 
@@ -56,29 +58,29 @@ sign-off command, flow runs in `runs/runs.rst`.
 
 | Target (block implementation specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window), sign-off run of run 13c |
+| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window), sign-off run of run 13c-eco4 |
 | Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run |
-| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty | 8.333 ns | func and bist: -0.368 ns slow (41 endpoints, TNS -4.235 ns), +1.219 ns typical, +1.967 ns fast; shift: +1.560, +2.913, +3.234 ns; open | sign-off run of run 13c |
-| Hold, every mode at every corner | met | +0.138 ns slow, +0.119 ns typical, +0.051 ns fast, every mode | sign-off run of run 13c |
-| Slew and capacitance (Liberty, SDC) | within limits | 37 pins over slew (worst 4.112 ns for 2.507) and 5 over capacitance at the slow corner; open | sign-off run of run 13c |
-| Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns | both met (sign-off clocks); clk port registers -0.275/+0.386 ns at the slow corner (scripts/check_clock) | run 13c |
-| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.553 to 0.700 ns after the tree; after routing 0.298 to 0.470 ns on four macros, the rest in the window (scripts/check_clock, slow corner); open | run 13c |
+| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty | 8.333 ns | func and bist: +0.099 ns slow, +1.300 ns typical, +2.022 ns fast; shift: +1.554, +2.913, +3.234 ns (run 13c before the ECO: -0.368 ns on 41 endpoints) | sign-off run of run 13c-eco4 |
+| Hold, every mode at every corner | met | +0.134 ns slow, +0.096 ns typical, +0.017 ns fast, every mode | sign-off run of run 13c-eco4 |
+| Slew and capacitance (Liberty, SDC) | within limits | met at every corner (run 13c before the ECO: 37 slew and 5 capacitance pins over) | sign-off run of run 13c-eco4 |
+| Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns | both met (sign-off clocks, clock-pin slew 119.0 ps, port skew 0.392 ns); clk port registers -0.282/+0.392 ns at the slow corner (scripts/check_clock) | run 13c-eco4 |
+| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.553 to 0.678 ns on all twelve macros (scripts/check_clock, slow corner, with the views' extraction) | run 13c-eco4 |
 | Global routing overflow | none | 0 on the first route and after every repair | run 13c |
-| Router violations, antenna, LVS | clean | 0 router violations, 0 nets over an antenna rule; LVS clean (275,129 instances, 48,384 nets, 1,189 ports) | sign-off run of run 13c |
-| DRC, filled GDS, no waiver | clean | 0 (862 KLayout rules and density, macros as black boxes; run 12a had 3 NW.b1) | sign-off run of run 13c |
-| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.735% VDD, 0.671% VSS at 122.0 mW; 0.919% at 1.25 times (scripts/ir_scaled) | sign-off run of run 13c |
+| Router violations, antenna, LVS | clean | 0 router violations, 0 nets over an antenna rule; LVS clean (279,327 instances, 48,453 nets, 1,189 ports) | sign-off run of run 13c-eco4 |
+| DRC, filled GDS, no waiver | clean | 0 (862 KLayout rules and density, macros as black boxes) | sign-off run of run 13c-eco4 |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.733% VDD, 0.663% VSS at 122.0 mW; 0.917% at 1.25 times (scripts/ir_scaled) | sign-off run of run 13c-eco4 |
 | Start utilization | 52% | 51.99% | run 10 |
-| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die 2,169.12 x 2,014.74 um (locked goal) | run 10; sign-off run of run 13c |
-| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | sign-off run of run 13c |
-| Cells | about 31,000 | 28,986 logic cells (sign-off size check) | sign-off run of run 13c |
-| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed netlist (sign-off gatesim, 24 of 24) | sign-off run of run 13c |
-| Decap | 70% of free row space | 75.1% (scripts/check_layout on the routed database) | run 13c |
-| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of 47,272 logic instances in 62 groups), farthest flop 173.5 um | run 13c |
-| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed netlist | sign-off run of run 13c |
-| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | sign-off run of run 13c |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off run of run 13c |
-| Coverage of lines and branches | 90% | 100% (763 of 763), 100% (348 of 348) | sign-off run of run 13c |
-| Hand-off views | rebuilt equal to the committed LEF and Liberty | rebuilt 4 of 4; scripts/check_views 43 passed, 0 failed | run 13c |
+| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die 2,169.12 x 2,014.74 um (locked goal) | run 10; sign-off run of run 13c-eco4 |
+| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | sign-off run of run 13c-eco4 |
+| Cells | about 31,000 | 28,986 logic cells (sign-off size check) | sign-off run of run 13c-eco4 |
+| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed netlist (sign-off gatesim, 24 of 24) | sign-off run of run 13c-eco4 |
+| Decap | 70% of free row space | 73.6% (scripts/check_layout on the routed database) | run 13c-eco4 |
+| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of 47,387 logic instances in 62 groups), farthest flop 173.5 um | run 13c-eco4 |
+| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed netlist | sign-off run of run 13c-eco4 |
+| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | sign-off run of run 13c-eco4 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off run of run 13c-eco4 |
+| Coverage of lines and branches | 90% | 100% of lines, 100% of branches | sign-off run of run 13c-eco4 |
+| Hand-off views | rebuilt equal to the committed LEF and Liberty | rebuilt 4 of 4 (views copied from this run before it); scripts/check_views 43 passed, 0 failed | run 13c-eco4 |
 
 `ITR_DEPTH` is 8: the tile comes to about 29,000 logic cells at 8 entries a
 thread, the nearest to 31,000 of the legal values 4 to 8 (a quick mapping gave
@@ -115,18 +117,21 @@ floorplan and scan target check on that database (`make check-floorplan`), the
 same check on a deliberately bad database (`make check-floorplan-fault`, which
 passes only when the check fails), and `signoff run --early` on the placed
 database. It ends with a line `N passed, N failed`. On a clean clone of
-commit 504f37c it took 21 minutes (9 passed, 0 failed).
+commit 8b4d28e it took 31 minutes beside a sign-off run (9 passed, 0 failed).
 
 `make signoff` rebuilds the flow from a clean checkout to a filled GDS, builds
-the hand-off views, runs the whole `signoff run signoff/lmem_tile.toml` and
-then every own check of `scripts/` on the final database, each beside the run
-that shows it failing on a bad input. It takes about four and a half hours
-(run 13c: detailed routing 122 minutes on 7 threads, the sign-off run about
-90 minutes with `-j 10`) and runs outside CI; its misses go to
-`signoff/pending`. The timing ECO (`make eco`) is not part of it yet. Its
-trial on run 12a (run 12a-eco3) met hold and took setup from -2.537 to
--0.164 ns, and its detailed routing took close to three hours on 4 threads
-(`runs/eco.rst`).
+the routed database's views, runs the timing ECO on it twice (`make eco`, the
+second pass on the first's result, which writes the flow variants `base_eco1`
+and `base_eco2`), fills and builds the views of the result, runs the whole
+`signoff run signoff/lmem_tile.toml` on it and then
+every own check of `scripts/` on the final database, each beside the run that
+shows it failing on a bad input. `NUM_CORES` sets the thread count of every
+step (8 by default). It takes about six hours and runs outside CI (run 13c:
+detailed routing 122 minutes on 7 threads; its two ECO passes, runs 13c-eco3
+and 13c-eco4, 57 and 51 minutes on 8 threads, and their views; a whole
+sign-off run about an hour); its misses go to `signoff/pending`. It has not
+yet been run in one invocation from a clean clone: run 13c and its ECO passes
+were run stage by stage (`runs/runs.rst`).
 
 Other targets:
 
@@ -141,7 +146,7 @@ Other targets:
 | `make scan-shift`, `make check-layout`, `make check-clock`, `make check-ir` | scan shift, decap and spares, clock arrival, IR at 1.25 times (`-fault` targets: on bad inputs) |
 | `make congestion` | global routing of the placed database and its congestion picture |
 | `make flow-early` | `signoff run --early` on the placed database |
-| `make eco`, `make fill-gds-eco` | the timing ECO on the routed database and the filled GDS of its result (variant `FLOW_VARIANT_eco`) |
+| `make eco`, `make fill-gds-eco` | the timing ECO on the routed database and the filled GDS of its result (variant `ECO_VARIANT`, `FLOW_VARIANT_eco` by default) |
 | `make fill-gds`, `make check-fill` | metal fill of the final GDS and its check |
 | `make views`, `make check-views` | the hand-off views of the final database into `build/flow/views/VARIANT` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) and their check against the design (`check-views-fault`: on bad views); `make views-commit` copies the LEF and Liberty into `views/` |
 | `make handoff-results` | the IR, BIST, power, clock and port tables of the sign-off run into `doc/handoff_results.rst` (`-fault`: on bad inputs) |
