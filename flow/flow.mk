@@ -6,7 +6,14 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmem_tile/$(FLOW_VARIANT)
 # Database that the checks read: CI stops at global placement
 CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+# Thread count of every stage through global route, pinned apart from
+# NUM_CORES (detailed routing and after): placement, the tree and global
+# route then repeat exactly whatever NUM_CORES a run takes (runs 13c to
+# 13c-eco4 ran them at 4)
+PLACE_CORES ?= 4
+ORFS_PLACE = $(ORFS) NUM_CORES=$(PLACE_CORES)
 STAGE = ORFS="$(ORFS)" FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) bash flow/stage.sh
+STAGE_PLACE = ORFS="$(ORFS_PLACE)" FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) bash flow/stage.sh
 export FLOW_VARIANT
 
 # Inputs of each stage, whose content decides whether it runs again
@@ -21,23 +28,23 @@ FINISH_INPUTS = flow/stage.sh
         scan-shift scan-shift-fault check-clock check-clock-fault check-ir check-ir-fault check-layout check-layout-fault fill-gds check-fill check-fill-fault
 
 synth:
-	$(STAGE) synth none $(SYNTH_INPUTS)
+	$(STAGE_PLACE) synth none $(SYNTH_INPUTS)
 
 floorplan: synth
-	$(STAGE) floorplan synth $(FLOORPLAN_INPUTS)
+	$(STAGE_PLACE) floorplan synth $(FLOORPLAN_INPUTS)
 
 # Through global placement and scan stitching, with the flow's own checks
 global-place: floorplan
 	$(ORFS) 3_3_place_gp
 
 place: floorplan
-	$(STAGE) place floorplan $(PLACE_INPUTS)
+	$(STAGE_PLACE) place floorplan $(PLACE_INPUTS)
 
 cts: place
-	$(STAGE) cts place $(CTS_INPUTS)
+	$(STAGE_PLACE) cts place $(CTS_INPUTS)
 
 route: cts
-	$(STAGE) route cts $(ROUTE_INPUTS)
+	FIRST_TARGET=5_1_grt ORFS_FIRST="$(ORFS_PLACE)" $(STAGE) route cts $(ROUTE_INPUTS)
 
 finish: route
 	$(STAGE) finish route $(FINISH_INPUTS)

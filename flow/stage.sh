@@ -4,6 +4,8 @@
 # wrong both ways, so each stage keeps a hash of its inputs and of the stage
 # before it.
 # Usage: flow/stage.sh STAGE PREVIOUS_STAGE INPUT...
+# With FIRST_TARGET set, that ORFS target of the stage runs first through
+# ORFS_FIRST (the route stage's global route at its own thread count).
 set -euo pipefail
 
 stage="$1"
@@ -25,5 +27,8 @@ fi
 
 rm -f "$stamps/$stage.sha256"
 $ORFS "clean_$stage"
+if [[ -n "${FIRST_TARGET:-}" ]]; then
+    $ORFS_FIRST "$FIRST_TARGET"
+fi
 $ORFS "$stage"
 echo "$sum" > "$stamps/$stage.sha256"

@@ -47,6 +47,17 @@ views:
 	$(call views_step,sdc_bist,$(VIEWS_ENV) VIEWS_MODE=bist $(VIEWS_OPENROAD) flow/views/mode_sdc.tcl)
 	@cd $(VIEWS_DIR) && ls -l lmem_tile*
 
+# The first steps of make views alone: the SPEF at each corner, which is all
+# that an ECO pass reads of the database before it
+.PHONY: views-spef
+views-spef:
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
+	$(call views_step,settings,$(VIEWS_ORFS) print-TECH_LEF print-SLOW_LIB_FILES print-TYP_LIB_FILES print-FAST_LIB_FILES print-RCX_RULES)
+	$(call views_step,sources,$(VIEWS_PYTHON) flow/views/sources.py --odb $(VIEWS_ODB) --gds $(VIEWS_GDS) \
+	  --settings $(VIEWS_DIR)/logs/settings.log --out $(VIEWS_DIR))
+	$(call views_step,extract,$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/extract.tcl)
+	@cd $(VIEWS_DIR) && ls -l lmem_tile*.spef
+
 # The committed LEF and Liberty, from the views just built
 views-commit:
 	cp $(VIEWS_DIR)/lmem_tile.lef $(addprefix $(VIEWS_DIR)/lmem_tile_,slow.lib typ.lib fast.lib) views/

@@ -34,7 +34,11 @@ run_step() {
 
 # Flow, then the sign-off command on what it built. With CHECKS_ONLY=1 both
 # are left out and the own checks read what an earlier run built and wrote.
-# Each ECO pass reads the SPEF of the views of the database before it. Run
+# The sign-off run takes the release bars (--release: nothing may be open);
+# the own checks after it read its parasitics.
+# NUM_CORES sets detailed routing, the ECO and sign-off; every stage through
+# global route runs at PLACE_CORES (flow/flow.mk).
+# Each ECO pass reads the SPEF extracted from the database before it. Run
 # 13c needed two: the first left the misses that its own new routes made
 # (runs/eco.rst).
 threads=${NUM_CORES:-8}
@@ -42,13 +46,13 @@ if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
     run_step flow make finish fill-gds FLOW_VARIANT="$variant" NUM_CORES="$threads"
     source_variant=$variant
     for pass in $(seq 1 "$eco_passes"); do
-        run_step "views_$source_variant" make views FLOW_VARIANT="$source_variant"
+        run_step "spef_$source_variant" make views-spef FLOW_VARIANT="$source_variant"
         run_step "eco_$pass" make eco fill-gds-eco FLOW_VARIANT="$source_variant" \
             ECO_VARIANT="${variant}_eco$pass" NUM_CORES="$threads"
         source_variant=${variant}_eco$pass
     done
     run_step views make views FLOW_VARIANT="$final_variant"
-    run_step signoff signoff run signoff/lmem_tile.toml -D variant="$final_variant" -j "$threads" --out "$out"
+    run_step signoff signoff run signoff/lmem_tile.toml -D variant="$final_variant" -j "$threads" --release --out "$out"
 fi
 export FLOW_VARIANT=$final_variant
 
