@@ -36,6 +36,12 @@ REFILLS = 2
 DENSITY_FLOOR = 0.15
 DENSITY_CEILING = 0.60
 
+# The long nets run on Metal3 to Metal5. Fill there stops 3 points above the
+# layer's minimum density, not half-way to its maximum, to keep its coupling
+# off those nets: half-way, grounded fill cost run 13c-eco4 0.133 ns of setup
+# (runs/fill_timing.rst).
+TIMING_DENSITY_MARGIN = 0.03
+
 # The chip's TopMetal2 straps
 BAND_PITCH = 100.0
 BAND_WIDTH = 12.0
@@ -424,6 +430,10 @@ def metal_fill(filler, rules, name, layer):
     # Metal1 inside the rows belongs to the cells, and the slivers between its
     # shapes would take long to fill for little density, so Metal1 fill stays
     # out of the cells as Activ fill does
+    target = (minimum + maximum) / 2
+    if layer in (METAL3, METAL4, METAL5):
+        target = minimum + TIMING_DENSITY_MARGIN
+
     near = None
     obstacles = []
     if layer == METAL1:
@@ -440,7 +450,7 @@ def metal_fill(filler, rules, name, layer):
         obstacles.append((db.Region(filler.bands), clearance, False))
     else:
         obstacles.append((db.Region(filler.keepout), clearance, False))
-    filler.fill(name, layer, tiles, obstacles, clearance, spacing, (minimum + maximum) / 2, maximum)
+    filler.fill(name, layer, tiles, obstacles, clearance, spacing, target, maximum)
 
 
 def main():

@@ -196,6 +196,33 @@ check-fill:
 check-fill-fault:
 	$(PYTHON_EXE) scripts/check_fill --fault --work $(FLOW_WORK)/fill_fault --def $(FLOW_RESULTS)/6_final.def $(FILLED_GDS)
 
+# Setup and hold in every mode at the slow and fast corners with the metal
+# fill tied to ground (make views-fill-spef), one session each
+FILL_TIMING_VIEWS ?= $(FLOW_WORK)/views/$(FLOW_VARIANT)
+FILL_TIMING_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FILL_TIMING_WORK = $(FLOW_WORK)/fill_timing/$(FLOW_VARIANT)
+FILL_TIMING = FILL_TIMING_VIEWS=$(FILL_TIMING_VIEWS) FILL_TIMING_ODB=$(FILL_TIMING_ODB) \
+              timeout 1800 openroad -exit -no_init -threads 1 scripts/check_fill_timing
+.PHONY: check-fill-timing check-fill-timing-fault
+check-fill-timing:
+	@rm -rf $(FILL_TIMING_WORK) && mkdir -p $(FILL_TIMING_WORK)
+	@failed=0; for mode in func shift bist; do for corner in slow fast; do \
+	  FILL_TIMING_MODE=$$mode FILL_TIMING_CORNER=$$corner $(FILL_TIMING) > $(FILL_TIMING_WORK)/$$mode.$$corner.txt 2>&1 || failed=1; \
+	  grep -E '^(pass|FAIL) ' $(FILL_TIMING_WORK)/$$mode.$$corner.txt || { echo "FAIL  $$mode $$corner: no verdict"; failed=1; }; \
+	done; done; test $$failed = 0
+
+# With 0.5 ns more setup uncertainty on clk, func setup at the slow corner
+# must fail and hold must still pass
+check-fill-timing-fault:
+	@mkdir -p $(FILL_TIMING_WORK)
+	@if FILL_TIMING_MODE=func FILL_TIMING_CORNER=slow FILL_TIMING_SDC=tests/cases/clock_uncertainty_up.sdc \
+	    $(FILL_TIMING) > $(FILL_TIMING_WORK)/fault.txt 2>&1; then \
+	  cat $(FILL_TIMING_WORK)/fault.txt; echo "check_fill_timing passed 0.5 ns more uncertainty"; exit 1; \
+	fi
+	@grep '^FAIL  func slow setup with fill' $(FILL_TIMING_WORK)/fault.txt
+	@grep -q '^pass  func slow hold with fill' $(FILL_TIMING_WORK)/fault.txt
+	@echo "check_fill_timing failed on setup alone, as it must"
+
 # Timing ECO on the routed database of FLOW_VARIANT (flow/eco.tcl). It reads
 # the slow and fast SPEF that make views extracts from the final database
 # (equal to the sign-off extraction), or the files that ECO_SPEF_SLOW and

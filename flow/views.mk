@@ -58,6 +58,15 @@ views-spef:
 	$(call views_step,extract,$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/extract.tcl)
 	@cd $(VIEWS_DIR) && ls -l lmem_tile*.spef
 
+# SPEF at the slow and fast corners with the filled GDS's metal fill tied to
+# ground, after make views or make views-spef
+.PHONY: views-fill-spef
+views-fill-spef:
+	test -f $(VIEWS_DIR)/sources.tcl
+	$(call views_step,fill_shapes,$(PYTHON_EXE) flow/fill_shapes.py --gds $(VIEWS_GDS) --output $(VIEWS_DIR)/fill_shapes.txt)
+	$(call views_step,fill_extract,$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/fill_spef.tcl)
+	@cd $(VIEWS_DIR) && ls -l lmem_tile_fill_*.spef
+
 # The committed LEF and Liberty, from the views just built
 views-commit:
 	cp $(VIEWS_DIR)/lmem_tile.lef $(addprefix $(VIEWS_DIR)/lmem_tile_,slow.lib typ.lib fast.lib) views/

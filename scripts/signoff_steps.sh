@@ -36,19 +36,23 @@ run_step() {
 # are left out and the own checks read what an earlier run built and wrote.
 # The sign-off run takes the release bars (--release: nothing may be open);
 # the own checks after it read its parasitics.
-# NUM_CORES sets detailed routing, the ECO and sign-off; every stage through
-# global route runs at PLACE_CORES (flow/flow.mk).
+# Thread counts are pinned to those of run 13c and its ECO passes, so that
+# the run repeats them: every stage through global route runs at PLACE_CORES
+# (4, flow/flow.mk), detailed routing at ROUTE_CORES (7) and each ECO pass at
+# ECO_CORES (8). NUM_CORES sets only the sign-off run's jobs.
 # Each ECO pass reads the SPEF extracted from the database before it. Run
 # 13c needed two: the first left the misses that its own new routes made
 # (runs/eco.rst).
 threads=${NUM_CORES:-8}
+route_threads=${ROUTE_CORES:-7}
+eco_threads=${ECO_CORES:-8}
 if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
-    run_step flow make finish fill-gds FLOW_VARIANT="$variant" NUM_CORES="$threads"
+    run_step flow make finish fill-gds FLOW_VARIANT="$variant" NUM_CORES="$route_threads"
     source_variant=$variant
     for pass in $(seq 1 "$eco_passes"); do
         run_step "spef_$source_variant" make views-spef FLOW_VARIANT="$source_variant"
         run_step "eco_$pass" make eco fill-gds-eco FLOW_VARIANT="$source_variant" \
-            ECO_VARIANT="${variant}_eco$pass" NUM_CORES="$threads"
+            ECO_VARIANT="${variant}_eco$pass" NUM_CORES="$eco_threads"
         source_variant=${variant}_eco$pass
     done
     run_step views make views FLOW_VARIANT="$final_variant"
@@ -73,6 +77,10 @@ run_step check_clock make check-clock CLOCK_ODB="$final_odb" \
 run_step check_clock_fault make check-clock-fault CLOCK_ODB="$flow_results/4_cts.odb"
 run_step check_fill make check-fill
 run_step check_fill_fault make check-fill-fault
+# Timing with the metal fill tied to ground: the sign-off extraction has none
+run_step fill_spef make views-fill-spef
+run_step check_fill_timing make check-fill-timing
+run_step check_fill_timing_fault make check-fill-timing-fault
 run_step check_ir make check-ir
 run_step check_ir_fault make check-ir-fault
 run_step check_views make check-views

@@ -119,19 +119,23 @@ passes only when the check fails), and `signoff run --early` on the placed
 database. It ends with a line `N passed, N failed`. On a clean clone of
 commit 8b4d28e it took 31 minutes beside a sign-off run (9 passed, 0 failed).
 
-`make signoff` rebuilds the flow from a clean checkout to a filled GDS, builds
-the routed database's views, runs the timing ECO on it twice (`make eco`, the
-second pass on the first's result, which writes the flow variants `base_eco1`
-and `base_eco2`), fills and builds the views of the result, runs the whole
-`signoff run signoff/lmem_tile.toml` on it and then
-every own check of `scripts/` on the final database, each beside the run that
-shows it failing on a bad input. `NUM_CORES` sets the thread count of every
-step (8 by default). It takes about six hours and runs outside CI (run 13c:
-detailed routing 122 minutes on 7 threads; its two ECO passes, runs 13c-eco3
-and 13c-eco4, 57 and 51 minutes on 8 threads, and their views; a whole
-sign-off run about an hour); its misses go to `signoff/pending`. It has not
-yet been run in one invocation from a clean clone: run 13c and its ECO passes
-were run stage by stage (`runs/runs.rst`).
+`make signoff` rebuilds the flow from a clean checkout to a filled GDS, runs
+the timing ECO on the routed database twice (`make eco`, each pass reading
+the extraction of the database before it, `make views-spef`; the passes write
+the flow variants `base_eco1` and `base_eco2`), fills and builds the views of
+the result, runs the whole `signoff run signoff/lmem_tile.toml --release` on
+it (the release bars: nothing may be open) and then every own check of
+`scripts/` on the final database, each beside the run that shows it failing
+on a bad input. The own checks follow the sign-off run because the clock
+arrival check reads its parasitics; among them, `make check-fill-timing` times
+every mode at the slow and fast corners with the metal fill of the filled GDS
+tied to ground, since the sign-off extraction does not see fill. Thread
+counts are pinned to those of run 13c and its ECO passes, so that the run
+repeats them: every stage through global route runs at
+`PLACE_CORES` (4), detailed routing at `ROUTE_CORES` (7) and each ECO pass at
+`ECO_CORES` (8); `NUM_CORES` sets
+only the sign-off run's jobs (8 by default). It runs outside CI; its misses
+go to `signoff/pending`.
 
 Other targets:
 
