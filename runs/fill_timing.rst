@@ -1,5 +1,5 @@
-Metal fill and timing (run 12a)
-===============================
+Metal fill and timing
+=====================
 
 Metal fill is drawn only into the GDS (``flow/fill.py``, ``6_filled.gds``),
 after the database is written, so neither the flow's extraction nor
@@ -135,3 +135,86 @@ Not checked
 - Run 12a's worst paths have slews of several nanoseconds, which makes them
   more sensitive to capacitance than a repaired path would be. The figures
   should be measured again on a run without electrical violations.
+
+Run 13c-eco4
+------------
+
+We repeated the measurement on the final database, run 13c-eco4, whose
+``6_filled.gds`` holds 334,855 fill rectangles on Metal1 to Metal5 (11,975,
+92,719, 69,725, 75,763 and 84,673). Tied to ground, they add 4.2% to the
+capacitance of all 47,341 nets (median net 2.0%, 90th percentile 9.2%,
+``scripts/compare_parasitics`` on the two slow SPEFs), close to run 12a's
+4.4%. Resistance does not change.
+
+The first reading, with ``flow/rc_timing.tcl`` as for run 12a, did not give
+sign-off's slacks without fill: -0.244 ns of setup at slow where sign-off
+reads +0.099 ns. Register-to-register slacks agreed with sign-off's endpoint
+list to 0.1 ps, but every path from or to a port was off by one amount per
+check (0.34 ns at slow setup). The port budgets are counted from the clock
+pin of the register nearest the mean clock arrival (``at_mean_arrival``),
+picked while the constraints are read. ``flow/rc_timing.tcl`` reads them
+before any parasitics and with both corners loaded, so it picks
+``g_dbank[0].u_bank_port.capture[0]``, while sign-off reads its SPEF first,
+times each corner in a session of its own and picks
+``g_mailbox[1].u_mailbox.g_slot[0].word[3]`` at slow. The clocks of the two
+arrive 0.343 ns apart, which is exactly the gap. That script's absolute
+slacks on port paths are therefore not used.
+
+``scripts/check_fill_timing`` reads as sign-off does: one mode and corner a
+session, the corner's libraries, the database, the SPEF, then the mode's
+constraints with the clocks propagated. On run 13c-eco4 with the plain SPEF it
+gives sign-off's figures exactly (+0.099 and +0.134 ns of setup and hold at
+slow, +2.022 and +0.017 ns at fast, func mode). ``make views-fill-spef``
+extracts the same database with the fill tied to ground, and ``make
+check-fill-timing`` times every mode at both corners on it.
+
+.. list-table:: Run 13c-eco4, worst slack in ns (``scripts/check_fill_timing``)
+   :header-rows: 1
+
+   * - Timing
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - Without fill (equal to sign-off)
+     - +0.099
+     - +0.134
+     - +2.022
+     - +0.017
+   * - Fill tied to ground, func and bist
+     - -0.034 (6 endpoints)
+     - +0.165
+     - passes
+     - +0.022
+   * - Fill tied to ground, shift
+     - +1.274
+     - passes
+     - passes
+     - passes
+
+The six setup misses are the north mailbox's slot clock gates behind the
+input ``mbx_n_in_valid`` (for example
+``g_mailbox[0].u_mailbox.g_slot[3].u_gate.u_cell_copy3/GATE``). Their data
+path gets 0.142 ns slower with fill, mostly on two long nets
+(``rebuffer27489`` drives 0.576 pF instead of 0.550 pF and ``place21204``
+0.529 pF instead of 0.495 pF) and the buffers after them. Fast hold improves
+from +0.017 to +0.022 ns, because the launch clock of the worst endpoint moves
+almost as much as its capture clock.
+
+So run 13c-eco4 does not hold timing on its filled database. Grounded fill
+overstates floating fill, so -0.034 ns is a bound, but the requirements ask
+timing to hold on the filled database, and closure did not keep the fill's
+0.133 ns as margin. The fill on Metal3 to Metal5, where these long nets run,
+was then brought down from half-way between the minimum and maximum density
+(43.9% on Metal4 and 47.3% on Metal5) to 3 points above the minimum, and
+``make signoff`` runs ``make check-fill-timing`` on its final database
+(``check-fill-timing-fault`` must fail on 0.5 ns more setup uncertainty).
+
+Not checked on run 13c-eco4
+---------------------------
+
+- Floating fill and the TopMetal1 and TopMetal2 fill were not modelled, as
+  for run 12a.
+- Slew and capacitance limits were not checked with fill.
+- The fast-corner setup and the shift-mode hold with fill were read only as
+  passing. Their figures were not kept.
