@@ -20,9 +20,13 @@ mkdir -p "$steps"
 names=()
 
 run_step() {
+    names+=("$1")
+    run_logged "$@"
+}
+
+run_logged() {
     local name="$1"
     shift
-    names+=("$name")
     echo "=== $name: $*"
     if "$@" > "$steps/$name.log" 2>&1; then
         echo "pass" > "$steps/$name.status"
@@ -34,8 +38,9 @@ run_step() {
 
 # Flow, then the sign-off command on what it built. With CHECKS_ONLY=1 both
 # are left out and the own checks read what an earlier run built and wrote.
-# The sign-off run takes the release bars (--release: nothing may be open);
-# the own checks after it read its parasitics.
+# The sign-off run takes the release bars (--release: nothing may be open).
+# The own checks run beside it, apart from those that read its parasitics or
+# its reports, which wait for it.
 # Thread counts are pinned to those of run 13c and its ECO passes, so that
 # the run repeats them: every stage through global route runs at PLACE_CORES
 # (4, flow/flow.mk), detailed routing at ROUTE_CORES (7) and each ECO pass at
@@ -56,7 +61,9 @@ if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
         source_variant=${variant}_eco$pass
     done
     run_step views make views FLOW_VARIANT="$final_variant"
-    run_step signoff signoff run signoff/lmem_tile.toml -D variant="$final_variant" -j "$threads" --release --out "$out"
+    names+=(signoff)
+    run_logged signoff signoff run signoff/lmem_tile.toml -D variant="$final_variant" -j "$threads" --release --out "$out" &
+    signoff_pid=$!
 fi
 export FLOW_VARIANT=$final_variant
 
@@ -72,8 +79,6 @@ run_step neighbor_reset make neighbor-reset
 run_step neighbor_reset_fault make neighbor-reset-fault
 run_step check_layout make check-layout LAYOUT_ODB="$final_odb"
 run_step check_layout_fault make check-layout-fault LAYOUT_ODB="$final_odb"
-run_step check_clock make check-clock CLOCK_ODB="$final_odb" \
-    CLOCK_SPEF_SLOW="$(ls "$out"/parasitics/slow_*.spef 2>/dev/null | head -1)" CLOCK_SPEF_FAST="$(ls "$out"/parasitics/fast_*.spef 2>/dev/null | head -1)"
 run_step check_clock_fault make check-clock-fault CLOCK_ODB="$flow_results/4_cts.odb"
 run_step check_fill make check-fill
 run_step check_fill_fault make check-fill-fault
@@ -81,10 +86,17 @@ run_step check_fill_fault make check-fill-fault
 run_step fill_spef make views-fill-spef
 run_step check_fill_timing make check-fill-timing
 run_step check_fill_timing_fault make check-fill-timing-fault
-run_step check_ir make check-ir
 run_step check_ir_fault make check-ir-fault
 run_step check_views make check-views
 run_step check_views_fault make check-views-fault
+
+# Checks on the sign-off run's parasitics and reports
+if [[ -n "${signoff_pid:-}" ]]; then
+    wait "$signoff_pid"
+fi
+run_step check_clock make check-clock CLOCK_ODB="$final_odb" \
+    CLOCK_SPEF_SLOW="$(ls "$out"/parasitics/slow_*.spef 2>/dev/null | head -1)" CLOCK_SPEF_FAST="$(ls "$out"/parasitics/fast_*.spef 2>/dev/null | head -1)"
+run_step check_ir make check-ir
 run_step handoff_results make handoff-results
 run_step handoff_results_fault make handoff-results-fault
 
