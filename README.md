@@ -23,14 +23,32 @@ the north-east corner. The placement picture of run 10 is
 The final database is run 13c-eco4: run 13c, routed, with two passes of the
 timing ECO on the routed database (`runs/eco.rst`). Its whole `signoff run`
 in every mode (`func`, `shift`, `bist`) at the slow, typical and fast corners
-gave SIGNOFF PASS (30 checks passed; frozen, levels and faults have nothing to judge, and record wrote the figures), and every own check of `scripts/` passes on it (floorplan 111, layout, clock arrival 26 and 14, fill 40, views 43, scan shift through all 8 chains, four-state on RTL and on the routed netlist, neighbor reset, IR at 1.25 times, each beside its fault run).
-Setup is met by +0.099 ns at the slow corner and hold by +0.017 ns at the fast
-one, with no pin over its slew or capacitance limit, every SRAM clock 0.553 to
-0.678 ns ahead of its registers, DRC 0 and LVS clean. The project's rule
-counts the tile as signed off only when one `make signoff` from a clean clone
-gives this, and that has not been run yet: run 13c and its two ECO passes were
-run stage by stage, and the committed views were copied from run 13c-eco4
-before its sign-off run. `runs/closure.rst` tells how run 12a's misses
+gave SIGNOFF PASS (30 checks passed; frozen, levels and faults have nothing to
+judge, and record wrote the figures). Setup is met by +0.099 ns at the slow
+corner and hold by +0.017 ns at the fast one, with no pin over its slew or
+capacitance limit, every SRAM clock 0.553 to 0.678 ns ahead of its registers,
+DRC 0 and LVS clean. Every own check of `scripts/` passed on it (floorplan
+111, layout, clock arrival 26 and 14, fill 40, views 43, scan shift through
+all 8 chains, four-state on RTL and on the routed netlist, neighbor reset, IR
+at 1.25 times, each beside its fault run) except timing on the filled
+database, which came later.
+
+**The tile is not signed off.** Two items are open:
+
+- With its metal fill tied to ground in the extraction, run 13c-eco4 misses
+  setup by 0.034 ns at the slow corner on six clock-gate enables of the north
+  mailbox (`scripts/check_fill_timing`, `runs/fill_timing.rst`, listed in
+  `signoff/pending`). The sign-off extraction does not see fill, and the
+  requirements ask that timing hold on the filled database. Fill on Metal3 to
+  Metal5 is now drawn to 3 points above the minimum density, and
+  `make signoff` times the filled database in every mode.
+- The project counts the tile as signed off only when one `make signoff` from
+  a clean clone gives SIGNOFF PASS and every own check passes. Run 13c and its
+  ECO passes were run stage by stage. Run 15, a clean clone of commit
+  59e39c6, repeated run 13c's global route exactly and was stopped in its ECO
+  passes at the end of the session that started it (`runs/release.rst`).
+
+`runs/closure.rst` tells how run 12a's misses
 (-2.537 ns on 291 endpoints, hold -0.163 ns, 268 slew and 144 capacitance
 pins, three NW.b1) were traced and fixed. The largest cause was the flow's
 parasitic estimate, which read Metal5 at less than half the sign-off
@@ -62,6 +80,7 @@ sign-off command, flow runs in `runs/runs.rst`.
 | Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run |
 | Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty | 8.333 ns | func and bist: +0.099 ns slow, +1.300 ns typical, +2.022 ns fast; shift: +1.554, +2.913, +3.234 ns (run 13c before the ECO: -0.368 ns on 41 endpoints) | sign-off run of run 13c-eco4 |
 | Hold, every mode at every corner | met | +0.134 ns slow, +0.096 ns typical, +0.017 ns fast, every mode | sign-off run of run 13c-eco4 |
+| Setup and hold on the filled database, fill tied to ground | met | setup -0.034 ns at the slow corner in func and bist (6 endpoints, **open**); hold +0.022 ns fast, +0.165 ns slow; shift met (scripts/check_fill_timing) | run 13c-eco4 |
 | Slew and capacitance (Liberty, SDC) | within limits | met at every corner (run 13c before the ECO: 37 slew and 5 capacitance pins over) | sign-off run of run 13c-eco4 |
 | Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns | both met (sign-off clocks, clock-pin slew 119.0 ps, port skew 0.392 ns); clk port registers -0.282/+0.392 ns at the slow corner (scripts/check_clock) | run 13c-eco4 |
 | SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.553 to 0.678 ns on all twelve macros (scripts/check_clock, slow corner, with the views' extraction) | run 13c-eco4 |
@@ -117,7 +136,8 @@ floorplan and scan target check on that database (`make check-floorplan`), the
 same check on a deliberately bad database (`make check-floorplan-fault`, which
 passes only when the check fails), and `signoff run --early` on the placed
 database. It ends with a line `N passed, N failed`. On a clean clone of
-commit 8b4d28e it took 31 minutes beside a sign-off run (9 passed, 0 failed).
+commit 59e39c6 it took 29 minutes beside the first hour of a `make signoff`
+(9 passed, 0 failed).
 
 `make signoff` rebuilds the flow from a clean checkout to a filled GDS, runs
 the timing ECO on the routed database twice (`make eco`, each pass reading
@@ -152,6 +172,7 @@ Other targets:
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make eco`, `make fill-gds-eco` | the timing ECO on the routed database and the filled GDS of its result (variant `ECO_VARIANT`, `FLOW_VARIANT_eco` by default) |
 | `make fill-gds`, `make check-fill` | metal fill of the final GDS and its check |
+| `make views-spef`, `make views-fill-spef`, `make check-fill-timing` | the slow and fast SPEF of a flow variant (what each ECO pass reads), the same with the metal fill of its filled GDS tied to ground, and setup and hold in every mode at both corners on the latter (`check-fill-timing-fault`: with 0.5 ns more setup uncertainty) |
 | `make views`, `make check-views` | the hand-off views of the final database into `build/flow/views/VARIANT` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) and their check against the design (`check-views-fault`: on bad views); `make views-commit` copies the LEF and Liberty into `views/` |
 | `make handoff-results` | the IR, BIST, power, clock and port tables of the sign-off run into `doc/handoff_results.rst` (`-fault`: on bad inputs) |
 | `make placed-picture`, `make routed-picture` | the layout pictures in `runs/` |
