@@ -218,3 +218,46 @@ Not checked on run 13c-eco4
 - Slew and capacitance limits were not checked with fill.
 - The fast-corner setup and the shift-mode hold with fill were read only as
   passing. Their figures were not kept.
+
+Lower fill on Metal3 to Metal5 (run 15)
+---------------------------------------
+
+Run 15 rebuilt run 13c from a clean clone (``runs/release.rst``) and drew
+the new fill, which stops 3 points above the minimum density on Metal3 to
+Metal5: 38.1%, 38.1% and 38.3% in all, from 39.6%, 43.9% and 47.3%. With it
+tied to ground, ``make check-fill-timing`` on run 13c's routed database (the
+ECO's input) gave:
+
+.. list-table:: Run 13c's routed database, worst slack in ns
+   :header-rows: 1
+
+   * - Timing
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - Without fill (sign-off)
+     - -0.368 (41 endpoints)
+     - +0.138
+     - +1.967
+     - +0.051
+   * - Earlier fill (half-way to the maximum), func and bist
+     - -0.724 (70 endpoints)
+     - not kept
+     - not kept
+     - not kept
+   * - New fill, func and bist
+     - -0.684 (66 endpoints)
+     - +0.162
+     - +1.906
+     - +0.066
+   * - New fill, shift
+     - +1.255
+     - +0.162
+     - +2.883
+     - +0.066
+
+The worst endpoint with the new fill is ``u_return_mux.g_operand[7].data[11]``.
+The lower fill takes 0.04 ns off a fill cost of about 0.32 ns on the worst
+paths, so it cannot close run 13c-eco4's 0.034 ns by itself. Closing timing on
+the filled database needs the ECO to see the fill, which is the next step.

@@ -276,6 +276,28 @@ area over the core.
      - 95 router violations in pass 12 after 2 h 36 min on 7 threads (run
        13c: 0 in pass 7)
      - 59% at global route
+   * - 15
+     - dbc95d5
+     - ``make signoff`` on a clean clone of 59e39c6, stopped after the flow
+       to a filled GDS (``release.rst``); the same database as run 13c
+     - -0.37 routed (flow's extraction); -0.684 with the new fill tied to
+       ground (func, slow, 66 endpoints)
+     - -4.37
+     - +0.066 fast, +0.162 slow with fill
+     - 0 (first route), as 13c
+     - 0 after detailed routing (7 threads) and two antenna rounds
+     - as 13c
+   * - 15-dr8
+     - dbc95d5
+     - run 15's global route routed in detail at 8 threads, then the first
+       ECO pass at 13 threads (``release.rst``)
+     - the same routed database as run 15, byte for byte; ECO forecast
+       -0.022, as run 13c-eco3
+     - as 15
+     - as 15
+     - as 15
+     - as 15
+     - as 15
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and
@@ -292,6 +314,7 @@ run 10's routing in ``route.rst``. Run 12 was placed and built its tree with
 8 threads, and run 12a routed with 6. Runs 9 and 10 were placed and built their trees with
 8 threads.
 
-Runs 13 to 14 were placed, built their trees and routed globally with 4
-threads; runs 13c and 14 were routed in detail with 7, and the ECOs of run 13c
-ran with 8.
+Runs 13 to 15 were placed, built their trees and routed globally with 4
+threads; runs 13c, 14 and 15 were routed in detail with 7, and the ECOs of run 13c
+ran with 8. Detailed routing gave the same database at 8 threads as at 7
+(run 15-dr8).

@@ -1,0 +1,106 @@
+Run 15: make signoff from a clean clone
+=======================================
+
+Run 15 is ``make signoff NUM_CORES=14`` in one invocation on a clean clone of
+commit 59e39c6, with an empty ``build/``, on a machine of 15 cores. Every
+stage through global route ran at 4 threads, detailed routing at 7, and the
+ECO passes were to run at 8, the counts of run 13c and its ECO passes. It was
+started at the beginning of a session and stopped after its first step (the
+flow to a filled GDS), because the whole run takes longer than a session
+leaves for it. It did not reach the ECO, the sign-off run or the own checks,
+so it does not sign off the tile.
+
+What it showed is that a clean clone builds run 13c again, exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 15
+     - Run 13c
+   * - Synthesis to clock tree, 4 threads
+     - 34 min
+     - (built stage by stage)
+   * - Global route, 4 threads
+     - 30 min; Metal2 to Metal5 usage 41.13%, 45.30%, 24.74%, 21.46%, no
+       overflow
+     - the same table
+   * - Detailed route
+     - 0 violations after 8 iterations, antenna repair of 103 nets (228
+       diodes), then 17 nets (55 diodes), then none
+     - the same
+   * - Flow's final report (slow corner)
+     - WNS -0.37 ns, TNS -4.37 ns, 41 setup endpoints, 37 slew and 5
+       capacitance pins over
+     - the same
+
+Detailed routing took 3 h 25 min on 7 threads, against run 13c's 122 minutes,
+because a second detailed route of the same database ran beside it (below)
+and it ran at the lowest priority for its last hour.
+
+Detailed routing at another thread count
+----------------------------------------
+
+The thread counts were pinned so that every stage repeats, without knowing
+which stages depend on their count. To see whether detailed routing does, run 15's
+global-routed database was copied into a second build and routed in detail at
+8 threads beside it (run 15-dr8). Every iteration gave the same violation
+count as run 15 at 7 threads (39,377, 19,157, 17,844, 1,192, 33, 14, 14 and
+0 in the first route, 8,988, 1,413, 1,229, 96, 19, 19 and 0 after the first
+antenna repair, then 1,639 down to 0), and the routed databases are byte for
+byte the same (``5_2_route.odb``, SHA-1 beginning ``f2da1d1ab05ff8a8fddb`` in
+the logs of both). The 8-thread route took 3 h 4 min.
+
+From run 15-dr8's routed database, the rest of the flow went on in that
+build: the flow's finish at 14 threads, the filled GDS with the new fill on
+Metal3 to Metal5, and the first ECO pass at 13 threads. The first ECO pass
+repeated run 13c-eco3's forecast exactly::
+
+  eco: before, slow: setup -0.368 ns (TNS -5.905 ns), hold 0.138 ns
+  eco: legalised, slow: setup -0.022 ns (TNS -0.022 ns), hold 0.138 ns
+  eco: legalised, fast: setup 1.951 ns (TNS 0.000 ns), hold 0.006 ns
+  eco: 307 nets routed again, 307 laid again on their global routes
+
+@ECO_ROUTE@
+
+Metal fill
+----------
+
+The new fill stops 3 points above the minimum density on Metal3 to Metal5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Drawn
+     - With fill, run 15
+     - With fill, run 13c-eco4
+   * - Metal3
+     - 26.1%
+     - 38.1%
+     - 39.6%
+   * - Metal4
+     - 22.2%
+     - 38.1%
+     - 43.9%
+   * - Metal5
+     - 19.2%
+     - 38.3%
+     - 47.3%
+
+With that fill tied to ground, run 13c's routed database (before the ECO)
+misses setup by 0.684 ns on 66 endpoints at the slow corner in func and bist
+(``make check-fill-timing``), against 0.724 ns on 70 endpoints with run
+13c-eco4's fill. Hold passes with fill (+0.066 ns fast, +0.162 ns slow), and
+shift passes. The lower fill takes only 0.04 ns off the worst path, whose fill
+cost is 0.32 ns (-0.368 ns without fill), so it is not enough to close run
+13c-eco4's 0.034 ns on its own.
+
+Not run
+-------
+
+- The second ECO pass, the views, the sign-off run and the own checks of a
+  clean run. Run 15 was stopped before them.
+- Timing with fill on the final database with the new fill.
+- Whether the ECO gives the same database at 8 threads as at 13. Only its
+  forecast and its routing's violation counts were compared.
