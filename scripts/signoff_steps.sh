@@ -41,15 +41,15 @@ run_logged() {
 # The sign-off run takes the release bars (--release: nothing may be open).
 # The own checks run beside it, apart from those that read its parasitics or
 # its reports, which wait for it.
-# Thread counts are pinned to those of run 13c and its ECO passes, so that
-# the run repeats them: every stage through global route runs at PLACE_CORES
-# (4, flow/flow.mk), detailed routing at ROUTE_CORES (7) and each ECO pass at
-# ECO_CORES (8). NUM_CORES sets only the sign-off run's jobs.
+# Every stage through global route runs at PLACE_CORES (4, flow/flow.mk),
+# the count of run 13c. Detailed routing gave the same database at 7 and 8
+# threads (run 15), so it takes NUM_CORES, as does the sign-off run. Each ECO
+# pass runs at ECO_CORES (8), the count of run 13c's ECO passes.
 # Each ECO pass reads the SPEF extracted from the database before it. Run
 # 13c needed two: the first left the misses that its own new routes made
 # (runs/eco.rst).
 threads=${NUM_CORES:-8}
-route_threads=${ROUTE_CORES:-7}
+route_threads=${ROUTE_CORES:-$threads}
 eco_threads=${ECO_CORES:-8}
 if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
     run_step flow make finish fill-gds FLOW_VARIANT="$variant" NUM_CORES="$route_threads"

@@ -44,9 +44,12 @@ database, which came later.
   `make signoff` times the filled database in every mode.
 - The project counts the tile as signed off only when one `make signoff` from
   a clean clone gives SIGNOFF PASS and every own check passes. Run 13c and its
-  ECO passes were run stage by stage. Run 15, a clean clone of commit
-  59e39c6, repeated run 13c's global route exactly and was stopped in its ECO
-  passes at the end of the session that started it (`runs/release.rst`).
+  ECO passes were run stage by stage. Run 15, `make signoff` on a clean
+  clone of commit 59e39c6, rebuilt run 13c's routed and filled database
+  exactly (the same global route, router violations, antenna repair and
+  final report) and was stopped after that first step, since the whole run
+  takes longer than the session that started it had left
+  (`runs/release.rst`).
 
 `runs/closure.rst` tells how run 12a's misses
 (-2.537 ns on 291 endpoints, hold -0.163 ns, 268 slew and 144 capacitance
@@ -144,17 +147,17 @@ the timing ECO on the routed database twice (`make eco`, each pass reading
 the extraction of the database before it, `make views-spef`; the passes write
 the flow variants `base_eco1` and `base_eco2`), fills and builds the views of
 the result, runs the whole `signoff run signoff/lmem_tile.toml --release` on
-it (the release bars: nothing may be open) and then every own check of
+it (the release bars: nothing may be open) and every own check of
 `scripts/` on the final database, each beside the run that shows it failing
-on a bad input. The own checks follow the sign-off run because the clock
-arrival check reads its parasitics; among them, `make check-fill-timing` times
-every mode at the slow and fast corners with the metal fill of the filled GDS
-tied to ground, since the sign-off extraction does not see fill. Thread
-counts are pinned to those of run 13c and its ECO passes, so that the run
-repeats them: every stage through global route runs at
-`PLACE_CORES` (4), detailed routing at `ROUTE_CORES` (7) and each ECO pass at
-`ECO_CORES` (8); `NUM_CORES` sets
-only the sign-off run's jobs (8 by default). It runs outside CI; its misses
+on a bad input. The own checks run beside the sign-off run, and those that read its
+parasitics or reports (clock arrival, IR, hand-off results) follow it. Among
+them, `make check-fill-timing` times every mode at the slow and fast corners
+with the metal fill of the filled GDS tied to ground, since the sign-off
+extraction does not see fill. Every stage through global route runs at
+`PLACE_CORES` (4), the count of run 13c, and each ECO pass at `ECO_CORES`
+(8), the count of its ECO passes. `NUM_CORES` (8 by default) sets detailed
+routing, which gave the same database at 7 and 8 threads (run 15), and the
+sign-off run's jobs; 12 suits a machine of 15 cores. It runs outside CI; its misses
 go to `signoff/pending`.
 
 Other targets:
