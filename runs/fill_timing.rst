@@ -261,3 +261,9 @@ The worst endpoint with the new fill is ``u_return_mux.g_operand[7].data[11]``.
 The lower fill takes 0.04 ns off a fill cost of about 0.32 ns on the worst
 paths, so it cannot close run 13c-eco4's 0.034 ns by itself. Closing timing on
 the filled database needs the ECO to see the fill, which is the next step.
+
+``make check-fill-timing-fault`` on the same database moved the worst setup
+slack from -0.684 to -1.184 ns (437 endpoints), exactly the 0.5 ns of added
+uncertainty, with hold unchanged, and passed. The database misses setup with
+fill even without the fault, so this run shows that the fault is applied and
+read, not that it alone turns a passing database into a failing one.

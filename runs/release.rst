@@ -61,7 +61,10 @@ repeated run 13c-eco3's forecast exactly::
   eco: legalised, fast: setup 1.951 ns (TNS 0.000 ns), hold 0.006 ns
   eco: 307 nets routed again, 307 laid again on their global routes
 
-@ECO_ROUTE@
+Its first detailed route gave run 13c-eco3's violation counts at 8 threads
+(10,709, 1,158, 952, 16 and 0), and antenna repair then took 13 nets (36
+diodes). The session ended during that pass's antenna rounds, so its
+database was not compared with run 13c-eco3's as a whole.
 
 Metal fill
 ----------
