@@ -5,10 +5,10 @@ Run 15 is ``make signoff NUM_CORES=14`` in one invocation on a clean clone of
 commit 59e39c6, with an empty ``build/``, on a machine of 15 cores. Every
 stage through global route ran at 4 threads, detailed routing at 7, and the
 ECO passes were to run at 8, the counts of run 13c and its ECO passes. It was
-started at the beginning of a session and stopped after its first step (the
-flow to a filled GDS), because the whole run takes longer than a session
-leaves for it. It did not reach the ECO, the sign-off run or the own checks,
-so it does not sign off the tile.
+stopped after its first step (the flow to a filled GDS), because at these
+counts the whole run takes over six hours, more than the time available for
+it. It did not reach the ECO, the sign-off run or the own checks, so it does
+not sign off the tile.
 
 What it showed is that a clean clone builds run 13c again, exactly:
 
@@ -63,8 +63,8 @@ repeated run 13c-eco3's forecast exactly::
 
 Its first detailed route gave run 13c-eco3's violation counts at 8 threads
 (10,709, 1,158, 952, 16 and 0), and antenna repair then took 13 nets (36
-diodes). The session ended during that pass's antenna rounds, so its
-database was not compared with run 13c-eco3's as a whole.
+diodes). The pass was stopped during its antenna rounds, so its database was
+not compared with run 13c-eco3's as a whole.
 
 Metal fill
 ----------

@@ -24,7 +24,8 @@ The final database is run 13c-eco4: run 13c, routed, with two passes of the
 timing ECO on the routed database (`runs/eco.rst`). Its whole `signoff run`
 in every mode (`func`, `shift`, `bist`) at the slow, typical and fast corners
 gave SIGNOFF PASS (30 checks passed; frozen, levels and faults have nothing to
-judge, and record wrote the figures). Setup is met by +0.099 ns at the slow
+judge, and record wrote the figures; commit 52fa52b holds its views and
+figures). Setup is met by +0.099 ns at the slow
 corner and hold by +0.017 ns at the fast one, with no pin over its slew or
 capacitance limit, every SRAM clock 0.553 to 0.678 ns ahead of its registers,
 DRC 0 and LVS clean. Every own check of `scripts/` passed on it (floorplan
@@ -40,16 +41,17 @@ database, which came later.
   mailbox (`scripts/check_fill_timing`, `runs/fill_timing.rst`, listed in
   `signoff/pending`). The sign-off extraction does not see fill, and the
   requirements ask that timing hold on the filled database. Fill on Metal3 to
-  Metal5 is now drawn to 3 points above the minimum density, and
+  Metal5 is now drawn to 3 points above the minimum density, but on run
+  13c's routed database that took only 0.04 ns off the worst path's fill cost
+  of about 0.32 ns, so the ECO has to time with the fill to close it.
   `make signoff` times the filled database in every mode.
 - The project counts the tile as signed off only when one `make signoff` from
   a clean clone gives SIGNOFF PASS and every own check passes. Run 13c and its
   ECO passes were run stage by stage. Run 15, `make signoff` on a clean
   clone of commit 59e39c6, rebuilt run 13c's routed and filled database
   exactly (the same global route, router violations, antenna repair and
-  final report) and was stopped after that first step, since the whole run
-  takes longer than the session that started it had left
-  (`runs/release.rst`).
+  final report) and was stopped after that first step. At run 13c's thread
+  counts the whole run takes over six hours (`runs/release.rst`).
 
 `runs/closure.rst` tells how run 12a's misses
 (-2.537 ns on 291 endpoints, hold -0.163 ns, 268 slew and 144 capacitance
