@@ -63,8 +63,9 @@ repeated run 13c-eco3's forecast exactly::
 
 Its first detailed route gave run 13c-eco3's violation counts at 8 threads
 (10,709, 1,158, 952, 16 and 0), and antenna repair then took 13 nets (36
-diodes). The pass was stopped during its antenna rounds, so its database was
-not compared with run 13c-eco3's as a whole.
+diodes) and 2 nets (6 diodes), two rounds as in run 13c-eco3. The pass was
+stopped in its last detailed route, so its database was not compared with
+run 13c-eco3's as a whole.
 
 Metal fill
 ----------
