@@ -2,20 +2,73 @@
 #
 # Usage (flow/flow.mk, target eco):
 #   ECO_INPUT_ODB=6_final.odb ECO_SPEF_SLOW=slow.spef ECO_SPEF_FAST=fast.spef \
+#   [ECO_FILL_SPEF_SLOW=fill_slow.spef ECO_FILL_SPEF_FAST=fill_fast.spef] \
 #   ECO_OUTPUT_ODB=6_1_fill.odb ECO_OUTPUT_SDC=6_1_fill.sdc openroad -exit flow/eco.tcl
 # ECO_PRE_ROUTE=1 stops before detailed routing and writes nothing.
+#
+# With the fill SPEFs (the input database's metal fill tied to ground, make
+# views-fill-spef) the session holds four corners: slow and fast without fill,
+# as sign-off extracts, and slow_fill and fast_fill with it. Setup is repaired
+# at the worst of them, which is slow_fill, and hold at all four, so that
+# hold stays met with and without fill.
 
 set flow [file dirname [info script]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_liberty -corner slow $sram/${macro}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram/${macro}_fast_1p32V_m55C.lib
+set ::lmem_spefs [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
+if {[info exists ::env(ECO_FILL_SPEF_SLOW)] && $::env(ECO_FILL_SPEF_SLOW) ne ""} {
+  dict set ::lmem_spefs slow_fill $::env(ECO_FILL_SPEF_SLOW)
+  dict set ::lmem_spefs fast_fill $::env(ECO_FILL_SPEF_FAST)
 }
+set ::lmem_corners [dict keys $::lmem_spefs]
+define_corners {*}$::lmem_corners
+foreach corner $::lmem_corners {
+  set kind [lindex [split $corner _] 0]
+  set std [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $kind]
+  set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $kind]
+  read_liberty -corner $corner $platform/lib/$std.lib
+  foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    read_liberty -corner $corner $sram/${macro}_$macro_corner.lib
+  }
+}
+# The corner whose setup binds: with fill where fill is loaded
+set ::lmem_setup_corner [lindex $::lmem_corners end-1]
 read_db $::env(ECO_INPUT_ODB)
+
+source $flow/rc.tcl
+source $flow/global_route.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+# The fill corners' estimates are those of their corner without fill
+foreach {rc_corner base} {slow_fill slow fast_fill fast} {
+  if {$rc_corner ni $::lmem_corners} {
+    continue
+  }
+  set rc_scale [dict get $::lmem_corner_scale $base]
+  foreach {layer resistance capacitance} $::lmem_layer_rc {
+    set_layer_rc -corner $rc_corner -layer $layer -resistance $resistance \
+      -capacitance [expr {$capacitance * $rc_scale}]
+  }
+  lassign $::lmem_signal_rc resistance capacitance
+  set_wire_rc -corner $rc_corner -signal -resistance $resistance -capacitance [expr {$capacitance * $rc_scale}]
+  lassign $::lmem_clock_rc resistance capacitance
+  set_wire_rc -corner $rc_corner -clock -resistance $resistance -capacitance [expr {$capacitance * $rc_scale}]
+}
+
+proc lmem_read_parasitics {} {
+  dict for {corner spef} $::lmem_spefs {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Parasitics ahead of the constraints, as sign-off reads them. The port
+# budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), which the parasitics move: read before them, the
+# estimate picked another register and put every port path 0.34 ns off
+# (runs/fill_timing.rst). With several corners loaded, at_mean_arrival takes
+# the register nearest the mean at all of them; the report below gives its
+# distance from each corner's mean, which is what the ECO's port paths differ
+# by from sign-off's, one corner a session.
+lmem_read_parasitics
 
 # Sign-off's func mode with the built tree, as after clock tree synthesis
 # (flow/cts.tcl), with the scan controls left free as in the flow
@@ -26,16 +79,21 @@ foreach sdc_file {lmem_tile_func.sdc lmem_tile_io.sdc lmem_tile_scan.sdc} {
   read_sdc [file dirname $flow]/constraints/$sdc_file
 }
 read_sdc $flow/scan_free.sdc
-source $flow/rc.tcl
-source $flow/global_route.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock_name label
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  set rising [dict get [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1] $name]
+  set offsets {}
+  dict for {corner mean} $means {
+    lappend offsets [format "%s %+.1f ps" $corner [expr {1e12 * ([dict get $rising $corner] - $mean)}]]
+  }
+  utl::report "eco: port budgets of $clock_name from $label, off the mean by [join $offsets {, }]"
+}
 
 proc lmem_report {label} {
   utl::report "eco: [clock format [clock seconds] -format %H:%M:%S]"
-  foreach corner {slow fast} {
+  foreach corner $::lmem_corners {
     set scene [sta::find_scene $corner]
     utl::report [format "eco: %s, %s: setup %.3f ns (TNS %.3f ns), hold %.3f ns" $label $corner \
       [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
@@ -46,7 +104,38 @@ proc lmem_report {label} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# Worst slack of the paths from the input ports and to the output ports
+proc lmem_port_slack {corner side} {
+  set worst 1e9
+  foreach {key ports} [list -from [all_inputs] -to [all_outputs]] {
+    set path [lindex [find_timing_paths $key $ports -path_delay $side -scenes $corner -group_path_count 1 \
+      -endpoint_path_count 1 -sort_by_slack] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc lmem_port_report {label} {
+  foreach corner $::lmem_corners {
+    utl::report [format "eco: %s, %s: port paths setup %.3f ns, hold %.3f ns" $label $corner \
+      [lmem_port_slack $corner max] [lmem_port_slack $corner min]]
+  }
+}
+
 lmem_report "before"
+lmem_port_report "before"
+
+# The same in sign-off's func mode, with the scan controls held low: the
+# figures that make check-fill-timing (FILL_TIMING_MODE=func) gives, one
+# corner a session, for the ECO's forecast to be judged against
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+lmem_report "before, func"
+lmem_port_report "before, func"
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 
 set block [ord::get_db_block]
 
@@ -116,8 +205,28 @@ proc lmem_change {net} {
 # 5% derate, so the window is scaled by 1.05 to the nominal one that
 # check_clock judges. Until the estimate below, the new pin of a tap net has no
 # wire, since the resizer must not estimate the nets that it sizes.
+# Late arrivals at the slow corner without fill, where check_clock judges the
+# lead. The pin property gives the latest of all corners, which with fill
+# loaded is slow_fill's, and there the tap choice came out otherwise. Reading
+# the property first brings the pin's arrivals up to date.
 proc lmem_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+  get_property $pin arrival_max_rise
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq "slow"} {
+      set time [expr {1e9 * [$path arrival]}]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "eco: no slow-corner arrival at [get_full_name $pin]"
+  }
+  return $arrival
 }
 
 proc lmem_input_count {net} {
@@ -257,7 +366,7 @@ global_route -start_incremental
 # unit (buf_1 to buf_8 for run 12a's 0.82 pF). Sizing keeps every net's pins,
 # and the detailed router lays a net again much as before, so the extracted
 # wire still stands for it.
-set scene [sta::find_scene slow]
+set scene [sta::find_scene $::lmem_setup_corner]
 set db [ord::get_db]
 set clock_nets [dict create]
 foreach net [sta::find_all_clk_nets] {
@@ -583,12 +692,12 @@ foreach net [$block getNets] {
 # The forecast before routing: every new net, and both nets of each moved
 # SRAM clock buffer, take a placement estimate, the rest their extraction
 estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+lmem_read_parasitics
 foreach name $estimated_nets {
   est::estimate_parasitic_net [sta::find_net $name]
 }
 lmem_report "legalised"
+lmem_port_report "legalised"
 set register_clocks [lmem_register_clocks]
 foreach net [$block getNets] {
   if {[regexp {^sram_clock_\d+$} [$net getName]]} {

@@ -376,3 +376,65 @@ clone in one invocation. The views in ``views/`` were copied from run
 13c-eco4's views before its sign-off run, so its ``rebuilt`` check shows that
 the copy is whole, not that a rebuild reproduces it. ``runs/signoff.csv`` was
 recorded by that run, so its ``record`` check judged nothing.
+
+Port budgets and the fill in the ECO's timing
+---------------------------------------------
+
+The port budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``), chosen when the SDC is read. Up to run 13c-eco4 the ECO
+read the SDC before the SPEF, so the choice was made on the tree's estimate,
+and every port path stood about 0.34 ns off sign-off's (``runs/fill_timing.rst``).
+The last miss of run 13c-eco4 is on a port path. The ECO now reads the
+parasitics first, as sign-off does. It also loads the database's extraction
+with its metal fill tied to ground (``make views-fill-spef``) as two more
+corners, ``slow_fill`` and ``fast_fill``, so setup is repaired where the fill
+makes it worst and hold is kept at all four corners.
+
+With four corners in one session ``at_mean_arrival`` takes the register
+nearest the mean at all of them, where sign-off, one corner a session, takes
+the nearest at its own. On run 15-dr8's routed database the ECO reports how
+far its choice lies from each corner's mean::
+
+  eco: port budgets of apb_pclk from u_apb_regs.u_bridge.u_reset_sync.stage1$_DFF_PN0_/CLK, off the mean by slow -9.8 ps, fast -2.8 ps, slow_fill -10.9 ps, fast_fill -3.2 ps
+  eco: port budgets of clk from u_write_router.loader_pair[2]$_DFF_PN0_/CLK, off the mean by slow -3.3 ps, fast -0.0 ps, slow_fill -2.7 ps, fast_fill -0.3 ps
+  eco: port budgets of tap_tck from u_tap.ir[0]$_DFFE_PN1P_/CLK, off the mean by slow -0.0 ps, fast -0.1 ps, slow_fill -0.3 ps, fast_fill -0.2 ps
+
+The ECO's forecast on that database, with the scan controls held low as in
+func mode, against ``scripts/check_fill_timing`` in func mode, which reads one
+corner a session as sign-off does (each figure in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, ECO / check
+     - Hold, ECO / check
+     - Port paths setup, ECO / check
+     - Port paths hold, ECO / check
+   * - slow
+     - -0.368 / -0.368
+     - +0.138 / +0.138
+     - -0.135 / -0.139
+     - +0.284 / +0.287
+   * - fast
+     - +1.967 / +1.967
+     - +0.051 / +0.051
+     - +1.967 / +1.967
+     - +0.064 / +0.064
+   * - slow with fill
+     - -0.684 / -0.684
+     - +0.162 / +0.162
+     - -0.234 / -0.237
+     - +0.317 / +0.319
+   * - fast with fill
+     - +1.907 / +1.906
+     - +0.066 / +0.066
+     - +1.907 / +1.906
+     - +0.076 / +0.076
+
+The worst slacks agree to the picosecond, and the port paths within 4 ps,
+the distance of the ``clk`` reference register from the slow mean. The APB
+budgets are up to 11 ps off, but their paths have over 9 ns of slack. The
+sign-off command's own figures without fill (run 15's final report and run
+13c's sign-off run, the same database) are -0.368 ns of setup at the slow
+corner and +0.051 ns of hold at the fast corner.

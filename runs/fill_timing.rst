@@ -267,3 +267,361 @@ slack from -0.684 to -1.184 ns (437 endpoints), exactly the 0.5 ns of added
 uncertainty, with hold unchanged, and passed. The database misses setup with
 fill even without the fault, so this run shows that the fault is applied and
 read, not that it alone turns a passing database into a failing one.
+
+Cause: the north link valid and the metal fill
+----------------------------------------------
+
+With its metal fill tied to ground, run 15-dr8's routed database (base, before
+any ECO) misses setup at the slow corner in func mode on the north link. The
+input ``mbx_n_in_valid`` enters on the north edge, but the push term that it
+forms runs 2.6 mm down to the north mailbox's count logic, which is placed
+beside the read arbiter, and comes 2.4 mm back up to the decode of the odd
+slot clock gates. The two long nets hold most of the data path's delay and
+most of what the fill adds to it. All figures below are from run 15-dr8
+base.
+
+What was read
+~~~~~~~~~~~~~
+
+Run 15-dr8's ``build/flow/results/ihp-sg13g2/lmem_tile/base/6_final.odb``
+(sha256 c4ad7b23..., the database named in the views' ``sources.txt``), with
+the slow libraries from ``build/flow/views/base/sources.tcl``, then
+``lmem_tile_fill_slow.spef`` (fill tied to ground) or ``lmem_tile_slow.spef``
+(no fill) from ``build/flow/views/base``, then
+``set ::clock_tree_built 1``, ``constraints/lmem_tile_func.sdc``,
+``lmem_tile_io.sdc`` and ``lmem_tile_scan.sdc`` in that order, and
+``set_propagated_clock [all_clocks]``, as ``scripts/check_fill_timing`` reads
+them. Every session ran with one thread. Placement and routed lengths were
+read from the same database with OpenROAD's Python API. The RTL used was
+``rtl/lmem_mailbox.sv`` and ``rtl/lmem_tile.sv``. No flow step, ECO or
+sign-off check was run, and nothing in the repository was changed.
+
+Worst paths
+~~~~~~~~~~~
+
+The worst setup path of the database is not on the north link. It is a
+register path into ``u_return_mux.g_operand[7].data[11]``, at -0.368 ns
+without fill and -0.684 ns with it, which matches run 15's record::
+
+  Startpoint: g_dbank[3].u_bank_port.hit2$_DFF_PN0_
+  Endpoint: u_return_mux.g_operand[7].data[11]$_DFF_P_
+       2    0.659    2.052    1.236    6.721 ^ place21453/X (sg13g2_buf_2)
+       3    0.104    1.106    2.298    9.019 v _50676_/Y (sg13g2_inv_1)
+                                      -0.684   slack (VIOLATED)
+
+Of its 0.316 ns fill cost, 0.092 ns is on ``place21453`` (0.608 pF without
+fill, 0.659 pF with it) and 0.117 ns on the inverter after it, which sees
+the slower slew.
+
+From ``mbx_n_in_valid`` the endpoints below zero with fill are all eight
+``u_read_arbiter.starved`` registers and eleven enables of the north
+mailbox's slot clock gates (seven and four without fill). Every failing gate belongs to an odd slot (1, 3,
+5 and 7). The even slots pass with +0.21 ns or more.
+
+.. list-table:: Paths from ``mbx_n_in_valid``, run 15-dr8 base, slow, func, slack in ns
+   :header-rows: 1
+
+   * - Endpoint
+     - No fill
+     - Fill tied to ground
+   * - ``u_read_arbiter.starved[7]$_DFF_PN0_/D``
+     - -0.139
+     - -0.237
+   * - ``g_mailbox[0].u_mailbox.g_slot[3].u_gate.u_cell/GATE``
+     - -0.028
+     - -0.149
+   * - Endpoints below zero
+     - 11
+     - 19
+
+The path to the slot 3 gate with fill, from the port on (fields capacitance,
+slew, fanout and input pins)::
+
+                              4.200    8.135 ^ input external delay
+       1    0.026    0.064    0.036    8.171 ^ mbx_n_in_valid (in)
+       1    0.008    0.027    0.116    8.287 ^ input148/X (sg13g2_buf_16)
+       1    0.028    0.223    0.157    8.445 v _44710_/Y (sg13g2_nand2_2)
+       3    0.141    0.069    0.220    8.667 v place21558/X (sg13g2_buf_16)
+                     0.107    0.042    8.710 v rebuffer27489/A (sg13g2_buf_16)
+       1    0.573    0.076    0.188    8.898 v rebuffer27489/X (sg13g2_buf_16)
+                     0.867    0.457    9.355 v place21557/A (sg13g2_buf_16)
+       2    0.058    0.075    0.360    9.715 v place21557/X (sg13g2_buf_16)
+       2    0.027    0.040    0.057    9.778 ^ _44723_/Y (sg13g2_inv_8)
+       1    0.526    0.084    0.142    9.922 ^ place21204/X (sg13g2_buf_16)
+                     0.743    0.389   10.311 ^ place21203/A (sg13g2_buf_16)
+       2    0.017    0.063    0.317   10.628 ^ place21203/X (sg13g2_buf_16)
+       2    0.005    0.145    0.137   10.766 v _34733_/Y (sg13g2_nand3_1)
+       2    0.012    0.052    0.186   10.952 v place21065/X (sg13g2_buf_2)
+       1    0.009    0.113    0.112   11.065 ^ _34735_/Y (sg13g2_nor2_2)
+       4    0.094    0.093    0.194   11.259 ^ rebuffer27834/X (sg13g2_buf_8)
+                     0.095    0.010   11.269 ^ g_mailbox[0].u_mailbox.g_slot[3].u_gate.u_cell/GATE (sg13g2_slgcp_1)
+                     0.044    0.003   11.505 ^ g_mailbox[0].u_mailbox.g_slot[3].u_gate.u_cell/CLK (sg13g2_slgcp_1)
+                             -0.250   11.255   clock uncertainty
+                              0.000   11.255   clock reconvergence pessimism
+                             -0.135   11.121   library setup time
+                                      -0.149   slack (VIOLATED)
+
+Without fill the same path arrives at 11.102 ns against a required time of
+11.074 ns (-0.028 ns). The stages from ``rebuffer27489/A`` to
+``place21203/X`` take 1.918 ns of the 3.134 ns from the input delay to the
+gate, and the two wire delays into ``place21557/A`` and ``place21203/A`` are
+0.846 ns of it.
+
+.. list-table:: Where the fill adds delay on the slot 3 path, run 15-dr8 base (ns, pF)
+   :header-rows: 1
+
+   * - Stage
+     - Load, no fill
+     - Load, fill
+     - Delay change
+   * - Port, ``input148``, ``_44710_`` and ``place21558``
+     - 0.024, 0.124
+     - 0.028, 0.141
+     - +0.041
+   * - ``rebuffer27489`` and the wire to ``place21557/A``
+     - 0.549
+     - 0.573
+     - +0.026
+   * - ``place21557`` (slower input slew)
+     - 0.055
+     - 0.058
+     - +0.008
+   * - ``place21204`` and the wire to ``place21203/A``
+     - 0.497
+     - 0.526
+     - +0.029
+   * - ``place21203`` (slower input slew)
+     - 0.016
+     - 0.017
+     - +0.009
+   * - Gate decode and ``rebuffer27834`` to the four slot 3 gates
+     - 0.085
+     - 0.094
+     - +0.009
+   * - Data path from the port
+     -
+     -
+     - +0.122
+   * - Input delay reference (see below)
+     -
+     -
+     - +0.045
+   * - Required time (later capture clock)
+     -
+     -
+     - -0.047
+
+The arrival moves by 0.167 ns and the required time by 0.047 ns, so the
+slack moves by 0.121 ns. The two long nets and the buffers after them take
+0.072 ns of the data path's 0.122 ns, and most of the rest is at the port,
+where ``place21558`` drives 634 um of wire to its three loads. The SPEFs give the two long nets 0.534 and 0.557 pF of wire
+capacitance (``net27486``) and 0.481 and 0.510 pF (``net21201``) without and
+with fill.
+
+Placement
+~~~~~~~~~
+
+``lmem_tile.sv`` ties link 0 to ``mbx_n_in_valid``, so ``g_mailbox[0]`` is
+the north mailbox. Its write side is a slot clock gate per slot, enabled by
+``push & (wr_ptr == index)``, the write pointer, and the count, ``room`` and
+``popped`` registers behind ``in_ready`` and ``nonempty_next``. The die is
+2,169.12 x 2,014.74 um.
+
+.. list-table:: North mailbox write side, link pins and read arbiter, run 15-dr8 base (cell centres, um)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - x
+     - y
+   * - ``mbx_n_in_*`` pins (``mbx_n_in_valid`` at 1681.9, 2014.2)
+     - 34
+     - 1586.9 to 1681.9
+     - 2014.2
+   * - Slot clock gates ``g_mailbox[0].u_mailbox.g_slot[*].u_gate.u_cell*``
+     - 32
+     - 1359.1 to 1543.4
+     - 1740.7 to 1914.6
+   * - Slot words ``g_slot[*].word``
+     - 256
+     - 1331.8 to 1547.3
+     - 1710.5 to 1914.6
+   * - Write pointer ``wr_ptr[0..2]``
+     - 3
+     - 1373.0 to 1382.6
+     - 1721.8 to 1729.3
+   * - Count ``count[0..3]``
+     - 4
+     - 786.0 to 825.4
+     - 387.4 to 395.0
+   * - ``room``
+     - 1
+     - 958.8
+     - 682.3
+   * - ``popped``
+     - 1
+     - 960.2
+     - 723.9
+   * - Cells of the port's fanout cone around the count registers (push inverter, ``count_next``, ``nonempty_next``, buffers)
+     - 38
+     - 780 to 840
+     - 380 to 412
+   * - ``u_read_arbiter.starved[0..7]``
+     - 8
+     - 299.8 to 462.0
+     - 398.8 to 841.0
+   * - ``u_read_arbiter`` (all named cells)
+     - 394
+     - 32.9 to 487.9
+     - 179.6 to 962.0
+
+The slot gates, words and write pointer sit 100 to 300 um below the link
+pins, as they should. The count registers and the logic that forms
+``count_next`` and ``nonempty_next`` sit about 1.6 mm south and 0.85 mm west
+of the pins, 330 to 490 um east of ``u_read_arbiter.starved``, and ``room``
+and ``popped`` sit about 300 um north-east of them (959, 682 and 960, 724). That logic takes ``pop`` from the
+arbiter and gives ``nonempty_next`` back to it, so the placer pulled it
+there. The east and west mailboxes keep their count registers near the
+arbiter too (east 770 to 797, 353 to 376, west 467 to 480, 406 to 429).
+
+Fanout of the path's nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Nets of the slot 3 path with fill (run 15-dr8 base)
+   :header-rows: 1
+
+   * - Net (driver)
+     - Loads and positions (um)
+     - Routed length (um)
+     - Capacitance (pF)
+   * - ``mbx_n_in_valid`` (port, 1682, 2014)
+     - ``input148/A`` (1675, 1964)
+     - 57
+     - 0.026
+   * - ``net21555`` (``place21558``, 1572, 1952)
+     - ``hold28315/A`` (1471, 1843), ``rebuffer27485/A`` (1410, 1730),
+       ``rebuffer27489/A`` (1284, 1605)
+     - 634
+     - 0.141
+   * - ``net27486`` (``rebuffer27489``, 1278, 1605)
+     - ``place21557/A`` (837, 293)
+     - 2,614 (Metal4 1,306, Metal5 1,177)
+     - 0.573
+   * - ``net21554`` (``place21557``, 831, 293)
+     - ``_44723_/A`` (811, 395), ``rebuffer27902/A`` (818, 399)
+     - 126
+     - 0.058
+   * - ``_26800_`` (``_44723_``, 811, 395)
+     - ``_44724_/B`` (809, 403), ``place21204/A`` (823, 406)
+     - 28
+     - 0.027
+   * - ``net21201`` (``place21204``, 817, 406)
+     - ``place21203/A`` (1387, 1676)
+     - 2,442 (Metal4 1,224, Metal5 1,087)
+     - 0.526
+   * - ``net21200`` (``place21203``, 1380, 1676)
+     - ``_34705_/A``, ``_34733_/A`` (1387 to 1391, 1718)
+     - 54
+     - 0.017
+   * - ``net27831`` (``rebuffer27834``, 1399, 1726)
+     - four ``g_slot[3].u_gate`` GATE pins (1388 to 1529, 1775 to 1914)
+     - 443
+     - 0.094
+
+The port itself has one load. The push term ``_44710_`` is formed 50 um from
+the pin and splits at ``net21555`` into a near branch (``rebuffer27485``,
+which feeds the ``nor4`` decodes of the even slots at about 1400, 1720, and
+``hold28315``) and the far branch through ``rebuffer27489``. The far branch
+ends at ``_44723_``, the inverter that gives the push its true polarity. Its
+output feeds the count logic (``_44724_``) and, through ``place21204`` and
+``place21203``, the ``nand3`` decodes of the odd slots (``_34733_`` and
+``_34705_`` take ``wr_ptr[0]``), back beside the write pointer. The read
+arbiter branch leaves ``place21557`` through ``rebuffer27902`` and reaches
+``starved`` through ``place18610`` (0.161 pF, 527 um, six loads at x 275 to
+441). So each of the two half-picofarad nets has exactly one load, 1.75 and
+1.84 mm away in half-perimeter, and both are routed a third to a half longer
+than that on Metal4 and Metal5. The even slots never leave the north, which
+is why they pass.
+
+Clock arrival and the port budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the SDC is read with fill, ``::clock_arrival::chosen`` holds
+``clk,u_itr.g_thread[2].g_entry[6].g_used.data[31]$_DFF_P_/CLK`` and the mean
+register arrival of ``clk`` is 3.748 ns. Without fill it is
+``u_itr.g_thread[3].g_entry[4].g_used.data[4]$_DFF_P_/CLK`` at 3.705 ns. The
+reference register is itself behind a clock gate
+(``u_itr.g_thread[2].g_entry[6].g_used.u_gate.u_cell_copy2``), and its late
+arrival sets where the input delay starts::
+
+                     0.044    0.004    3.935 ^ u_itr.g_thread[2].g_entry[6].g_used.data[31]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                              4.200    8.135 ^ input external delay
+
+.. list-table:: Clock arrival, run 15-dr8 base, slow, func, with fill (ns, midway between early and late as at_mean_arrival counts it)
+   :header-rows: 1
+
+   * - Clock pins
+     - Midway
+     - Early
+     - Late
+   * - Mean of all registers
+     - 3.748
+     -
+     -
+   * - Reference register
+     - 3.748
+     -
+     - 3.935
+   * - North slot gates, 32 pins
+     - 3.328 to 3.445
+     -
+     -
+   * - ``g_slot[3].u_gate.u_cell/CLK``
+     - 3.339
+     - 3.172
+     - 3.506
+   * - North ``wr_ptr``, ``room``, ``count``
+     - 4.016, 3.726, 3.692 to 3.694
+     -
+     -
+   * - ``u_read_arbiter.starved[0..7]``
+     - 3.549 to 3.640
+     -
+     -
+
+The north slot gates are 0.30 to 0.42 ns ahead of the mean, because each gate
+drives its own subtree to the slot words. The setup check compares the gate's
+early arrival (3.172 ns) with the reference's late arrival (3.935 ns), so the
+gate loses 0.763 ns against the budget, of which 0.409 ns is the real offset
+and the rest is the 5% derate on both clock paths. The port paths also get no
+clock reconvergence credit (0.000 ns in both reports), although the reference
+register and the gate share the tree down to ``wire27791`` (1.877 ns late,
+1.698 ns early). The ``starved`` registers sit near the mean, so their path
+misses only on its length. With fill the reference moves by 0.045 ns, which
+is part of the fill cost on every port path.
+
+Proposed fix
+~~~~~~~~~~~~
+
+We think the most promising fix is to stop the odd slot decodes from taking
+the push from the west band. An inverter placed by the write pointer (about
+1390, 1700 um), fed from ``net21555``, would drive ``_34705_/A`` and
+``_34733_/A``, and ``_44723_`` would keep only the count logic and the read
+arbiter. This removes ``net21201`` with ``place21204`` and ``place21203`` from
+the slot path, and the slot gates would then see what the even slots see
+today (+0.21 ns or more with fill). ``net27486`` would still carry the push
+to the count logic and the arbiter, and those paths keep their single long
+net. A region that holds the whole write side (count, ``room``, ``popped``
+and ``nonempty_next``) by the north pins would also shorten the slot path,
+but it moves the long net onto ``pop``, which the RTL notes comes late from
+the read grant, and onto ``nonempty_next`` into the arbiter. Neither change
+closes ``u_read_arbiter.starved`` (-0.237 ns with fill), which needs the
+single 2.6 mm net or its repeaters to be faster. This was not run.
+
+Not checked
+~~~~~~~~~~~
+
+- Neither fix was tried, so their slacks are not known.
+- The fast corner, hold, and the shift and bist modes were not read for these
+  paths.
+- Floating fill was not modelled, as in the earlier fill records.

@@ -45,9 +45,10 @@ run_logged() {
 # the count of run 13c. Detailed routing gave the same database at 7 and 8
 # threads (run 15), so it takes NUM_CORES, as does the sign-off run. Each ECO
 # pass runs at ECO_CORES (8), the count of run 13c's ECO passes.
-# Each ECO pass reads the SPEF extracted from the database before it. Run
-# 13c needed two: the first left the misses that its own new routes made
-# (runs/eco.rst).
+# Each ECO pass reads the SPEF extracted from the database before it, with
+# and without its metal fill tied to ground, and repairs setup with the fill.
+# Run 13c needed two passes: the first left the misses that its own new
+# routes made (runs/eco.rst).
 threads=${NUM_CORES:-8}
 route_threads=${ROUTE_CORES:-$threads}
 eco_threads=${ECO_CORES:-8}
@@ -56,6 +57,7 @@ if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
     source_variant=$variant
     for pass in $(seq 1 "$eco_passes"); do
         run_step "spef_$source_variant" make views-spef FLOW_VARIANT="$source_variant"
+        run_step "fill_spef_$source_variant" make views-fill-spef FLOW_VARIANT="$source_variant"
         run_step "eco_$pass" make eco fill-gds-eco FLOW_VARIANT="$source_variant" \
             ECO_VARIANT="${variant}_eco$pass" NUM_CORES="$eco_threads"
         source_variant=${variant}_eco$pass
