@@ -15,13 +15,14 @@ Bench runs are runs of the testbench, and the two Murphi models run with
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 17 7
+   :widths: 5 27 7 25 14 15 7
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Run
      - Status
    * - R1
      - A refused operand was reported only with the return, after its thread had
@@ -30,6 +31,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Every outcome is decided in cycle t+1, and a refusal raises
        ``pe_op_blocked`` with the stall.
      - bench run refuse, operand pipeline model
+     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - R2
      - A refused writeback made the PE execute its instruction again, and the
@@ -38,6 +40,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - A refused writeback is presented again as it was, and it is refused in
        cycle t+1.
      - bench run refuse
+     - run 13c-eco4 sign-off run (bench)
      - passes
    * - R3
      - A request pairing a mailbox pop with an empty entry popped the word and
@@ -46,6 +49,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Inter-thread and mailbox operands are granted only when all operands
        are, and a refusal discards bank data already read.
      - bench run refuse, operand pipeline model
+     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - R4
      - A BIST start toggle across two resets started BIST when either side was
@@ -54,6 +58,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Crossings are four-phase levels, acted on only at a rising edge seen low
        since the receiver's own reset.
      - bench runs bist and resets
+     - run 13c-eco4 sign-off run (bench)
      - passes
    * - R5
      - Two threads each writing the other's entry before reading their own
@@ -61,6 +66,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - critical
      - A write is accepted whenever full is clear. Empty only records the wait.
      - bench run handshake, message model
+     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - R6
      - Two writebacks to one awaited entry in one cycle were both accepted, and
@@ -68,6 +74,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - major
      - Two writes to one thread's entries in one cycle are a conflict.
      - bench run conflicts, message model
+     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - R7
      - A read was granted ahead of an earlier write to its word that had lost
@@ -76,6 +83,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - A read waits for earlier held writes to its word, and a read and write
        of one word in one cycle forward the data.
      - bench run ordering
+     - run 13c-eco4 sign-off run (bench)
      - passes
    * - R8
      - A 128-word program load stalled the fetch lane of the same bank for
@@ -83,6 +91,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - major
      - The loader and the other side take turns, behind a two-entry buffer.
      - bench run loader
+     - run 13c-eco4 sign-off run (bench)
      - passes
    * - R9
      - A neighbor's asynchronous reset dropped a link valid inside this tile's
@@ -91,6 +100,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Link outputs change only at edges of ``clk`` (see S4).
      - bench runs resets and mailbox, two-tile bench and structure query
        (``make neighbor-reset``)
+     - run 13c-eco4 sign-off run (bench); run 13c-eco4 own checks (neighbor reset)
      - passes
    * - R10
      - The block's GDS had no TopMetal2, so the 25% TopMetal2 density rule
@@ -99,6 +109,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - TopMetal2 fill between the chip's reserved bands, and no fill below
        TopMetal2 in the keep-out.
      - sign-off drc with density
+     - run 12a sign-off run; run 13c-eco4 sign-off run
      - passes
    * - R11
      - About 360 nets passed a 120 um channel mouth with about 385 usable
@@ -107,6 +118,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Channels at least 140 um high and a gap of at least 40 um between
        the macro columns.
      - flow run to global route with no overflow
+     - runs 12a and 13c; not judged after the ECO
      - passes
    * - R12
      - The area was sized with plain flops, and with scan flops 52% start
@@ -115,6 +127,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The core is sized from the area after scan replacement, so the core
        less the keep-out is about 4.06 mm2.
      - utilization script
+     - placement run 4, run 10; run 13c-eco4 own checks (floorplan)
      - passes
    * - R13
      - The macro input hold of up to 1.02 ns at the slow corner was not
@@ -123,6 +136,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Each macro is clocked 0.5 to 0.75 ns ahead of its bank-port registers,
        and delay cells pad the rest.
      - sign-off timing, hold in every mode at both corners
+     - run 13c-eco4 sign-off run and own checks (clock)
      - passes
    * - R14
      - The power grid took the whole limit for the block (1.56% estimated) and
@@ -131,12 +145,14 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The block grid is designed for 1% at the workload's power, with a
        TopMetal1 ring and 10% of Metal5 for each rail.
      - sign-off ir
+     - run 12a sign-off run; run 13c-eco4 sign-off run
      - passes
    * - R15
      - On a 280 um grid a spare group moved off a macro left flops 244 um away.
      - minor
      - Spare groups on a 240 um grid.
      - spare-cell reach script
+     - run 12a; run 13c-eco4 own checks (layout)
      - passes
    * - S1
      - A read of word X presented one cycle after lane 3's write to X, which
@@ -146,6 +162,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - A read entering its register is compared with each lane's writeback
        held on the PE's inputs and counts it in the read-after-write check.
      - bench run ordering
+     - run 13c-eco4 sign-off run (bench)
      - passes
    * - S2
      - Operands a and b naming one entry or one mailbox stalled the lane
@@ -154,6 +171,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Operands a and b naming one word, entry or mailbox are one access,
        returned on both.
      - bench run conflicts, operand pipeline model
+     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - S3
      - Two lanes each reading the same two mailboxes each won one of them under
@@ -162,6 +180,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - One rotating head lane for all read resources, moved on when the head's
        request completes or is refused.
      - bench run conflicts, message model with two mailboxes
+     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - S4
      - An asynchronous core reset could send a torn word to a neighbor and
@@ -170,6 +189,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The core reset is synchronous in assertion, and the ports are forced
        quiet one edge before the rest of the core resets.
      - bench run resets
+     - run 13c-eco4 sign-off run (bench)
      - passes
    * - S5
      - An APB reset in mid-write could clear the payload while the core sampled
@@ -178,6 +198,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Payload registers are not cleared by the source reset and change only
        while request and acknowledge are low.
      - bench runs apb and bist
+     - run 13c-eco4 sign-off run (bench)
      - passes
    * - S6
      - A steady stream of writes to one bank starved a read of that bank, since
@@ -186,6 +207,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Writes are compared by word, and the set a read waits for is fixed in
        its first cycle.
      - bench run ordering
+     - run 13c-eco4 sign-off run (bench)
      - passes
    * - L1
      - With the instruction banks in the west band, each 596 um wide in a
@@ -195,6 +217,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The instruction banks stand in the bands north and south of the data
        macros, and the west band beside the data macros holds no macro.
      - flow run to global route with no overflow, floorplan check
+     - runs 12a and 13c; run 13c-eco4 own checks (floorplan)
      - passes
    * - L2
      - A clock gate with 32 registers had two tree levels below it, so the tree
@@ -205,14 +228,16 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        more than 8 registers, which the IHP fanout limit lets one gate drive
        with no buffer.
      - sign-off timing, setup in every mode
+     - run 13c-eco4 sign-off run
      - passes
 
    * - L3
      - Data macro rows 1 and 2 abutted, and the kit's DRC on a test GDS gave
-       Metal2 and NWell spacing errors (M2.b, NW.b) along the shared edge.
+       Metal2 and NWell spacing errors (M2.b, NW.b) along the edge between them.
      - major
      - Rows 1 and 2 stand 2 um apart.
      - sign-off drc on the filled GDS, floorplan check
+     - run 12a sign-off run; run 13c-eco4 sign-off run and own checks (floorplan)
      - passes
    * - L4
      - Each Metal1 rail met each TopMetal1 strap in a via stack as wide as the
@@ -226,6 +251,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        about 0.7 um across.
      - global route of run 12's placement (no overflow), sign-off grid and
        IR drop
+     - run 12 global route, run 12a sign-off run; run 13c-eco4 sign-off run
      - passes
    * - L5
      - Rows were cut 2 um from the macros. A macro's NWell reaches 0.225 um
@@ -237,29 +263,60 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Rows are cut 2.5 um from every macro, and the floorplan check measures
        the NWell clearance of every row against every macro.
      - floorplan check, sign-off drc on the filled GDS
+     - run 13c; run 13c-eco4 sign-off run and own checks (floorplan)
      - passes
 
 "passes" means that every covering bench run passes through the sign-off bench
 check on the current RTL and that the covering model runs pass under ``make
-model``. For R9 a second bench joins two tiles by a link, resets one of them
-at times off the clock edge in mid-transfer, and checks the other's words and
-that no link signal changes between edges. A digital simulation can't show
+model``. The bench runs were last judged in the whole sign-off run of run
+13c-eco4, on the RTL frozen at dbc95d5, which gave SIGNOFF PASS. CI runs them
+as well, and passed them on a clean clone of commit 59e39c6. The Murphi models are run neither by CI nor by ``make
+signoff``. Their last recorded run is the one in ``runs/models.rst``, where
+every size ended with "No error found". The models have not changed since,
+and no later run of them is recorded.
+
+For R9 a second bench joins two tiles by a link, resets one of them at times
+off the clock edge in mid-transfer, and checks the other's words and that no
+link signal changes between edges. A digital simulation can't show
 metastability, so a Yosys query also checks that every flop driving a link
-output takes its reset from a flop on ``clk``. R12 is held by the floorplan
-check on placement run 4 (start utilization 52.00%). For R10, R11, R14, R15,
-L1, L3 and L4 "passes" means that run 12a's covering runs passed: global route
-with no overflow (R11, L1, L4), the floorplan check on the routed database
-(110 passed), its sign-off drc with density, which found TopMetal2 and every
-other layer within their density rules (R10) and no violation between data
-macro rows 1 and 2 (L3), the grid and IR drop of its sign-off run, 0.688% on
-VDD and 0.803% on VSS at the workload's power against the 1% design target
-(R14, L4), and the spare-cell script, with the farthest flop 169.9 um from a
-group (R15). R13 passes on run 13c-eco4's sign-off run, whose hold is met in
-every mode at every corner, and ``scripts/check_clock`` measures every SRAM
-clock 0.553 to 0.678 ns ahead of its registers on that database at the slow
-corner (run 13c: 0.298 to 0.470 ns on four macros after routing, before the
-timing ECO corrected the leads). L2 passes on the same run, where no clock
-gate's enable misses setup in any mode or corner (four missed at the slow
-corner in run 13c). L5 passes on run 13c, whose sign-off drc found no
-violation and whose placement passes the floorplan check, which fails on run
-12a's placement on four rows beside data banks 0, 1, 6 and 7.
+output takes its reset from a flop on ``clk``. Both run with ``make
+neighbor-reset``, which passed on run 13c-eco4 beside its fault run.
+Metastability itself has not been checked.
+
+R12 is held by the floorplan check on placement run 4 (start utilization
+52.00%). Run 10 measured 51.99%, and the floorplan check, which holds the
+start utilization within 0.5 points of 52%, passed on run 13c-eco4 (111
+passed).
+
+For R10, R11, R14, R15, L1, L3 and L4 "passes" first meant that run 12a's
+covering runs passed: global route with no overflow (R11, L1, L4), the
+floorplan check on the routed database (110 passed), its sign-off drc with
+density, which found TopMetal2 and every other layer within their density
+rules (R10) and no violation between data macro rows 1 and 2 (L3), the grid
+and IR drop of its sign-off run, 0.688% on VDD and 0.803% on VSS at the
+workload's power against the 1% design target (R14, L4), and the spare-cell
+script, with the farthest flop 169.9 um from a group (R15). Global route of
+run 13c had no overflow on the first route or after any repair (R11, L1).
+The sign-off run of run 13c-eco4 covers R10, L3 and L4 again with DRC 0 on
+the filled GDS (862 rules and density) and with 0.733% on VDD and 0.663% on
+VSS at 122.0 mW (R14, L4). Its own checks cover L1 and L3 with the floorplan
+check (111 passed) and R15 with the layout check (farthest flop 173.5 um).
+The ECO passes routed their changed nets again, and the overflow of those
+routes was not judged, so R11 rests on run 13c.
+
+R13 passes on run 13c-eco4's sign-off run, whose hold is met in every mode at
+every corner, and ``scripts/check_clock`` measures every SRAM clock 0.553 to
+0.678 ns ahead of its registers on that database at the slow corner (run 13c:
+0.298 to 0.470 ns on four macros after routing, before the timing ECO
+corrected the leads). L2 passes on the same run, where no clock gate's enable
+misses setup in any mode or corner (four missed at the slow corner in run
+13c). With the metal fill tied to ground, six slot clock-gate enables of the
+north mailbox miss setup by 0.034 ns on run 13c-eco4. That miss comes from
+their data path from the input ``mbx_n_in_valid``, which gets 0.142 ns slower
+with fill, and it is open (``runs/fill_timing.rst``). L5 passes on run 13c, whose sign-off drc found no violation and whose
+placement passes the floorplan check, which fails on run 12a's placement on
+four rows beside data banks 0, 1, 6 and 7. On run 13c-eco4 the sign-off drc
+is again 0 and the floorplan check passes.
+
+The clean ``make signoff`` run will restate every status above on its own
+database. It has not been run yet.
