@@ -208,8 +208,9 @@ proc lmem_change {net} {
 # Late arrivals at the slow corner without fill, where check_clock judges the
 # lead. The pin property gives the latest of all corners, which with fill
 # loaded is slow_fill's, and there the tap choice came out otherwise. Reading
-# the property first brings the pin's arrivals up to date.
-proc lmem_arrival {pin} {
+# the property first brings the pin's arrivals up to date. Spare flops have no
+# clock and give none.
+proc lmem_arrival {pin {required 1}} {
   get_property $pin arrival_max_rise
   set arrival ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -223,7 +224,7 @@ proc lmem_arrival {pin} {
     }
   }
   $paths finish
-  if {$arrival eq ""} {
+  if {$arrival eq "" && $required} {
     error "eco: no slow-corner arrival at [get_full_name $pin]"
   }
   return $arrival
@@ -285,7 +286,10 @@ proc lmem_register_clocks {} {
   set register_clocks {}
   foreach pin [get_pins */CLK] {
     if {[get_property $pin is_register_clock]} {
-      lappend register_clocks [list [get_full_name $pin] [lmem_arrival $pin]]
+      set time [lmem_arrival $pin 0]
+      if {$time ne ""} {
+        lappend register_clocks [list [get_full_name $pin] $time]
+      }
     }
   }
   return $register_clocks
