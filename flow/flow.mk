@@ -6,12 +6,15 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmem_tile/$(FLOW_VARIANT)
 # Database that the checks read: CI stops at global placement
 CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
-# Thread count of every stage through global route, pinned apart from
-# NUM_CORES (detailed routing and after): placement, the tree and global
-# route then repeat exactly whatever NUM_CORES a run takes (runs 13c to
-# 13c-eco4 ran them at 4)
-PLACE_CORES ?= 4
+# Thread counts, pinned apart from NUM_CORES (detailed routing and after).
+# Synthesis, floorplan, placement and the tree gave byte-identical databases
+# at 4 and 8 threads (runs 15 and 15-p8), so they take PLACE_CORES = 8. Global
+# route at 8 gave the same log as at 4 but another database, so it stays at
+# the 4 of runs 13c to 15.
+PLACE_CORES ?= 8
+GRT_CORES ?= 4
 ORFS_PLACE = $(ORFS) NUM_CORES=$(PLACE_CORES)
+ORFS_GRT = $(ORFS) NUM_CORES=$(GRT_CORES)
 STAGE = ORFS="$(ORFS)" FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) bash flow/stage.sh
 STAGE_PLACE = ORFS="$(ORFS_PLACE)" FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) bash flow/stage.sh
 export FLOW_VARIANT
@@ -44,7 +47,7 @@ cts: place
 	$(STAGE_PLACE) cts place $(CTS_INPUTS)
 
 route: cts
-	FIRST_TARGET=5_1_grt ORFS_FIRST="$(ORFS_PLACE)" $(STAGE) route cts $(ROUTE_INPUTS)
+	FIRST_TARGET=5_1_grt ORFS_FIRST="$(ORFS_GRT)" $(STAGE) route cts $(ROUTE_INPUTS)
 
 finish: route
 	$(STAGE) finish route $(FINISH_INPUTS)

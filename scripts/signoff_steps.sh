@@ -41,10 +41,11 @@ run_logged() {
 # The sign-off run takes the release bars (--release: nothing may be open).
 # The own checks run beside it, apart from those that read its parasitics or
 # its reports, which wait for it.
-# Every stage through global route runs at PLACE_CORES (4, flow/flow.mk),
-# the count of run 13c. Detailed routing gave the same database at 7 and 8
-# threads (run 15), so it takes NUM_CORES, as does the sign-off run. Each ECO
-# pass runs at ECO_CORES (8), the count of run 13c's ECO passes.
+# Synthesis to the clock tree runs at PLACE_CORES (8) and global route at
+# GRT_CORES (4), flow/flow.mk. Detailed routing gave the same database at 7
+# and 8 threads (run 15), so it takes NUM_CORES, as does the sign-off run.
+# Each ECO pass runs at ECO_CORES (8), the count of run 13c's ECO passes,
+# since no pass has been compared at another count as a whole.
 # Each ECO pass reads the SPEF extracted from the database before it, with
 # and without its metal fill tied to ground, and repairs setup with the fill.
 # Run 13c needed two passes: the first left the misses that its own new
