@@ -105,6 +105,16 @@ proc lmem_report {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# The endpoints that still miss, at most ten a side
+proc lmem_report_endpoints {label} {
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+      utl::report [format "eco: %s, %s miss %.3f ns at %s" $label [dict get {max setup min hold} $side] \
+        [get_property $path slack] [get_full_name [$path pin]]]
+    }
+  }
+}
+
 # Worst slack of the paths from the input ports and to the output ports
 proc lmem_port_slack {corner side} {
   set worst 1e9
@@ -350,6 +360,79 @@ foreach net [$block getNets] {
 }
 utl::report "eco: $lead_moved SRAM clock buffers moved to another tap"
 lmem_report "SRAM lead"
+
+# North link push to the odd slots. The push term from mbx_n_in_valid reaches
+# the odd slots' write decode only through the inverter by the north
+# mailbox's count logic, which the placer put by the read arbiter, 2.6 mm
+# down and 2.4 mm back up on two half-picofarad nets (runs/fill_timing.rst).
+# A copy of that inverter beside the decode, fed from the push term's near
+# branch, gives the decode the same value by the short way, and the buffers
+# that carried it back north go. The pass that finds the copy in place does
+# nothing here.
+proc lmem_driver_through_buffers {net} {
+  set driver [[$net getFirstOutput] getInst]
+  while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [[$net getFirstOutput] getInst]
+  }
+  return [list $driver $net]
+}
+
+set push_copy_name eco_push_inverter
+set push_near [$block findNet net21555]
+if {[$block findInst $push_copy_name] == "NULL"} {
+  set decode_pins {}
+  foreach name {_34705_ _34733_} {
+    set decode [$block findInst $name]
+    if {$decode == "NULL"} {
+      error "eco: no odd slot decode $name"
+    }
+    lappend decode_pins [$decode findITerm A]
+  }
+  set far_net [[lindex $decode_pins 0] getNet]
+  lassign [lmem_driver_through_buffers $far_net] push_inverter push_inverted
+  set back_buffers {}
+  set net $far_net
+  while {[set buffer [[$net getFirstOutput] getInst]] != $push_inverter} {
+    lappend back_buffers $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  lassign [lmem_driver_through_buffers [[$push_inverter findITerm A] getNet]] push_driver push_source
+  if {![string match sg13g2_inv_* [[$push_inverter getMaster] getName]] || $push_near == "NULL"
+      || [[[$push_near getFirstOutput] getInst] getName] != "place21558"
+      || [[$push_driver getMaster] getName] != "sg13g2_nand2_2" || [$push_driver getName] != "_44710_"} {
+    error "eco: the odd slot decode is not driven from the north push term as expected"
+  }
+  set x 0
+  set y 0
+  foreach pin $decode_pins {
+    lassign [[$pin getInst] getLocation] px py
+    set x [expr {$x + $px / [llength $decode_pins]}]
+    set y [expr {$y + $py / [llength $decode_pins]}]
+  }
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] $push_copy_name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block eco_push_net]
+  [$copy findITerm A] connect $push_near
+  [$copy findITerm Y] connect $copy_net
+  foreach pin $decode_pins {
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  foreach buffer $back_buffers {
+    set output_net [[$buffer findITerm X] getNet]
+    if {[lmem_input_count $output_net] > 0} {
+      error "eco: [$buffer getName] still drives [lmem_input_count $output_net] pins"
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  global_connect
+  lappend estimated_nets [$push_near getName] eco_push_net
+  utl::report "eco: odd slot decode fed by $push_copy_name from [$push_near getName], [llength $back_buffers] buffers removed"
+  lmem_report "push copy"
+}
 
 # Filler comes out, and goes back in after routing; decap stays
 set filler 0
@@ -702,6 +785,7 @@ foreach name $estimated_nets {
 }
 lmem_report "legalised"
 lmem_port_report "legalised"
+lmem_report_endpoints "legalised"
 set register_clocks [lmem_register_clocks]
 foreach net [$block getNets] {
   if {[regexp {^sram_clock_\d+$} [$net getName]]} {

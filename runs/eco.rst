@@ -438,3 +438,105 @@ budgets are up to 11 ps off, but their paths have over 9 ns of slack. The
 sign-off command's own figures without fill (run 15's final report and run
 13c's sign-off run, the same database) are -0.368 ns of setup at the slow
 corner and +0.051 ns of hold at the fast corner.
+
+Run 16: two fill-aware passes on run 15-dr8's routed database
+-------------------------------------------------------------
+
+Run 16 starts from run 15-dr8's routed and filled database, which is run
+13c's, and runs the two ECO passes of ``make signoff`` stage by stage in the
+work build at 8 threads::
+
+  make views-spef views-fill-spef FLOW_VARIANT=base
+  make eco fill-gds-eco FLOW_VARIANT=base ECO_VARIANT=base_eco1 NUM_CORES=8
+  make views-spef views-fill-spef FLOW_VARIANT=base_eco1
+  make eco fill-gds-eco FLOW_VARIANT=base_eco1 ECO_VARIANT=base_eco2 NUM_CORES=8
+
+Each pass times four corners, ``slow`` and ``fast`` from the extraction that
+sign-off makes and ``slow_fill`` and ``fast_fill`` from the same database with
+its fill tied to ground. The first try of the first pass took the SRAM lead
+from the latest arrival of all corners, which with fill loaded is
+``slow_fill``'s. Its tap search then found no better tap for ``g_dbank[6]``
+and ``g_dbank[4]`` (0.468 and 0.476 ns), where the two-corner ECO of run
+13c-eco3 had moved them. That try was stopped in its first detailed route,
+and the lead is now read from the slow corner's paths alone, as
+``scripts/check_clock`` judges it. The pass then moved the same four clock
+buffers to the same taps as run 13c-eco3.
+
+The first pass (run 16-eco1) sized 202 drivers, put 9 repeaters on long nets
+and delayed 18 clock pins (the north mailbox's odd slot gates and the
+``u_read_arbiter.starved`` registers). Its forecast::
+
+  eco: before, slow_fill: setup -0.684 ns (TNS -11.468 ns), hold 0.162 ns
+  eco: legalised, slow: setup 0.075 ns (TNS 0.000 ns), hold 0.138 ns
+  eco: legalised, fast: setup 2.008 ns (TNS 0.000 ns), hold 0.006 ns
+  eco: legalised, slow_fill: setup -0.044 ns (TNS -0.072 ns), hold 0.162 ns
+  eco: legalised, fast_fill: setup 1.948 ns (TNS 0.000 ns), hold 0.005 ns
+  eco: 298 nets routed again, 354 laid again on their global routes
+
+It took 80 minutes: the first detailed route (11,191, 1,359, 1,036, 26 and 0
+violations), one antenna round of 21 nets, whose route took 29 minutes
+(2,173 down to 0), and the flow's report and GDS. The second pass's view of
+its result, which equals sign-off's as shown above::
+
+  eco: before, slow: setup -0.464 ns (TNS -1.397 ns), hold 0.116 ns
+  eco: before, fast: setup 2.000 ns (TNS 0.000 ns), hold -0.041 ns
+  eco: before, slow_fill: setup -0.552 ns (TNS -2.749 ns), hold 0.104 ns
+  eco: before, fast_fill: setup 1.946 ns (TNS 0.000 ns), hold -0.052 ns
+  eco: before: 21 setup and 7 hold endpoints, 0 slew and 0 capacitance pins over
+
+As in run 13c-eco3, the routed pass came out well below its forecast. The
+worst path again ends at ``g_dbank[7].u_bank_port.wr_word[23]``, from the
+north mailbox's ``out_full`` through ``place19938`` (an ``sg13g2_buf_4``
+driving 0.50 pF, 0.72 ns of wire) and ``_57250_`` (an ``sg13g2_nand3_1``
+with 0.11 pF and 1.55 ns of slew, which has no larger size). Neither was
+sized in the first pass, since the forecast gave the path more than 0.5 ns
+of slack. The worst hold path in the flow's own report is a scan shift path
+at the fast corner (``g_dbank[0].u_bank_port.expect1`` to ``capture[10]``,
+-0.10 ns by the flow's extraction), whose capture clock arrives 0.58 ns after
+its launch clock. Whether the moved SRAM clock buffers made that skew was not
+traced. The moved buffers' routed leads came out below their forecast
+(``g_dbank[6]`` 0.484 ns for 0.526, ``u_fetch.g_lane[1]`` 0.416 ns for
+0.521).
+
+Run 17: the push term's short way
+---------------------------------
+
+The cause of the north link's miss is placement (``runs/fill_timing.rst``):
+the push term from ``mbx_n_in_valid`` reaches the odd slots' write decode
+only through its inverter by the count logic, 2.6 mm away in the west band,
+and comes back on a second long net. The ECO now puts a copy of that
+inverter (``eco_push_inverter``, ``sg13g2_inv_2``) beside the decode, fed from
+the push term's near branch (``net21555``), and removes the two buffers that
+carried the value back north. The decode gets the same value, since the
+near branch is the inverter's input through buffers only, and the ECO stops
+if the netlist is not so. A pass that finds the copy in place leaves it.
+
+On run 15-dr8's database the forecast of a first pass with the copy
+(``ECO_PRE_ROUTE=1``), against run 16-eco1's without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, slow corner with fill (ns)
+     - Run 16-eco1
+     - With the copy
+   * - After sizing and ``repair_timing -setup``
+     - -0.144 (TNS -1.542)
+     - -0.114 (TNS -0.715)
+   * - Clock pins delayed by useful skew
+     - 18 (10 slot gates, 8 ``starved``)
+     - 8 (``starved`` only)
+   * - After useful skew
+     - -0.047
+     - +0.072
+   * - Legalised, with the new nets estimated
+     - -0.044 (2 endpoints)
+     - -0.032 (2 endpoints)
+   * - Legalised, slow without fill
+     - +0.075
+     - +0.064
+
+No odd slot gate is left among the misses that useful skew takes, and the
+ten delay cells on their clock pins are no longer needed. Run 17's first pass
+with the copy was started on the same database; its result is recorded with
+the run below when it ends.
