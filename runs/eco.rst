@@ -498,6 +498,29 @@ traced. The moved buffers' routed leads came out below their forecast
 (``g_dbank[6]`` 0.484 ns for 0.526, ``u_fetch.g_lane[1]`` 0.416 ns for
 0.521).
 
+The second pass (run 16-eco2) moved two SRAM clock buffers again
+(``g_dbank[4]`` at 0.480 ns and ``u_fetch.g_lane[1]`` at 0.416 ns) and found
+no better tap for ``g_dbank[6]`` (0.484 ns), sized 12 drivers, put 3
+repeaters on long nets and padded the hold misses. Sizing and
+``repair_timing`` took the slow corner from -0.464 to +0.076 ns. Useful skew
+found no clock pin to delay, and why the north link's remaining endpoints
+did not qualify was not traced. Its forecast::
+
+  eco: legalised, slow: setup 0.074 ns (TNS 0.000 ns), hold 0.073 ns
+  eco: legalised, fast: setup 2.000 ns (TNS 0.000 ns), hold 0.027 ns
+  eco: legalised, slow_fill: setup -0.034 ns (TNS -0.072 ns), hold 0.054 ns
+  eco: legalised, fast_fill: setup 1.946 ns (TNS 0.000 ns), hold 0.020 ns
+  eco: legalised, g_dbank[6].u_bank_port lead 0.487 ns
+  eco: 95 nets routed again, 22 laid again on their global routes
+
+So even as forecast the pass leaves the north link 0.034 ns short with fill
+and ``g_dbank[6]``'s SRAM clock below design review R13's window. Its
+detailed route ended with no violation after 37 minutes, but the pass then
+stopped with a Tcl error before writing its database: ``flow/eco.tcl`` had
+been changed while it ran, and OpenROAD reads a script as it goes, so the
+pass ran on into the new file's lines. No database of run 16-eco2 exists.
+A script that a running pass uses is now left alone until the pass ends.
+
 Run 17: the push term's short way
 ---------------------------------
 

@@ -616,12 +616,18 @@ and ``nonempty_next``) by the north pins would also shorten the slot path,
 but it moves the long net onto ``pop``, which the RTL notes comes late from
 the read grant, and onto ``nonempty_next`` into the arbiter. Neither change
 closes ``u_read_arbiter.starved`` (-0.237 ns with fill), which needs the
-single 2.6 mm net or its repeaters to be faster. This was not run.
+single 2.6 mm net or its repeaters to be faster.
+
+The first of these is now a step of the ECO (``eco_push_inverter``, run 17 in
+``runs/eco.rst``), since a netlist change on the routed database can be
+judged in one pass, while a placement region means placing and routing the
+tile again (about three hours before the first ECO pass). The region stays
+the next thing to try if the copy does not close the north link.
 
 Not checked
 ~~~~~~~~~~~
 
-- Neither fix was tried, so their slacks are not known.
+- The region was not tried. The copy was judged only through the ECO (run 17).
 - The fast corner, hold, and the shift and bist modes were not read for these
   paths.
 - Floating fill was not modelled, as in the earlier fill records.

@@ -100,6 +100,50 @@ shift passes. The lower fill takes only 0.04 ns off the worst path, whose fill
 cost is 0.32 ns (-0.368 ns without fill), so it is not enough to close run
 13c-eco4's 0.034 ns on its own.
 
+Thread counts of the stages before detailed routing (run 15-p8)
+---------------------------------------------------------------
+
+Run 15-p8 ran synthesis, floorplan, placement, the clock tree and global
+route of commit 61b4724 (the same flow inputs as run 15) at 8 threads in a
+build folder of its own, beside other work, and its databases were compared
+with run 15's at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - 8 threads (SHA-1)
+     - 4 threads, run 15 (SHA-1)
+   * - ``1_synth.odb``
+     - 80edfc3fe8f2...
+     - the same
+   * - ``2_floorplan.odb``
+     - fe4bde04a70c...
+     - the same
+   * - ``3_3_place_gp.odb``
+     - cfcc1dc91fa7...
+     - the same
+   * - ``3_4_place_resized.odb``
+     - 399b82adee4a...
+     - the same
+   * - ``3_place.odb``
+     - 841048575c5c...
+     - the same
+   * - ``4_cts.odb``
+     - 4bdc2cd980d6...
+     - the same
+   * - ``5_1_grt.odb``
+     - 30ef54dc7f00...
+     - bb7fe28cef6d..., 28 bytes longer at 8 threads
+
+The global route logs are the same line for line apart from paths and run
+times, yet the databases differ inside their net data. So synthesis to the
+clock tree now runs at 8 threads (``PLACE_CORES``), and global route stays at
+4 (``GRT_CORES``). Run 15-p8 took 16 minutes from synthesis to placement
+against run 15's 23, and its tree step was slower than run 15's, since it
+shared the machine with an ECO pass. The ECO passes were not compared at two
+counts as whole databases, so they stay at 8.
+
 Not run
 -------
 

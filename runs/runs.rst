@@ -298,6 +298,47 @@ area over the core.
      - as 15
      - as 15
      - as 15
+   * - 15-p8
+     - dbc95d5
+     - synthesis to global route of commit 61b4724 at 8 threads
+       (``release.rst``)
+     - databases through the clock tree the same as run 15's, byte for byte;
+       global route's database differs
+     - not read
+     - not read
+     - not read
+     - not run
+     - as 15
+   * - 16-eco1
+     - dbc95d5
+     - run 15-dr8's routed database after the first fill-aware ECO pass
+       (``eco.rst``), routed and filled
+     - -0.464 (sign-off's extraction, slow); -0.552 with fill tied to ground
+     - -1.397; -2.749 with fill
+     - -0.041 fast; -0.052 fast with fill
+     - not read
+     - 0 after detailed routing and one antenna round of 21 nets
+     - as 13c, 262 cells new or resized
+   * - 16-eco2
+     - dbc95d5
+     - second pass on 16-eco1, stopped by a Tcl error before writing its
+       database (``eco.rst``)
+     - forecast +0.074; -0.034 with fill
+     - forecast 0.000; -0.072 with fill
+     - forecast +0.027 fast
+     - not read
+     - 0 after detailed routing; no database written
+     - not written
+   * - 17-eco1
+     - dbc95d5
+     - first ECO pass with the push inverter's copy on run 15-dr8's routed
+       database (``eco.rst``)
+     - forecast +0.064; -0.032 with fill (``starved[6]``, ``starved[4]``)
+     - forecast 0.000; -0.046 with fill
+     - forecast +0.006 fast
+     - not read
+     - see ``eco.rst``
+     - as 13c
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and
@@ -317,4 +358,5 @@ run 10's routing in ``route.rst``. Run 12 was placed and built its tree with
 Runs 13 to 15 were placed, built their trees and routed globally with 4
 threads; runs 13c, 14 and 15 were routed in detail with 7, and the ECOs of run 13c
 ran with 8. Detailed routing gave the same database at 8 threads as at 7
-(run 15-dr8).
+(run 15-dr8), and synthesis to the clock tree gave the same databases at 8
+threads as at 4 (run 15-p8), where global route did not.

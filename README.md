@@ -67,25 +67,33 @@ it, each beside its fault run: floorplan (111), layout, clock arrival (26 and
 and on the routed netlist, neighbor reset and IR at 1.25 times. Timing on the
 filled database came later and is the exception.
 
-**The tile is not signed off, and release 1.0 is not cut.** Two items are
+**The tile is not signed off, and release 1.0 is not cut.** Three items are
 open:
 
 - With its metal fill tied to ground in the extraction, run 13c-eco4 misses
   setup by 0.034 ns at the slow corner on six clock-gate enables of the north
   mailbox (`scripts/check_fill_timing`, `runs/fill_timing.rst`, listed in
   `signoff/pending`). The sign-off extraction does not see fill, and the
-  requirements ask that timing hold on the filled database. Fill on Metal3 to
-  Metal5 is now drawn to 3 points above the minimum density, but on run 13c's
-  routed database that took only 0.04 ns off the worst path's fill cost of
-  about 0.32 ns, so the ECO has to time with the fill to close it.
-  `make signoff` times the filled database in every mode.
+  requirements ask that timing hold on the filled database. The cause is
+  placement. The push term from `mbx_n_in_valid` reaches the odd slots'
+  write decode only through an inverter by the count logic, which sits by
+  the read arbiter 2.6 mm away, and comes back on a second long net. The ECO
+  now times four corners, with and without fill, after reading the
+  parasitics before the SDC as sign-off does, so its forecast equals
+  sign-off's to within 4 ps on port paths (it was 0.34 ns off). Two such
+  passes (run 16) still forecast -0.034 ns with fill. A copy of the push
+  inverter beside the decode (run 17) removes the slot gates from the misses
+  in the first pass's forecast, and the rest is open (`runs/eco.rst`).
+- After the fill-aware ECO passes, the SRAM clock of `g_dbank[6]` leads its
+  registers by 0.484 ns by the ECO's measure, below the 0.5 ns of design
+  review R13, and the ECO's tap search finds no better tap for it.
 - The project counts the tile as signed off only when one `make signoff` from
-  a clean clone gives SIGNOFF PASS and every own check passes. Run 13c and its
-  ECO passes were run stage by stage. Run 15, `make signoff` on a clean clone
-  of commit 59e39c6, rebuilt run 13c's routed and filled database exactly (the
-  same global route, router violations, antenna repair and final report) and
-  was stopped after that first step. At run 13c's thread counts the whole run
-  takes over six hours (`runs/release.rst`).
+  a clean clone gives SIGNOFF PASS and every own check passes. Run 15, `make
+  signoff` on a clean clone of commit 59e39c6, rebuilt run 13c's routed and
+  filled database exactly and was stopped after that first step. The
+  committed views and `runs/signoff.csv` are those of run 13c-eco4, so a
+  clean run can pass `rebuilt` and `record` only once they are rebuilt from
+  the database that closes the items above (`runs/release.rst`).
 
 How run 12a's misses were traced and closed is told in `runs/history.rst`.
 The hand-off views, the rebuild and the known limitations of the 1.0
@@ -105,13 +113,14 @@ runs. Beside them it runs the flow through global placement
 (`make check-floorplan`), the same check on a deliberately bad database
 (`make check-floorplan-fault`, which passes only when the check fails) and
 `signoff run --early` on the placed database. It ends with a line
-`N passed, N failed`. On a clean clone of commit 59e39c6 it took 29 minutes
-beside the first hour of a `make signoff` (9 passed, 0 failed).
+`N passed, N failed`. On a clean clone of commit 0a49653 it took 28 minutes
+beside an ECO pass (9 passed, 0 failed).
 
 `make signoff` rebuilds the flow from a clean checkout to a filled GDS, runs
 the timing ECO on the routed database twice (`make eco`, each pass reading
-the extraction of the database before it from `make views-spef` and writing
-the flow variant `base_eco1` or `base_eco2`), fills the result and
+the extraction of the database before it from `make views-spef`, and the same
+with its fill tied to ground from `make views-fill-spef`, and writing the
+flow variant `base_eco1` or `base_eco2`), fills the result and
 builds its views. It then runs the whole
 `signoff run signoff/lmem_tile.toml --release` on it, where nothing may be
 open, and every own check of `scripts/` on the final database, each beside
