@@ -498,6 +498,23 @@ traced. The moved buffers' routed leads came out below their forecast
 (``g_dbank[6]`` 0.484 ns for 0.526, ``u_fetch.g_lane[1]`` 0.416 ns for
 0.521).
 
+``make check-clock`` on run 16-eco1 (the views' extraction) gives the same
+leads as the ECO's own measure and fails on three macros, 23 passed and 3
+failed at the slow corner::
+
+  FAIL  g_dbank[4].u_bank_port.u_ram.u_macro clocked 0.480 to 0.481 ns ahead of its registers, 0.5 to 0.75
+  FAIL  g_dbank[6].u_bank_port.u_ram.u_macro clocked 0.484 to 0.484 ns ahead of its registers, 0.5 to 0.75
+  FAIL  u_fetch.g_lane[1].u_ram.u_macro clocked 0.416 to 0.416 ns ahead of its registers, 0.5 to 0.75
+
+These are three of the four macros whose clock buffers the first pass moved,
+and each came out 0.04 to 0.11 ns below its forecast (0.523, 0.526 and 0.521
+ns). The new wire from the tap has only a placement estimate until it is
+routed, and the estimate is short. The tap search counts distance as a
+penalty, not as the delay that the new wire adds, so it aims at the middle
+of the window and lands below it. Modelling that delay in the search, or
+routing the moved clock nets before judging the lead, is the next thing to
+try.
+
 The second pass (run 16-eco2) moved two SRAM clock buffers again
 (``g_dbank[4]`` at 0.480 ns and ``u_fetch.g_lane[1]`` at 0.416 ns) and found
 no better tap for ``g_dbank[6]`` (0.484 ns), sized 12 drivers, put 3

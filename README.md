@@ -84,9 +84,10 @@ open:
   passes (run 16) still forecast -0.034 ns with fill. A copy of the push
   inverter beside the decode (run 17) removes the slot gates from the misses
   in the first pass's forecast, and the rest is open (`runs/eco.rst`).
-- After the fill-aware ECO passes, the SRAM clock of `g_dbank[6]` leads its
-  registers by 0.484 ns by the ECO's measure, below the 0.5 ns of design
-  review R13, and the ECO's tap search finds no better tap for it.
+- After the fill-aware ECO's first pass (run 16-eco1), three SRAM clocks
+  whose buffers it moved to another tap lead their registers by 0.416 to
+  0.484 ns (`scripts/check_clock`), below the 0.5 ns of design review R13,
+  because the new wire's estimate is short. Run 13c-eco4 meets the window.
 - The project counts the tile as signed off only when one `make signoff` from
   a clean clone gives SIGNOFF PASS and every own check passes. Run 15, `make
   signoff` on a clean clone of commit 59e39c6, rebuilt run 13c's routed and
