@@ -151,4 +151,9 @@ Not run
   clean run. Run 15 was stopped before them.
 - Timing with fill on the final database with the new fill.
 - Whether the ECO gives the same database at 8 threads as at 13. Only its
-  forecast and its routing's violation counts were compared.
+  forecast and its routing's violation counts were compared. A copy of run
+  16's first pass at 7 threads, to compare with its database at 8, was
+  started and then stopped, since ``flow/eco.tcl`` changed under it.
+- No clean ``make signoff`` was started after run 15. The ECO that it would
+  run is not settled (``runs/eco.rst``, runs 16 and 17), and the committed
+  views and ``runs/signoff.csv`` are still run 13c-eco4's.
