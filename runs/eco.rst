@@ -577,6 +577,56 @@ On run 15-dr8's database the forecast of a first pass with the copy
      - +0.064
 
 No odd slot gate is left among the misses that useful skew takes, and the
-ten delay cells on their clock pins are no longer needed. Run 17's first pass
-with the copy was started on the same database; its result is recorded with
-the run below when it ends.
+ten delay cells on their clock pins are no longer needed.
+
+The first pass with the copy (run 17-eco1) ran on the same database at 8
+threads. Its remaining misses as forecast::
+
+  eco: legalised, setup miss -0.032 ns at u_read_arbiter.starved[6]$_DFF_PN0_/D
+  eco: legalised, setup miss -0.014 ns at u_read_arbiter.starved[4]$_DFF_PN0_/D
+  eco: 282 nets routed again, 351 laid again on their global routes
+
+It took about 100 minutes: the first detailed route (11,088 down to 0
+violations), two antenna rounds (11 nets, then 1), each routed again, and
+the flow's report (WNS -0.25 ns, TNS -0.40 ns). Its routed database was
+extracted as sign-off does (``make views-spef``) and timed one mode and
+corner a session without fill (``scripts/check_fill_timing``,
+``FILL_TIMING_SPEF=plain``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 17-eco1, no fill (ns)
+     - func
+     - bist
+     - shift
+   * - Setup, slow
+     - -0.246 (3 endpoints, ``g_dbank[7].u_bank_port.wr_word[23]``)
+     - -0.246
+     - +1.468
+   * - Port paths setup, slow
+     - +0.106
+     - +0.106
+     - +1.468
+   * - Setup, fast
+     - +2.123
+     - +2.123
+     - +2.943
+   * - Hold, slow
+     - +0.074
+     - +0.074
+     - +0.074
+   * - Hold, fast
+     - -0.078 (13 endpoints, ``g_dbank[0].u_bank_port.capture[10]/SCD``)
+     - -0.078
+     - -0.078
+
+The north link now meets setup without fill with 0.106 ns to spare, where
+run 15-dr8's database missed by 0.139 ns and run 16-eco1 kept it only by ten
+delay cells. The misses left are the same two as after run 16-eco1: the
+``wr_word[23]`` path, which the ECO did not size because its forecast gave it
+over 0.5 ns, and scan shift hold at the fast corner into ``capture``
+registers of ``g_dbank[0]``, whose cause was not traced. ``make check-clock`` fails on the same three macros (``g_dbank[4]``
+0.433 ns, ``g_dbank[6]`` 0.438 ns, ``u_fetch.g_lane[1]`` 0.409 ns). Timing with
+fill was not reached, since the filled GDS was still being drawn. A second
+pass, as in run 16, has to follow, with the lead fix above.

@@ -333,11 +333,12 @@ area over the core.
      - dbc95d5
      - first ECO pass with the push inverter's copy on run 15-dr8's routed
        database (``eco.rst``)
-     - forecast +0.064; -0.032 with fill (``starved[6]``, ``starved[4]``)
-     - forecast 0.000; -0.046 with fill
-     - forecast +0.006 fast
+     - -0.246 routed (sign-off's extraction, func and bist, 3 endpoints);
+       port paths +0.106; with fill not reached
      - not read
-     - see ``eco.rst``
+     - -0.078 fast (13 scan shift endpoints), +0.074 slow
+     - not read
+     - 0 after detailed routing and two antenna rounds (11 nets, 1 net)
      - as 13c
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D

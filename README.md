@@ -82,12 +82,14 @@ open:
   parasitics before the SDC as sign-off does, so its forecast equals
   sign-off's to within 4 ps on port paths (it was 0.34 ns off). Two such
   passes (run 16) still forecast -0.034 ns with fill. A copy of the push
-  inverter beside the decode (run 17) removes the slot gates from the misses
-  in the first pass's forecast, and the rest is open (`runs/eco.rst`).
-- After the fill-aware ECO's first pass (run 16-eco1), three SRAM clocks
-  whose buffers it moved to another tap lead their registers by 0.416 to
-  0.484 ns (`scripts/check_clock`), below the 0.5 ns of design review R13,
-  because the new wire's estimate is short. Run 13c-eco4 meets the window.
+  inverter beside the decode (run 17) put the north link's port paths at
+  +0.106 ns without fill after one routed pass (-0.139 ns before). Its timing
+  with fill and its second pass are still to run (`runs/eco.rst`).
+- After the fill-aware ECO's first pass (runs 16-eco1 and 17-eco1), three
+  SRAM clocks whose buffers it moved to another tap lead their registers by
+  0.409 to 0.484 ns (`scripts/check_clock`), below the 0.5 ns of design
+  review R13, because the new wire's estimate is short. Run 13c-eco4 meets
+  the window.
 - The project counts the tile as signed off only when one `make signoff` from
   a clean clone gives SIGNOFF PASS and every own check passes. Run 15, `make
   signoff` on a clean clone of commit 59e39c6, rebuilt run 13c's routed and
