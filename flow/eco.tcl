@@ -2,73 +2,20 @@
 #
 # Usage (flow/flow.mk, target eco):
 #   ECO_INPUT_ODB=6_final.odb ECO_SPEF_SLOW=slow.spef ECO_SPEF_FAST=fast.spef \
-#   [ECO_FILL_SPEF_SLOW=fill_slow.spef ECO_FILL_SPEF_FAST=fill_fast.spef] \
 #   ECO_OUTPUT_ODB=6_1_fill.odb ECO_OUTPUT_SDC=6_1_fill.sdc openroad -exit flow/eco.tcl
 # ECO_PRE_ROUTE=1 stops before detailed routing and writes nothing.
-#
-# With the fill SPEFs (the input database's metal fill tied to ground, make
-# views-fill-spef) the session holds four corners: slow and fast without fill,
-# as sign-off extracts, and slow_fill and fast_fill with it. Setup is repaired
-# at the worst of them, which is slow_fill, and hold at all four, so that
-# hold stays met with and without fill.
 
 set flow [file dirname [info script]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set ::lmem_spefs [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
-if {[info exists ::env(ECO_FILL_SPEF_SLOW)] && $::env(ECO_FILL_SPEF_SLOW) ne ""} {
-  dict set ::lmem_spefs slow_fill $::env(ECO_FILL_SPEF_SLOW)
-  dict set ::lmem_spefs fast_fill $::env(ECO_FILL_SPEF_FAST)
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  read_liberty -corner slow $sram/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram/${macro}_fast_1p32V_m55C.lib
 }
-set ::lmem_corners [dict keys $::lmem_spefs]
-define_corners {*}$::lmem_corners
-foreach corner $::lmem_corners {
-  set kind [lindex [split $corner _] 0]
-  set std [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $kind]
-  set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $kind]
-  read_liberty -corner $corner $platform/lib/$std.lib
-  foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-    read_liberty -corner $corner $sram/${macro}_$macro_corner.lib
-  }
-}
-# The corner whose setup binds: with fill where fill is loaded
-set ::lmem_setup_corner [lindex $::lmem_corners end-1]
 read_db $::env(ECO_INPUT_ODB)
-
-source $flow/rc.tcl
-source $flow/global_route.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-# The fill corners' estimates are those of their corner without fill
-foreach {rc_corner base} {slow_fill slow fast_fill fast} {
-  if {$rc_corner ni $::lmem_corners} {
-    continue
-  }
-  set rc_scale [dict get $::lmem_corner_scale $base]
-  foreach {layer resistance capacitance} $::lmem_layer_rc {
-    set_layer_rc -corner $rc_corner -layer $layer -resistance $resistance \
-      -capacitance [expr {$capacitance * $rc_scale}]
-  }
-  lassign $::lmem_signal_rc resistance capacitance
-  set_wire_rc -corner $rc_corner -signal -resistance $resistance -capacitance [expr {$capacitance * $rc_scale}]
-  lassign $::lmem_clock_rc resistance capacitance
-  set_wire_rc -corner $rc_corner -clock -resistance $resistance -capacitance [expr {$capacitance * $rc_scale}]
-}
-
-proc lmem_read_parasitics {} {
-  dict for {corner spef} $::lmem_spefs {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Parasitics ahead of the constraints, as sign-off reads them. The port
-# budgets count from the register nearest the mean clock arrival
-# (at_mean_arrival), which the parasitics move: read before them, the
-# estimate picked another register and put every port path 0.34 ns off
-# (runs/fill_timing.rst). With several corners loaded, at_mean_arrival takes
-# the register nearest the mean at all of them; the report below gives its
-# distance from each corner's mean, which is what the ECO's port paths differ
-# by from sign-off's, one corner a session.
-lmem_read_parasitics
 
 # Sign-off's func mode with the built tree, as after clock tree synthesis
 # (flow/cts.tcl), with the scan controls left free as in the flow
@@ -79,21 +26,16 @@ foreach sdc_file {lmem_tile_func.sdc lmem_tile_io.sdc lmem_tile_scan.sdc} {
   read_sdc [file dirname $flow]/constraints/$sdc_file
 }
 read_sdc $flow/scan_free.sdc
+source $flow/rc.tcl
+source $flow/global_route.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $key ,] clock_name label
-  lassign [::clock_arrival::measure $clock_name] name pins means
-  set rising [dict get [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1] $name]
-  set offsets {}
-  dict for {corner mean} $means {
-    lappend offsets [format "%s %+.1f ps" $corner [expr {1e12 * ([dict get $rising $corner] - $mean)}]]
-  }
-  utl::report "eco: port budgets of $clock_name from $label, off the mean by [join $offsets {, }]"
-}
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 proc lmem_report {label} {
   utl::report "eco: [clock format [clock seconds] -format %H:%M:%S]"
-  foreach corner $::lmem_corners {
+  foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     utl::report [format "eco: %s, %s: setup %.3f ns (TNS %.3f ns), hold %.3f ns" $label $corner \
       [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
@@ -104,48 +46,7 @@ proc lmem_report {label} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-
-# The endpoints that still miss, at most ten a side
-proc lmem_report_endpoints {label} {
-  foreach side {max min} {
-    foreach path [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
-      utl::report [format "eco: %s, %s miss %.3f ns at %s" $label [dict get {max setup min hold} $side] \
-        [get_property $path slack] [get_full_name [$path pin]]]
-    }
-  }
-}
-
-# Worst slack of the paths from the input ports and to the output ports
-proc lmem_port_slack {corner side} {
-  set worst 1e9
-  foreach {key ports} [list -from [all_inputs] -to [all_outputs]] {
-    set path [lindex [find_timing_paths $key $ports -path_delay $side -scenes $corner -group_path_count 1 \
-      -endpoint_path_count 1 -sort_by_slack] 0]
-    if {$path ne ""} {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-  }
-  return $worst
-}
-
-proc lmem_port_report {label} {
-  foreach corner $::lmem_corners {
-    utl::report [format "eco: %s, %s: port paths setup %.3f ns, hold %.3f ns" $label $corner \
-      [lmem_port_slack $corner max] [lmem_port_slack $corner min]]
-  }
-}
-
 lmem_report "before"
-lmem_port_report "before"
-
-# The same in sign-off's func mode, with the scan controls held low: the
-# figures that make check-fill-timing (FILL_TIMING_MODE=func) gives, one
-# corner a session, for the ECO's forecast to be judged against
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-lmem_report "before, func"
-lmem_port_report "before, func"
-unset_case_analysis [get_ports {scan_en scan_mode}]
-
 
 set block [ord::get_db_block]
 
@@ -215,29 +116,8 @@ proc lmem_change {net} {
 # 5% derate, so the window is scaled by 1.05 to the nominal one that
 # check_clock judges. Until the estimate below, the new pin of a tap net has no
 # wire, since the resizer must not estimate the nets that it sizes.
-# Late arrivals at the slow corner without fill, where check_clock judges the
-# lead. The pin property gives the latest of all corners, which with fill
-# loaded is slow_fill's, and there the tap choice came out otherwise. Reading
-# the property first brings the pin's arrivals up to date. Spare flops have no
-# clock and give none.
-proc lmem_arrival {pin {required 1}} {
-  get_property $pin arrival_max_rise
-  set arrival ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[lindex [$path tag] 1] eq "slow"} {
-      set time [expr {1e9 * [$path arrival]}]
-      if {$arrival eq "" || $time > $arrival} {
-        set arrival $time
-      }
-    }
-  }
-  $paths finish
-  if {$arrival eq "" && $required} {
-    error "eco: no slow-corner arrival at [get_full_name $pin]"
-  }
-  return $arrival
+proc lmem_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
 }
 
 proc lmem_input_count {net} {
@@ -296,10 +176,7 @@ proc lmem_register_clocks {} {
   set register_clocks {}
   foreach pin [get_pins */CLK] {
     if {[get_property $pin is_register_clock]} {
-      set time [lmem_arrival $pin 0]
-      if {$time ne ""} {
-        lappend register_clocks [list [get_full_name $pin] $time]
-      }
+      lappend register_clocks [list [get_full_name $pin] [lmem_arrival $pin]]
     }
   }
   return $register_clocks
@@ -361,79 +238,6 @@ foreach net [$block getNets] {
 utl::report "eco: $lead_moved SRAM clock buffers moved to another tap"
 lmem_report "SRAM lead"
 
-# North link push to the odd slots. The push term from mbx_n_in_valid reaches
-# the odd slots' write decode only through the inverter by the north
-# mailbox's count logic, which the placer put by the read arbiter, 2.6 mm
-# down and 2.4 mm back up on two half-picofarad nets (runs/fill_timing.rst).
-# A copy of that inverter beside the decode, fed from the push term's near
-# branch, gives the decode the same value by the short way, and the buffers
-# that carried it back north go. The pass that finds the copy in place does
-# nothing here.
-proc lmem_driver_through_buffers {net} {
-  set driver [[$net getFirstOutput] getInst]
-  while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    set net [[$driver findITerm A] getNet]
-    set driver [[$net getFirstOutput] getInst]
-  }
-  return [list $driver $net]
-}
-
-set push_copy_name eco_push_inverter
-set push_near [$block findNet net21555]
-if {[$block findInst $push_copy_name] == "NULL"} {
-  set decode_pins {}
-  foreach name {_34705_ _34733_} {
-    set decode [$block findInst $name]
-    if {$decode == "NULL"} {
-      error "eco: no odd slot decode $name"
-    }
-    lappend decode_pins [$decode findITerm A]
-  }
-  set far_net [[lindex $decode_pins 0] getNet]
-  lassign [lmem_driver_through_buffers $far_net] push_inverter push_inverted
-  set back_buffers {}
-  set net $far_net
-  while {[set buffer [[$net getFirstOutput] getInst]] != $push_inverter} {
-    lappend back_buffers $buffer
-    set net [[$buffer findITerm A] getNet]
-  }
-  lassign [lmem_driver_through_buffers [[$push_inverter findITerm A] getNet]] push_driver push_source
-  if {![string match sg13g2_inv_* [[$push_inverter getMaster] getName]] || $push_near == "NULL"
-      || [[[$push_near getFirstOutput] getInst] getName] != "place21558"
-      || [[$push_driver getMaster] getName] != "sg13g2_nand2_2" || [$push_driver getName] != "_44710_"} {
-    error "eco: the odd slot decode is not driven from the north push term as expected"
-  }
-  set x 0
-  set y 0
-  foreach pin $decode_pins {
-    lassign [[$pin getInst] getLocation] px py
-    set x [expr {$x + $px / [llength $decode_pins]}]
-    set y [expr {$y + $py / [llength $decode_pins]}]
-  }
-  set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] $push_copy_name]
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block eco_push_net]
-  [$copy findITerm A] connect $push_near
-  [$copy findITerm Y] connect $copy_net
-  foreach pin $decode_pins {
-    $pin disconnect
-    $pin connect $copy_net
-  }
-  foreach buffer $back_buffers {
-    set output_net [[$buffer findITerm X] getNet]
-    if {[lmem_input_count $output_net] > 0} {
-      error "eco: [$buffer getName] still drives [lmem_input_count $output_net] pins"
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
-  }
-  global_connect
-  lappend estimated_nets [$push_near getName] eco_push_net
-  utl::report "eco: odd slot decode fed by $push_copy_name from [$push_near getName], [llength $back_buffers] buffers removed"
-  lmem_report "push copy"
-}
-
 # Filler comes out, and goes back in after routing; decap stays
 set filler 0
 foreach inst [$block getInsts] {
@@ -453,7 +257,7 @@ global_route -start_incremental
 # unit (buf_1 to buf_8 for run 12a's 0.82 pF). Sizing keeps every net's pins,
 # and the detailed router lays a net again much as before, so the extracted
 # wire still stands for it.
-set scene [sta::find_scene $::lmem_setup_corner]
+set scene [sta::find_scene slow]
 set db [ord::get_db]
 set clock_nets [dict create]
 foreach net [sta::find_all_clk_nets] {
@@ -779,13 +583,12 @@ foreach net [$block getNets] {
 # The forecast before routing: every new net, and both nets of each moved
 # SRAM clock buffer, take a placement estimate, the rest their extraction
 estimate_parasitics -placement
-lmem_read_parasitics
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 foreach name $estimated_nets {
   est::estimate_parasitic_net [sta::find_net $name]
 }
 lmem_report "legalised"
-lmem_port_report "legalised"
-lmem_report_endpoints "legalised"
 set register_clocks [lmem_register_clocks]
 foreach net [$block getNets] {
   if {[regexp {^sram_clock_\d+$} [$net getName]]} {

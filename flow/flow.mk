@@ -234,29 +234,20 @@ check-fill-timing-fault:
 # finish, and fill-gds-eco fills:
 # make views eco fill-gds-eco
 # make signoff runs two passes, the second on the first's result.
-# With ECO_FILL=1 (the default) the ECO also times the database with its metal
-# fill tied to ground (make views-fill-spef), from ECO_FILL_SPEF_SLOW and
-# ECO_FILL_SPEF_FAST, since the fill costs the long nets setup that sign-off's
-# extraction, which has no fill, does not show.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmem_tile/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lmem_tile/$(ECO_VARIANT)
 ECO_SPEF_SLOW ?= $(FLOW_WORK)/views/$(FLOW_VARIANT)/lmem_tile_slow.spef
 ECO_SPEF_FAST ?= $(FLOW_WORK)/views/$(FLOW_VARIANT)/lmem_tile_fast.spef
-ECO_FILL ?= 1
-ECO_FILL_SPEF_SLOW ?= $(FLOW_WORK)/views/$(FLOW_VARIANT)/lmem_tile_fill_slow.spef
-ECO_FILL_SPEF_FAST ?= $(FLOW_WORK)/views/$(FLOW_VARIANT)/lmem_tile_fill_fast.spef
-ECO_FILL_ENV = $(if $(filter 1,$(ECO_FILL)),ECO_FILL_SPEF_SLOW=$(abspath $(ECO_FILL_SPEF_SLOW)) ECO_FILL_SPEF_FAST=$(abspath $(ECO_FILL_SPEF_FAST)))
 
 .PHONY: eco fill-gds-eco
 eco:
 	test -n "$(ECO_SPEF_SLOW)" && test -f "$(ECO_SPEF_SLOW)" && test -n "$(ECO_SPEF_FAST)" && test -f "$(ECO_SPEF_FAST)"
-	if [ "$(ECO_FILL)" = 1 ]; then test -f "$(ECO_FILL_SPEF_SLOW)" && test -f "$(ECO_FILL_SPEF_FAST)"; fi
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb \
-	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) $(ECO_FILL_ENV) \
+	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
 	ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	ECO_CONGESTION_REPORT=$(ECO_REPORTS)/eco_congestion.rpt ECO_DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

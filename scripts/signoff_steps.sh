@@ -27,13 +27,20 @@ run_step() {
 run_logged() {
     local name="$1"
     shift
-    echo "=== $name: $*"
+    local start
+    start=$(date +%s)
+    echo "=== $name: $(date -u '+%F %T') $*"
     if "$@" > "$steps/$name.log" 2>&1; then
         echo "pass" > "$steps/$name.status"
     else
         echo "fail" > "$steps/$name.status"
     fi
-    echo "=== $name: $(cat "$steps/$name.status")"
+    # A stamped step that was kept says so in its log
+    local kept=""
+    if grep -q 'inputs unchanged, kept' "$steps/$name.log"; then
+        kept=", reused"
+    fi
+    echo "=== $name: $(cat "$steps/$name.status") after $(( $(date +%s) - start )) s$kept"
 }
 
 # Flow, then the sign-off command on what it built. With CHECKS_ONLY=1 both
@@ -46,23 +53,39 @@ run_logged() {
 # and 8 threads (run 15), so it takes NUM_CORES, as does the sign-off run.
 # Each ECO pass runs at ECO_CORES (8), the count of run 13c's ECO passes,
 # since no pass has been compared at another count as a whole.
-# Each ECO pass reads the SPEF extracted from the database before it, with
-# and without its metal fill tied to ground, and repairs setup with the fill.
-# Run 13c needed two passes: the first left the misses that its own new
-# routes made (runs/eco.rst).
+# Each ECO pass reads the SPEF extracted from the database before it. Run 13c
+# needed two passes: the first left the misses that its own new routes made
+# (runs/eco.rst). Only the final database is filled: no pass reads the fill.
+# The extraction, the ECO passes and the fill run again only when the content
+# of their inputs changed (flow/stamped.sh), as the flow's stages do
+# (flow/stage.sh), so that a second invocation after a change to the fill
+# keeps the passes.
 threads=${NUM_CORES:-8}
 route_threads=${ROUTE_CORES:-$threads}
 eco_threads=${ECO_CORES:-8}
+stamps=build/flow/stamps
+results_of() { echo "build/flow/results/ihp-sg13g2/lmem_tile/$1"; }
 if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
-    run_step flow make finish fill-gds FLOW_VARIANT="$variant" NUM_CORES="$route_threads"
+    run_step flow make finish FLOW_VARIANT="$variant" NUM_CORES="$route_threads"
     source_variant=$variant
     for pass in $(seq 1 "$eco_passes"); do
-        run_step "spef_$source_variant" make views-spef FLOW_VARIANT="$source_variant"
-        run_step "fill_spef_$source_variant" make views-fill-spef FLOW_VARIANT="$source_variant"
-        run_step "eco_$pass" make eco fill-gds-eco FLOW_VARIANT="$source_variant" \
-            ECO_VARIANT="${variant}_eco$pass" NUM_CORES="$eco_threads"
-        source_variant=${variant}_eco$pass
+        source_results=$(results_of "$source_variant")
+        eco_variant=${variant}_eco$pass
+        spef_dir=build/flow/views/$source_variant
+        run_step "spef_$source_variant" flow/stamped.sh "$stamps/$source_variant/views_spef.sha256" \
+            "$source_results/6_final.odb" flow/views/sources.py flow/views/extract.tcl flow/views.mk \
+            flow/rc.tcl flow/rcx_rules.py flow/config.mk signoff/lmem_tile.toml constraints/*.sdc -- \
+            make views-spef FLOW_VARIANT="$source_variant" VIEWS_GDS="$source_results/6_final.gds"
+        run_step "eco_$pass" flow/stamped.sh "$stamps/$eco_variant/eco.sha256" \
+            "$source_results/6_final.odb" "$source_results/1_2_yosys.v" \
+            "$spef_dir/lmem_tile_slow.spef" "$spef_dir/lmem_tile_fast.spef" \
+            flow/eco.tcl flow/rc.tcl flow/global_route.tcl flow/scan_free.sdc flow/config.mk constraints/*.sdc -- \
+            make eco FLOW_VARIANT="$source_variant" ECO_VARIANT="$eco_variant" NUM_CORES="$eco_threads"
+        source_variant=$eco_variant
     done
+    run_step fill_gds flow/stamped.sh "$stamps/$final_variant/fill_gds.sha256" \
+        "$results/6_final.odb" "$results/6_final.gds" flow/fill.py -- \
+        make fill-gds FLOW_VARIANT="$final_variant"
     run_step views make views FLOW_VARIANT="$final_variant"
     names+=(signoff)
     run_logged signoff signoff run signoff/lmem_tile.toml -D variant="$final_variant" -j "$threads" --release --out "$out" &

@@ -119,19 +119,19 @@ runs. Beside them it runs the flow through global placement
 `N passed, N failed`. On a clean clone of commit 0a49653 it took 28 minutes
 beside an ECO pass (9 passed, 0 failed).
 
-`make signoff` rebuilds the flow from a clean checkout to a filled GDS, runs
-the timing ECO on the routed database twice (`make eco`, each pass reading
-the extraction of the database before it from `make views-spef`, and the same
-with its fill tied to ground from `make views-fill-spef`, and writing the
-flow variant `base_eco1` or `base_eco2`), fills the result and
-builds its views. It then runs the whole
+`make signoff` rebuilds the flow from a clean checkout to the routed
+database, runs the timing ECO of run 13c-eco4 on it twice (`make eco`, each
+pass reading the extraction of the database before it from `make views-spef`,
+and writing the flow variant `base_eco1` or `base_eco2`), fills the result and
+builds its views. Each stage runs again only when the content of its inputs
+changed (`flow/stage.sh`, `flow/stamped.sh`). It then runs the whole
 `signoff run signoff/lmem_tile.toml --release` on it, where nothing may be
 open, and every own check of `scripts/` on the final database, each beside
 the run that shows it failing on a bad input. The own checks run beside the
 sign-off run, and those that read its parasitics or reports (clock arrival,
 IR, hand-off results) follow it. Among them, `make check-fill-timing` times
 every mode at the slow and fast corners with the metal fill of the filled GDS
-tied to ground. The run takes over six hours, so it is kept outside CI, and
+tied to ground. The run takes about five hours, so it is kept outside CI, and
 its misses go to `signoff/pending`. Its thread counts and stage times, and
 the other make targets, are listed in `doc/release_notes.rst`. `build/` holds
 every result and is never committed.
