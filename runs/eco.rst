@@ -16,6 +16,15 @@ sign-off's extraction of it::
   make eco FLOW_VARIANT=r12a ECO_VARIANT=r12a_eco3 NUM_CORES=4 \
     ECO_SPEF_SLOW=.../parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=.../parasitics/fast_1p32V_m40C.spef
 
+The release flow runs the ECO as it stood when it built runs 13c-eco3 and
+13c-eco4 (commit 59e39c6): two passes, each timed on slow and fast SPEF
+without fill, with the SDC read before the SPEF. The later ECO below (four
+corners with the fill tied to ground, parasitics read first, the push
+inverter's copy, runs 16 and 17) was tried and not adopted: in each routed
+pass it came out 0.3 to 0.5 ns below its own forecast, it left three SRAM
+clocks under the 0.5 ns lead of design review R13, and it gave no passing
+database. Its figures stay below as the record of what was tried.
+
 The ECO's own timing of run 12a matches sign-off's func mode exactly::
 
   eco: before, slow: setup -2.537 ns (TNS -89.835 ns), hold -0.163 ns
