@@ -42,6 +42,16 @@ DENSITY_CEILING = 0.60
 # (runs/fill_timing.rst).
 TIMING_DENSITY_MARGIN = 0.03
 
+# Timing-aware fill: fill keeps this distance, in um, from the wires of the
+# setup-critical nets (flow/fill_nets.tcl) on their own layer, and this one on
+# the layers directly above and below. Both are taken from the extraction
+# (runs/fill_timing.rst, timing-aware fill): at 3 and 2 um, grounded fill adds
+# to those nets a tenth of the capacitance that it adds at the fill's minimum
+# clearance.
+KEEP_FREE_SAME = 3.0
+KEEP_FREE_ADJACENT = 2.0
+KEEP_FREE_DENSITY_MARGIN = 0.01
+
 # The chip's TopMetal2 straps
 BAND_PITCH = 100.0
 BAND_WIDTH = 12.0
@@ -230,6 +240,48 @@ class Filler:
             names = [name for name, number in METALS if number in layers]
             print(f"macro {cell.name}: fill kept off {', '.join(['Activ', 'GatPoly'] + names)}")
 
+    def window_density(self, layer, size, step):
+        """Lowest density of a layer, drawing and fill less slits, macros
+        included, in the square windows of the local density rules: windows
+        of SIZE stepped by STEP from the die's lower left, and from its upper
+        right, so that the windows along the top and right edges are counted."""
+        def flat(datatypes):
+            indexes = self.indexes(layer, datatypes)
+            if not indexes:
+                return db.Region()
+            return db.Region(db.RecursiveShapeIterator(self.layout, self.top, indexes))
+
+        shapes = flat((DRAWING, FILLER)) - flat((SLIT,))
+        shapes = shapes.merged() & db.Region(self.die)
+        x0, y0, x1, y1 = (value * self.dbu for value in (self.die.left, self.die.bottom, self.die.right, self.die.top))
+        lowest = 1.0
+        for ox in (x0, x1 - step * math.ceil((x1 - x0) / step)):
+            for oy in (y0, y1 - step * math.ceil((y1 - y0) / step)):
+                areas = {}
+
+                class Receiver(db.TileOutputReceiver):
+                    def put(self, ix, iy, tile, obj, dbu, clip):
+                        areas[(ix, iy)] = obj
+
+                tiler = db.TilingProcessor()
+                tiler.input("shapes", shapes)
+                tiler.dbu = self.dbu
+                tiler.tile_size(step, step)
+                tiler.tile_origin(ox, oy)
+                tiler.tiles(math.ceil((x1 - ox) / step), math.ceil((y1 - oy) / step))
+                tiler.threads = 4
+                tiler.output("areas", Receiver())
+                tiler.queue("_output(areas, (shapes & _tile).area)")
+                tiler.execute("density windows")
+                span = round(size / step)
+                for ix, iy in areas:
+                    wx, wy = ox + ix * step, oy + iy * step
+                    if wx < x0 - 1e-3 or wy < y0 - 1e-3 or wx + size > x1 + 1e-3 or wy + size > y1 + 1e-3:
+                        continue
+                    area = sum(areas.get((ix + i, iy + j), 0) for i in range(span) for j in range(span))
+                    lowest = min(lowest, area * self.dbu ** 2 / (size * size))
+        return lowest
+
     def between_cells(self, clearance):
         """The die outside the cell outlines, grown by a clearance: only shapes
         there can stop a tile that stays out of the cells."""
@@ -314,7 +366,7 @@ class Filler:
         room = (maximum - 0.03) * self.die_area - existing_area
         if room <= 0:
             print(f"{name:10s} existing {100 * existing_area / self.die_area:5.1f}%, too close to the maximum for fill")
-            return cell
+            return cell, existing_area / self.die_area
         density = min(DENSITY_CEILING, tiles[0].max_density(spacing))
         area, gaps = run(density)
         for _ in range(2):
@@ -348,13 +400,13 @@ class Filler:
               f"  total {100 * (existing + added):5.1f}%  target {100 * target:4.1f}%  pattern {100 * density:4.1f}%"
               f"  gaps {'/'.join(f'{gap:.2f}' for gap in gaps)} um  tiles {count}  {time.time() - start:.0f} s")
         sys.stdout.flush()
-        return cell
+        return cell, existing + added
 
     def finish(self):
         self.layout.delete_layer(self.outline_layer)
-        for cell in self.tiles:
-            if cell.parent_cells() == 0:
-                self.layout.delete_cell(cell.cell_index())
+        for index in sorted({cell.cell_index() for cell in self.tiles}):
+            if self.layout.cell(index).parent_cells() == 0:
+                self.layout.delete_cell(index)
 
 
 def front_end_fill(filler, rules):
@@ -405,7 +457,46 @@ def front_end_fill(filler, rules):
     filler.fill("Activ", ACTIV, tiles, obstacles, clearance, spacing, target, rules["AFil_g1"])
 
 
-def metal_fill(filler, rules, name, layer):
+def read_kept_nets(paths, dbu):
+    """Wire shapes of the nets that fill keeps its distance from, per GDS layer,
+    from the files of flow/fill_nets.tcl, and the names of those nets."""
+    numbers = dict(METALS)
+    shapes = {}
+    nets = set()
+    for path in paths:
+        units = None
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "units" and len(words) == 2:
+                    units = float(words[1])
+                elif words[0] == "net" and len(words) == 3:
+                    nets.add(words[1])
+                elif words[0] in numbers and len(words) == 6 and units:
+                    x0, y0, x1, y1 = (int(round(float(value) / units / dbu)) for value in words[1:5])
+                    shapes.setdefault(numbers[words[0]], db.Region()).insert(db.Box(x0, y0, x1, y1))
+                else:
+                    raise ValueError(f"{path}:{number}: not a line of flow/fill_nets.tcl: {line.strip()}")
+    return {layer: region.merged() for layer, region in shapes.items()}, nets
+
+
+def kept_obstacles(kept, layer, same, adjacent):
+    """Obstacles that keep fill on a layer off the kept nets' wires on it and on
+    the metal layers directly above and below."""
+    order = [number for name, number in METALS]
+    index = order.index(layer)
+    obstacles = []
+    if layer in kept:
+        obstacles.append((kept[layer], same, False))
+    for neighbour in order[max(index - 1, 0):index] + order[index + 1:index + 2]:
+        if neighbour in kept:
+            obstacles.append((kept[neighbour], adjacent, False))
+    return obstacles
+
+
+def metal_fill(filler, rules, name, layer, kept=None, same=KEEP_FREE_SAME, adjacent=KEEP_FREE_ADJACENT):
     if layer in (TOPMETAL1, TOPMETAL2):
         prefix = "TM1" if layer == TOPMETAL1 else "TM2"
         large, small = rules[f"{prefix}Fil_a1"], rules[f"{prefix}Fil_a"]
@@ -418,6 +509,8 @@ def metal_fill(filler, rules, name, layer):
         sizes = [(large, large), (2 * small, large), (small, large), (small, small)]
         spacing, clearance, trans = rules["MFil_b"], rules["MFil_c"], rules["MFil_d"]
         minimum, maximum = rules[f"{prefix}_j"], rules[f"{prefix}_k"]
+    # Metal1 to Metal5 have a minimum density in every window as well (MFil.h)
+    window_minimum = None if layer in (TOPMETAL1, TOPMETAL2) else rules["MFil_h"]
 
     # Bars run along the layer's routing direction, between its wires
     horizontal = layer in (METAL1, METAL3, METAL5, TOPMETAL2)
@@ -450,7 +543,38 @@ def metal_fill(filler, rules, name, layer):
         obstacles.append((db.Region(filler.bands), clearance, False))
     else:
         obstacles.append((db.Region(filler.keepout), clearance, False))
-    filler.fill(name, layer, tiles, obstacles, clearance, spacing, target, maximum)
+
+    # Fill kept off the critical nets must leave the layer above its minimum
+    # global density, and above its minimum in every window, by
+    # KEEP_FREE_DENSITY_MARGIN. Where it would not, the layer is filled again
+    # with both distances halved, and then without them.
+    for scale in (1.0, 0.5, 0.0) if kept else (0.0,):
+        extra = []
+        if scale > 0:
+            extra = kept_obstacles(kept, layer, same * scale, adjacent * scale)
+            free = db.Region()
+            for region, distance, edge in extra:
+                free += region.sized(filler.um(distance))
+            free = free.merged() & db.Region(filler.die)
+            print(f"{name}: fill kept {same * scale:g} um off the critical nets' wires on it and"
+                  f" {adjacent * scale:g} um off those above and below, {free.area() * filler.dbu ** 2 / 1e6:.4f} mm2"
+                  f" ({100 * free.area() * filler.dbu ** 2 / filler.die_area:.2f}% of the die)")
+        cell, density = filler.fill(name, layer, tiles, obstacles + extra, clearance, spacing, target, maximum)
+        if scale == 0:
+            break
+        window = 1.0
+        if window_minimum is not None:
+            window = filler.window_density(layer, rules["MFil_h_w"], rules["MFil_h_w"] / 2)
+            print(f"{name}: lowest {rules['MFil_h_w']:g} um window {100 * window:.1f}%")
+        if density >= minimum + KEEP_FREE_DENSITY_MARGIN and (
+                window_minimum is None or window >= window_minimum + KEEP_FREE_DENSITY_MARGIN):
+            break
+        print(f"{name}: within {100 * KEEP_FREE_DENSITY_MARGIN:g} points of the minimum global density"
+              f" {100 * minimum:g}% or window density {100 * (window_minimum or 0):g}%,"
+              f" filled again with the distances halved")
+        filler.layout.delete_cell(cell.cell_index())
+    if density < minimum:
+        raise ValueError(f"{name} ends at {100 * density:.1f}%, below its minimum density of {100 * minimum:g}%")
 
 
 def main():
@@ -463,6 +587,12 @@ def main():
     parser.add_argument("--band-origin", type=float, help="centre of one TopMetal2 band in um")
     parser.add_argument("--layers", default="Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2",
                         help="layers to fill; Activ brings its GatPoly bars")
+    parser.add_argument("--keep-free", action="append", default=[],
+                        help="nets and wires that metal fill keeps its distance from (flow/fill_nets.tcl)")
+    parser.add_argument("--keep-free-same", type=float, default=KEEP_FREE_SAME,
+                        help="distance in um from those wires on their own layer")
+    parser.add_argument("--keep-free-adjacent", type=float, default=KEEP_FREE_ADJACENT,
+                        help="distance in um from those wires on the layers above and below")
     args = parser.parse_args()
 
     start = time.time()
@@ -485,11 +615,18 @@ def main():
     unknown = set(layers) - {"Activ"} - {name for name, number in METALS}
     if unknown:
         raise ValueError(f"no fill for {', '.join(sorted(unknown))}")
+    kept = {}
+    if args.keep_free:
+        kept, nets = read_kept_nets(args.keep_free, layout.dbu)
+        if not nets or not kept:
+            raise ValueError(f"no nets or no wires in {', '.join(args.keep_free)}")
+        print(f"{len(nets)} critical nets, wires on " + ", ".join(
+            f"{name} {kept[number].area() * layout.dbu ** 2:.0f} um2" for name, number in METALS if number in kept))
     if "Activ" in layers:
         front_end_fill(filler, rules)
     for name, number in METALS:
         if name in layers:
-            metal_fill(filler, rules, name, number)
+            metal_fill(filler, rules, name, number, kept, args.keep_free_same, args.keep_free_adjacent)
     filler.finish()
 
     layout.write(args.output)

@@ -188,10 +188,24 @@ check-layout-fault:
 # nothing below TopMetal2 in the keep-out
 FILLED_GDS = $(FLOW_RESULTS)/6_filled.gds
 
+# The fill is timing-aware: it keeps its distance from the wires of the nets on
+# the worst path to each endpoint with less than FILL_NETS_SLACK ns of setup
+# slack at the slow corner without fill, in func and bist (flow/fill_nets.tcl,
+# on the extraction of make views-spef into a folder of its own).
+FILL_NETS_SLACK ?= 0.3
+FILL_NETS_WORK = $(FLOW_WORK)/fill_nets/$(FLOW_VARIANT)
+FILL_NETS = FILL_NETS_VIEWS=$(FILL_NETS_WORK) FILL_NETS_ODB=$(FLOW_RESULTS)/6_final.odb FILL_NETS_SLACK=$(FILL_NETS_SLACK) \
+            timeout 1800 openroad -exit -no_init -threads 1 flow/fill_nets.tcl
+
 fill-gds:
 	echo 'read_db $(FLOW_RESULTS)/6_final.odb; write_def $(FLOW_RESULTS)/6_final.def' > $(FLOW_WORK)/write_final_def.tcl
 	openroad -exit -no_init $(FLOW_WORK)/write_final_def.tcl
-	$(PYTHON_EXE) flow/fill.py --input $(FLOW_RESULTS)/6_final.gds --output $(FILLED_GDS) --def $(FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory views-spef VIEWS_DIR=$(FILL_NETS_WORK) VIEWS_GDS=$(FLOW_RESULTS)/6_final.gds
+	FILL_NETS_MODE=func FILL_NETS_OUT=$(FILL_NETS_WORK)/func.txt $(FILL_NETS) > $(FILL_NETS_WORK)/logs/fill_nets_func.log
+	FILL_NETS_MODE=bist FILL_NETS_OUT=$(FILL_NETS_WORK)/bist.txt $(FILL_NETS) > $(FILL_NETS_WORK)/logs/fill_nets_bist.log
+	grep -h '^fill_nets:' $(FILL_NETS_WORK)/logs/fill_nets_func.log $(FILL_NETS_WORK)/logs/fill_nets_bist.log
+	$(PYTHON_EXE) flow/fill.py --input $(FLOW_RESULTS)/6_final.gds --output $(FILLED_GDS) --def $(FLOW_RESULTS)/6_final.def \
+	  --keep-free $(FILL_NETS_WORK)/func.txt --keep-free $(FILL_NETS_WORK)/bist.txt
 
 check-fill:
 	$(PYTHON_EXE) scripts/check_fill --def $(FLOW_RESULTS)/6_final.def $(FILLED_GDS)
@@ -255,7 +269,7 @@ eco:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 fill-gds-eco:
-	$(MAKE) -f flow/flow.mk fill-gds FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory fill-gds FLOW_VARIANT=$(ECO_VARIANT)
 
 # Hand-off result tables of the sign-off run into doc/handoff_results.rst;
 # RUN names the run when the flow variant is not rNN

@@ -631,3 +631,212 @@ Not checked
 - The fast corner, hold, and the shift and bist modes were not read for these
   paths.
 - Floating fill was not modelled, as in the earlier fill records.
+
+Timing-aware fill (fourth attempt)
+----------------------------------
+
+The fill cost is capacitance on the nets of the worst paths, most of it from
+fill beside them on their own layer and on the layers directly above and
+below. The fill is now drawn timing-aware, as production fill flows do: it
+keeps its distance from the wires of the setup-critical nets, and fills
+elsewhere to the same density.
+
+- ``flow/fill_nets.tcl`` picks the nets by a rule, from the routed database's
+  own timing: every net on the worst path to each endpoint with less than
+  0.3 ns of setup slack (``FILL_NETS_SLACK``, the fill margin measured above)
+  at the slow corner without fill, in func and in bist, one mode a session,
+  on the extraction of ``make views-spef``. Clock nets are not kept. It
+  writes each net's routed wire shapes.
+- ``flow/fill.py --keep-free`` adds those wires as fill obstacles: 3 um on
+  their own layer and 2 um on the metal layers directly above and below
+  (``KEEP_FREE_SAME``, ``KEEP_FREE_ADJACENT``). The rest of the layer is
+  filled to the same target, so the global density does not change.
+- A layer whose fill would end within 1 point of its minimum global density
+  (Mn.j, 35%) or of its minimum in any 800 um window (MFil.h, 25%, windows
+  stepped by 400 um from the lower left and from the upper right) is filled
+  again with both distances halved, and then without them. Below the minimum
+  the fill stops with an error.
+- ``make fill-gds`` runs the three steps on the final database.
+
+Distance from the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The distances were taken from how the nets' capacitance to grounded fill
+falls with spacing in sign-off's extraction. On run 13c's routed database
+(the work build's ``base``, the ECO's input), the rule kept 952 nets (172
+endpoints below 0.3 ns, the same set in func and bist). Each row filled
+Metal1 to Metal5 with the nets kept at the given distances, extracted it with
+the fill tied to ground (``make views-fill-spef``) and timed func at the slow
+corner and hold at the fast one (``scripts/check_fill_timing``). The added
+capacitance is the SPEF total of the 952 nets with fill less without.
+
+.. list-table:: Run 13c's routed database; without fill, setup -0.368 ns slow
+   :header-rows: 1
+
+   * - Own layer / above and below (um)
+     - Added to the kept nets (pF)
+     - Share of the plain fill's
+     - Added to all nets (pF)
+     - Setup with fill, slow (ns)
+     - Hold with fill, fast (ns)
+   * - 0.42 / 0.42 (run 15's fill, the minimum clearance)
+     - 1.518
+     - 100%
+     - 47.89
+     - -0.684 (66 endpoints)
+     - +0.066
+   * - 1.0 / none
+     - 0.466
+     - 31%
+     - 47.17
+     - -0.463 (46)
+     - +0.067
+   * - 2.0 / none
+     - 0.345
+     - 23%
+     - 46.09
+     - -0.424 (44)
+     - +0.067
+   * - 3.0 / none
+     - 0.302
+     - 20%
+     - 45.08
+     - -0.425 (44)
+     - +0.067
+   * - 2.0 / 1.0
+     - 0.228
+     - 15%
+     - 44.65
+     - -0.424 (43)
+     - +0.067
+   * - 2.5 / 1.5
+     - 0.169
+     - 11%
+     - 43.15
+     - -0.409 (41)
+     - +0.069
+   * - 3.0 / 1.5
+     - 0.153
+     - 10.1%
+     - 42.83
+     - -0.418 (42)
+     - +0.068
+   * - 2.0 / 2.0
+     - 0.160
+     - 10.5%
+     - 42.92
+     - -0.403 (42)
+     - +0.067
+   * - 3.0 / 2.0
+     - 0.131
+     - 8.6%
+     - 41.94
+     - -0.400 (42)
+     - +0.067
+
+Beyond about 2 um on the own layer the extraction adds little (the kit's
+pattern rules stop at 2.52 um), while the layers above and below still count
+out to 2 um. 3 um and 2 um is the first pair that takes the kept nets' added
+capacitance under a tenth of the plain fill's, so the fill takes those.
+
+On the worst path (to ``u_return_mux.g_operand[7].data[11]``) with 3 and
+2 um, the fill still adds 0.039 ns to the launch clock and 0.035 ns to the
+capture clock (the clock nets are not kept, and the two branches nearly
+cancel), and 0.029 ns on the data path, most of it on its two long nets
+behind ``place21453`` and ``_50676_``: 0.032 ns of the 0.316 ns that the
+plain fill cost.
+
+Density
+~~~~~~~
+
+The rows above filled Metal1 to Metal5 only, which is all that the
+extraction reads. Global density and the lowest 800 um window (stepped by
+400 um), drawing and fill with the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Run 15's fill
+     - Kept at 3 / 2 um
+   * - Metal1
+     - 39.1%, 37.6%
+     - 39.0%, 37.4%
+   * - Metal2
+     - 36.6%, 26.5%
+     - 35.5%, 25.1%
+   * - Metal3
+     - 38.1%, 31.2%
+     - 38.0%, 29.2%
+   * - Metal4
+     - 38.1%, 29.8%
+     - 38.1%, 28.3%
+   * - Metal5
+     - 38.3%, 34.1%
+     - 38.3%, 33.5%
+
+Metal2 is already filled to the pattern's ceiling, so keeping fill off the
+nets takes it to within a point of the minimum global density (35%) and of
+the window minimum (25%). That is why a layer is filled again at half the
+distances, and then without them, when it comes within 1 point of either.
+
+``make fill-gds`` on run 13c's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole target (every layer, Activ to TopMetal2) ran on the work build's
+copy of run 13c's routed database (variant ``base_tf``) in 31 minutes, 28 of
+them in ``flow/fill.py`` with its window densities. Metal2 came within 1 point
+of its window minimum at 3 / 2 um (25.1%) and at 1.5 / 1 um (25.7%), and was
+filled without the kept nets (36.6%, its earlier fill). Metal1 and Metal3 to
+TopMetal1 kept 3 / 2 um: 0.17, 0.57, 0.61, 0.44 and 0.19 mm2 kept free
+(3.9% to 13.9% of the die), with the lowest windows at 37.4%, 29.2%, 28.3%
+and 33.5% on Metal1, Metal3, Metal4 and Metal5. ``make check-fill`` passed
+(40 passed, 0 failed). ``make check-fill-timing`` on it gave:
+
+.. list-table:: Run 13c's routed database with the timing-aware fill, worst slack in ns
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - func and bist, without fill (sign-off's extraction)
+     - -0.368 (41 endpoints)
+     - +0.138
+     - +1.967
+     - +0.051
+   * - func and bist, run 15's fill
+     - -0.684 (66 endpoints)
+     - +0.162
+     - +1.906
+     - +0.066
+   * - func and bist, timing-aware fill
+     - -0.419 (45 endpoints)
+     - +0.165
+     - +1.952
+     - +0.067
+   * - shift, timing-aware fill
+     - +1.284
+     - +0.165
+     - +2.883
+     - +0.067
+
+The fill now costs the worst path 0.051 ns, against 0.316 ns before; 0.019 ns
+of that is Metal2's, which this database could not keep free. This database
+is the ECO's input and misses setup without fill, so the check fails on it as
+it must. Run 13c-eco4 met setup by +0.099 ns without fill, and its fill cost
+0.133 ns. Whether the timing-aware fill closes the final database is judged
+on the clean run's final database, with its own critical nets; that has not
+been run yet (``runs/release.rst``).
+
+Not checked for the timing-aware fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- DRC and LVS of a GDS with the timing-aware fill: they run in the sign-off
+  run of the clean run's final database, not yet reached. The density
+  windows above are this project's own count (``flow/fill.py``), not the
+  kit's deck.
+- Floating fill, and fill on TopMetal1 and TopMetal2, are not in the
+  extraction, as before.
+- The distances were measured on one database (run 13c's, before the ECO).

@@ -84,7 +84,9 @@ if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
         source_variant=$eco_variant
     done
     run_step fill_gds flow/stamped.sh "$stamps/$final_variant/fill_gds.sha256" \
-        "$results/6_final.odb" "$results/6_final.gds" flow/fill.py -- \
+        "$results/6_final.odb" "$results/6_final.gds" flow/fill.py flow/fill_nets.tcl flow/flow.mk \
+        flow/views/sources.py flow/views/extract.tcl flow/views.mk flow/rc.tcl flow/rcx_rules.py flow/config.mk \
+        signoff/lmem_tile.toml constraints/*.sdc -- \
         make fill-gds FLOW_VARIANT="$final_variant"
     run_step views make views FLOW_VARIANT="$final_variant"
     names+=(signoff)
