@@ -828,7 +828,13 @@ is the ECO's input and misses setup without fill, so the check fails on it as
 it must. Run 13c-eco4 met setup by +0.099 ns without fill, and its fill cost
 0.133 ns. Whether the timing-aware fill closes the final database is judged
 on the clean run's final database, with its own critical nets; that has not
-been run yet (``runs/release.rst``).
+been run yet. On run 18w (``runs/release.rst``), the release ECO's two passes
+repeated in the work build, which times as run 13c-eco4 without fill
+(+0.099 ns), the timing-aware fill kept 616 nets and every mode met setup
+and hold at both corners with it tied to ground: setup +0.060 ns at the slow
+corner in func and bist (``u_read_arbiter.starved[4]``), hold +0.022 ns fast
+and +0.164 ns slow, shift +1.295 ns. Its fill costs the worst path 0.039 ns,
+where run 13c-eco4's cost 0.133 ns.
 
 Not checked for the timing-aware fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

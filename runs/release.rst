@@ -1,3 +1,155 @@
+Run 18: make signoff of the release flow
+========================================
+
+Run 18 is ``make signoff`` from a clean clone of the release flow, in a
+folder under /var/cache with an empty ``build/`` (a link to another folder
+under /var/cache), on a machine of 15 cores. The release flow is the ECO of
+runs 13c-eco3 and 13c-eco4 (``flow/eco.tcl`` as at 59e39c6), with
+synthesis to the clock tree at 8 threads, global route at 4, detailed
+routing and the sign-off run at ``NUM_CORES`` (8 by default) and each ECO
+pass at 8. Each step after the flow's stages is kept when the content of its
+inputs is unchanged (``flow/stamped.sh``), so that a later invocation in the
+same clone goes on from the last finished step.
+
+Invocation 1
+------------
+
+``make signoff`` on commit ed9040f, started at 00:17 UTC. Other work shared
+the machine throughout: the timing-aware fill's measurements (single-thread
+fill and timing sessions), a CI run and run 18w below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Status
+     - Against the recorded database
+   * - Synthesis to placement, 8 threads
+     - 21 min (00:17 to 00:38)
+     - pass
+     - ``1_synth.odb`` to ``3_place.odb`` and ``4_cts.odb`` byte for byte
+       run 15's and run 15-p8's (SHA-1 80edfc3fe8f2, fe4bde04a70c,
+       cfcc1dc91fa7, 399b82adee4a, 841048575c5c, 4bdc2cd980d6)
+   * - Clock tree, 8 threads
+     - 10 min
+     - pass
+     - as above
+   * - Global route, 4 threads
+     - 28 min
+     - pass
+     - ``5_1_grt.odb`` differs from run 15's (bd23f326401a against
+       bb7fe28cef6d, 24 bytes longer), but its route guides
+       (``write_guides``, 19,056,188 bytes) and every instance's master,
+       place and orientation are the same
+   * - Detailed route, 8 threads
+     - 2 h 56 min (01:16 to 04:12)
+     - pass; the violation counts of run 15 in every iteration (33, 14, 14,
+       0; 103 nets over an antenna rule, then 8,988 down to 0, 17 nets,
+       1,639 down to 0)
+     - ``5_2_route.odb`` byte for byte run 15's and run 15-dr8's
+       (f2da1d1ab05f)
+   * - Finish (report and GDS)
+     - 12 min
+     - pass
+     - ``6_final.odb`` byte for byte run 15's (a9aa547bf1a3)
+   * - ``flow`` step in all
+     - 4 h 7 min (14,833 s)
+     - pass
+     -
+   * - ``spef_base`` (extraction for the first ECO pass)
+     - 49 s
+     - pass
+     -
+   * - ``eco_1``
+     - started 04:25
+     - not finished: at 05:45 it was in its third detailed route (after the
+       second antenna repair, 807 violations), with run 13c-eco3's forecast
+       and counts so far (307 nets routed again; 10,709 down to 0, 13 nets,
+       2 nets), and the landing time came before its end
+     -
+
+The invocation was still running when the landing time came, so it does not
+sign off the tile. Its finished steps (``flow``, ``spef_base``) are stamped
+in its build folder. The next invocation, ``make signoff`` again in the same
+clone at the commit with the timing-aware fill, keeps them by the content of
+their inputs, runs both ECO passes, the fill, the views, the sign-off run and
+the own checks (about 3 h 30 min at the times above, without other work
+beside it). No sign-off run, view or own check was run on run 18 yet.
+
+Run 18w: the release ECO's passes in the work build
+---------------------------------------------------
+
+To judge the timing-aware fill on the database that the release flow builds
+before the clean run reaches it, the work build ran the release ECO's two
+passes (commit 27e36bc, 8 threads, beside run 18) on its copy of run 15-dr8's
+routed database, which is byte for byte run 18's (``6_final.odb``
+a9aa547bf1a3). Both passes repeated run 13c's ECO exactly in their forecast:
+
+::
+
+  eco: before, slow: setup -0.368 ns (TNS -5.905 ns), hold 0.138 ns
+  eco: legalised, slow: setup -0.022 ns (TNS -0.022 ns), hold 0.138 ns
+  eco: legalised, fast: setup 1.951 ns (TNS 0.000 ns), hold 0.006 ns
+  eco: 307 nets routed again, 307 laid again on their global routes
+  (pass 2)
+  eco: before, slow: setup -0.185 ns (TNS -0.243 ns), hold 0.130 ns
+  eco: before, fast: setup 2.053 ns (TNS 0.000 ns), hold -0.013 ns
+  eco: legalised, slow: setup 0.117 ns (TNS 0.000 ns), hold 0.097 ns
+  eco: legalised, fast: setup 2.053 ns (TNS 0.000 ns), hold 0.033 ns
+  eco: 58 nets routed again, 34 laid again on their global routes
+
+These are run 13c-eco3's and run 13c-eco4's lines (``runs/eco.rst``).
+
+The fill step (``make fill-gds``, commit 27e36bc) kept 616 nets (62
+endpoints below 0.3 ns in func and in bist, worst +0.099 ns) and took 33
+minutes. Metal2 came within 1 point of its window minimum at 3 / 2 um (25.5%)
+and at 1.5 / 1 um (26.0%) and was filled without the kept nets (36.6%);
+Metal1 and Metal3 to TopMetal1 kept 3 / 2 um, with lowest 800 um windows of
+37.5%, 29.8%, 28.5% and 34.5% on Metal1, Metal3, Metal4 and Metal5.
+``make check-fill`` passed (40 of 40). The twelve sessions of
+``scripts/check_fill_timing`` (every mode at both corners, with the fill tied
+to ground and without it) ran side by side:
+
+.. list-table:: Run 18w's final database (``w_eco2``), worst slack in ns
+   :header-rows: 1
+
+   * - Mode, extraction
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - func and bist, without fill
+     - +0.099
+     - +0.134
+     - +2.022
+     - +0.017
+   * - func and bist, timing-aware fill tied to ground
+     - +0.060 (``u_read_arbiter.starved[4]``)
+     - +0.164
+     - +2.010
+     - +0.022
+   * - shift, without fill
+     - +1.468
+     - +0.134
+     - +2.943
+     - +0.017
+   * - shift, timing-aware fill tied to ground
+     - +1.295
+     - +0.164
+     - +2.887
+     - +0.022
+
+Without fill these are run 13c-eco4's sign-off figures to the picosecond
+(setup +0.099 ns slow and +2.022 ns fast, hold +0.134 ns slow and +0.017 ns
+fast). With the timing-aware fill every mode meets setup and hold at both
+corners: the fill costs the worst path 0.039 ns, where run 13c-eco4's fill
+cost it 0.133 ns (-0.034 ns). The north mailbox's slot gates, the worst
+paths with the earlier fill, are no longer the worst. This is the work
+build's database, not the clean run's, so ``signoff/pending`` keeps the item
+until ``make check-fill-timing`` passes in run 18. DRC and LVS of this filled
+GDS were not run.
+
 Run 15: make signoff from a clean clone
 =======================================
 

@@ -340,6 +340,38 @@ area over the core.
      - not read
      - 0 after detailed routing and two antenna rounds (11 nets, 1 net)
      - as 13c
+   * - 13c-tf
+     - dbc95d5
+     - timing-aware fill on run 15-dr8's routed database (= run 13c's),
+       work build (``fill_timing.rst``)
+     - -0.419 with the fill tied to ground (45 endpoints), -0.368 without;
+       run 15's fill -0.684
+     - not read
+     - +0.067 fast, +0.165 slow, with fill
+     - not read
+     - check-fill 40 of 40; DRC not run
+     - as 13c
+   * - 18
+     - dbc95d5
+     - make signoff of the release flow on a clean clone of ed9040f, first
+       invocation (``release.rst``)
+     - routed database byte for byte run 15's; not timed in this invocation
+     - not read
+     - not read
+     - 0 (run 15's counts)
+     - 0 router violations
+     - as 13c
+   * - 18w
+     - dbc95d5
+     - the release ECO's two passes on run 15-dr8's routed database in the
+       work build, then the timing-aware fill (``release.rst``)
+     - +0.099 without fill (run 13c-eco4's figure); +0.060 with the
+       timing-aware fill tied to ground, func and bist
+     - not read
+     - +0.017 fast, +0.134 slow; with fill +0.022 fast, +0.164 slow
+     - not read
+     - check-fill 40 of 40; DRC and LVS not run
+     - as 13c
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and

@@ -67,36 +67,35 @@ it, each beside its fault run: floorplan (111), layout, clock arrival (26 and
 and on the routed netlist, neighbor reset and IR at 1.25 times. Timing on the
 filled database came later and is the exception.
 
-**The tile is not signed off, and release 1.0 is not cut.** Three items are
+**The tile is not signed off, and release 1.0 is not cut.** Two items are
 open:
 
-- With its metal fill tied to ground in the extraction, run 13c-eco4 misses
-  setup by 0.034 ns at the slow corner on six clock-gate enables of the north
-  mailbox (`scripts/check_fill_timing`, `runs/fill_timing.rst`, listed in
-  `signoff/pending`). The sign-off extraction does not see fill, and the
-  requirements ask that timing hold on the filled database. The cause is
-  placement. The push term from `mbx_n_in_valid` reaches the odd slots'
-  write decode only through an inverter by the count logic, which sits by
-  the read arbiter 2.6 mm away, and comes back on a second long net. The ECO
-  now times four corners, with and without fill, after reading the
-  parasitics before the SDC as sign-off does, so its forecast equals
-  sign-off's to within 4 ps on port paths (it was 0.34 ns off). Two such
-  passes (run 16) still forecast -0.034 ns with fill. A copy of the push
-  inverter beside the decode (run 17) put the north link's port paths at
-  +0.106 ns without fill after one routed pass (-0.139 ns before). Its timing
-  with fill and its second pass are still to run (`runs/eco.rst`).
-- After the fill-aware ECO's first pass (runs 16-eco1 and 17-eco1), three
-  SRAM clocks whose buffers it moved to another tap lead their registers by
-  0.409 to 0.484 ns (`scripts/check_clock`), below the 0.5 ns of design
-  review R13, because the new wire's estimate is short. Run 13c-eco4 meets
-  the window.
-- The project counts the tile as signed off only when one `make signoff` from
-  a clean clone gives SIGNOFF PASS and every own check passes. Run 15, `make
-  signoff` on a clean clone of commit 59e39c6, rebuilt run 13c's routed and
-  filled database exactly and was stopped after that first step. The
-  committed views and `runs/signoff.csv` are those of run 13c-eco4, so a
-  clean run can pass `rebuilt` and `record` only once they are rebuilt from
-  the database that closes the items above (`runs/release.rst`).
+- **Timing on the filled database.** With its metal fill tied to ground in
+  the extraction, run 13c-eco4 misses setup by 0.034 ns at the slow corner on
+  six clock-gate enables of the north mailbox (`scripts/check_fill_timing`,
+  listed in `signoff/pending`). The sign-off extraction does not see fill,
+  and the requirements ask that timing hold on the filled database. The fill
+  is now drawn timing-aware (`flow/fill_nets.tcl`, `flow/fill.py`): it keeps
+  3 um from the wires of every net on a path with less than 0.3 ns of setup
+  slack on their own layer, and 2 um on the layers above and below, distances
+  taken from the extraction. On run 13c's routed database it cuts the fill's
+  cost on the worst path from 0.316 to 0.051 ns (`runs/fill_timing.rst`).
+  On run 18w, the release ECO's two passes repeated in the work build
+  (the same timing as run 13c-eco4 without fill, +0.099 ns), every mode
+  meets setup and hold at both corners with the timing-aware fill tied to
+  ground: setup +0.060 ns slow, hold +0.022 ns fast and +0.164 ns slow
+  (`runs/release.rst`).
+  It is the fourth attempt on this item, after lower Metal3 to Metal5 fill,
+  a fill-aware ECO and a copy of the push inverter (`runs/eco.rst`). The
+  item closes when `make check-fill-timing` passes on the clean run's final
+  database.
+- **One clean `make signoff`.** The release flow runs the ECO that built run
+  13c-eco4. Run 18, `make signoff` on a clean clone of commit ed9040f,
+  rebuilt run 13c's routed database byte for byte and was in its first ECO
+  pass when the landing time came. The next invocation in the same clone
+  goes on from its finished steps.
+  The committed views and `runs/signoff.csv` are still run 13c-eco4's
+  (`runs/release.rst`).
 
 How run 12a's misses were traced and closed is told in `runs/history.rst`.
 The hand-off views, the rebuild and the known limitations of the 1.0
