@@ -66,10 +66,10 @@ fill and timing sessions), a CI run and run 18w below.
      - not finished: at 05:45 it was in its third detailed route (after the
        second antenna repair, 807 violations), with run 13c-eco3's forecast
        and counts so far (307 nets routed again; 10,709 down to 0, 13 nets,
-       2 nets), and the landing time came before its end
+       2 nets), and the time available for it ran out before its end
      -
 
-The invocation was still running when the landing time came, so it does not
+The invocation was stopped there, when the time available for it ran out, so it does not
 sign off the tile. Its finished steps (``flow``, ``spef_base``) are stamped
 in its build folder. The next invocation, ``make signoff`` again in the same
 clone at the commit with the timing-aware fill, keeps them by the content of
