@@ -63,11 +63,12 @@ fill and timing sessions), a CI run and run 18w below.
      -
    * - ``eco_1``
      - started 04:25
-     - not finished: at 05:45 it was in its third detailed route (after the
-       second antenna repair, 807 violations), with run 13c-eco3's forecast
-       and counts so far (307 nets routed again; 10,709 down to 0, 13 nets,
-       2 nets), and the time available for it ran out before its end
-     -
+     - ECO, routing and report finished at about 05:55 with run 13c-eco3's
+       forecast and router counts (307 nets routed again; 10,709 down to 0,
+       13 nets, 2 nets); the GDS step of the pass was still running when the
+       time available for it ran out
+     - ``6_final.odb`` byte for byte run 18w's first pass (1d4635cfe440),
+       so the ECO repeats across two builds and machine loads at 8 threads
 
 The invocation was stopped there, when the time available for it ran out, so it does not
 sign off the tile. Its finished steps (``flow``, ``spef_base``) are stamped

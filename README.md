@@ -91,8 +91,9 @@ open:
   database.
 - **One clean `make signoff`.** The release flow runs the ECO that built run
   13c-eco4. Run 18, `make signoff` on a clean clone of commit ed9040f,
-  rebuilt run 13c's routed database byte for byte and was in its first ECO
-  pass when the time available for it ran out. The next invocation in the same clone
+  rebuilt run 13c's routed database byte for byte, and its first ECO pass
+  gave the same database as run 18w's, when the time available for it ran
+  out. The next invocation in the same clone
   goes on from its finished steps.
   The committed views and `runs/signoff.csv` are still run 13c-eco4's
   (`runs/release.rst`).
