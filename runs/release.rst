@@ -63,20 +63,26 @@ fill and timing sessions), a CI run and run 18w below.
      -
    * - ``eco_1``
      - started 04:25
-     - ECO, routing and report finished at about 05:55 with run 13c-eco3's
-       forecast and router counts (307 nets routed again; 10,709 down to 0,
-       13 nets, 2 nets); the GDS step of the pass was still running when the
-       time available for it ran out
+     - pass at 06:03 (1 h 38 min), with run 13c-eco3's forecast and router
+       counts (307 nets routed again; 10,709 down to 0, 13 nets, 2 nets)
      - ``6_final.odb`` byte for byte run 18w's first pass (1d4635cfe440),
        so the ECO repeats across two builds and machine loads at 8 threads
+   * - ``spef_base_eco1``
+     - 54 s
+     - pass
+     -
+   * - ``eco_2``
+     - started 06:04
+     - stopped in its first minutes
+     -
 
 The invocation was stopped there, when the time available for it ran out, so it does not
-sign off the tile. Its finished steps (``flow``, ``spef_base``) are stamped
-in its build folder. The next invocation, ``make signoff`` again in the same
-clone at the commit with the timing-aware fill, keeps them by the content of
-their inputs, runs both ECO passes, the fill, the views, the sign-off run and
-the own checks (about 3 h 30 min at the times above, without other work
-beside it). No sign-off run, view or own check was run on run 18 yet.
+sign off the tile. Its finished steps (``flow``, ``spef_base``, ``eco_1``,
+``spef_base_eco1``) are stamped in its build folder. The next invocation,
+``make signoff`` again in the same clone at the commit with the
+timing-aware fill, keeps them by the content of their inputs and runs the
+second ECO pass, the fill, the views, the sign-off run and the own checks
+(about 2 h 30 min at the times above). No sign-off run, view or own check was run on run 18 yet.
 
 Run 18w: the release ECO's passes in the work build
 ---------------------------------------------------

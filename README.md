@@ -92,8 +92,8 @@ open:
 - **One clean `make signoff`.** The release flow runs the ECO that built run
   13c-eco4. Run 18, `make signoff` on a clean clone of commit ed9040f,
   rebuilt run 13c's routed database byte for byte, and its first ECO pass
-  gave the same database as run 18w's, when the time available for it ran
-  out. The next invocation in the same clone
+  gave the same database as run 18w's. It was stopped in the second pass
+  when the time available for it ran out. The next invocation in the same clone
   goes on from its finished steps.
   The committed views and `runs/signoff.csv` are still run 13c-eco4's
   (`runs/release.rst`).
