@@ -125,7 +125,9 @@ fi
 run_step check_clock make check-clock CLOCK_ODB="$final_odb" \
     CLOCK_SPEF_SLOW="$(ls "$out"/parasitics/slow_*.spef 2>/dev/null | head -1)" CLOCK_SPEF_FAST="$(ls "$out"/parasitics/fast_*.spef 2>/dev/null | head -1)"
 run_step check_ir make check-ir
-run_step handoff_results make handoff-results
+# The hand-off tables name the run; a base_* variant carries no run number
+run_name=${SIGNOFF_RUN:-make signoff at $(git rev-parse --short HEAD)}
+run_step handoff_results make handoff-results RUN="$run_name"
 run_step handoff_results_fault make handoff-results-fault
 
 passed=0
