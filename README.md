@@ -10,9 +10,9 @@ the PE's four lanes. Inter-thread registers with full and empty bits and three
 over APB, and memory BIST of all twelve macros is started through an IEEE
 1149.1 TAP.
 
-![Routed tile, run 13c-eco4](runs/lmem_tile_routed.png)
+![Routed tile, run 18](runs/lmem_tile_routed.png)
 
-The picture shows run 13c-eco4, the final database, routed on Metal2 to Metal5
+The picture shows run 18, the final database (byte for byte run 13c-eco4), routed on Metal2 to Metal5
 (`make routed-picture`). The lane logic fills the west band, the eight data
 banks stand in two columns and four rows against the east edge with their bank
 ports in the two channels, the instruction banks sit in the bands north and
@@ -32,7 +32,7 @@ the timing ECO, on the RTL frozen at dbc95d5.
 | Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run | 52fa52b |
 | Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty | 8.333 ns | func and bist: +0.099 ns slow, +1.300 ns typical, +2.022 ns fast; shift: +1.554, +2.913, +3.234 ns (run 13c before the ECO: -0.368 ns on 41 endpoints) | sign-off run of run 13c-eco4 | 52fa52b (run 13c: 6a17ecc) |
 | Hold, every mode at every corner | met | +0.134 ns slow, +0.096 ns typical, +0.017 ns fast, every mode | sign-off run of run 13c-eco4 | 52fa52b |
-| Setup and hold on the filled database, fill tied to ground | met | setup -0.034 ns at the slow corner in func and bist (6 endpoints, **open**); hold +0.022 ns fast, +0.165 ns slow; shift met (scripts/check_fill_timing) | run 13c-eco4 | c4e7f09 |
+| Setup and hold on the filled database, fill tied to ground | met | setup +0.060 ns slow, +2.010 ns fast (func and bist); hold +0.164 ns slow, +0.022 ns fast; shift +1.295 / +2.887 ns (make check-fill-timing) | run 18 | a112cd9 |
 | Slew and capacitance (Liberty, SDC) | within limits | met at every corner (run 13c before the ECO: 37 slew and 5 capacitance pins over) | sign-off run of run 13c-eco4 | 52fa52b (run 13c: 6a17ecc) |
 | Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns | both met (sign-off clocks, clock-pin slew 119.0 ps, port skew 0.392 ns); clk port registers -0.282/+0.392 ns at the slow corner (scripts/check_clock) | run 13c-eco4 | 52fa52b |
 | SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.553 to 0.678 ns on all twelve macros (scripts/check_clock, slow corner, with the views' extraction) | run 13c-eco4 | 52fa52b |
@@ -55,48 +55,15 @@ the timing ECO, on the RTL frozen at dbc95d5.
 
 ## Status
 
-The whole `signoff run` of run 13c-eco4, in every mode (`func`, `shift`,
-`bist`) at the slow, typical and fast corners, gave SIGNOFF PASS. 30
-checks passed, and record wrote the figures. The checks frozen, levels and
-faults had nothing to judge. Commit 52fa52b holds its views and figures. Setup is met by
-+0.099 ns at the slow corner and hold by +0.017 ns at the fast one, with no pin
-over its slew or capacitance limit, every SRAM clock 0.553 to 0.678 ns ahead
-of its registers, DRC 0 and LVS clean. Every own check of `scripts/` passed on
-it, each beside its fault run: floorplan (111), layout, clock arrival (26 and
-14), fill (40), views (43), scan shift through all 8 chains, four-state on RTL
-and on the routed netlist, neighbor reset and IR at 1.25 times. Timing on the
-filled database came later and is the exception.
-
-**The tile is not signed off, and release 1.0 is not cut.** Two items are
-open:
-
-- **Timing on the filled database.** With its metal fill tied to ground in
-  the extraction, run 13c-eco4 misses setup by 0.034 ns at the slow corner on
-  six clock-gate enables of the north mailbox (`scripts/check_fill_timing`,
-  listed in `signoff/pending`). The sign-off extraction does not see fill,
-  and the requirements ask that timing hold on the filled database. The fill
-  is now drawn timing-aware (`flow/fill_nets.tcl`, `flow/fill.py`): it keeps
-  3 um from the wires of every net on a path with less than 0.3 ns of setup
-  slack on their own layer, and 2 um on the layers above and below, distances
-  taken from the extraction. On run 13c's routed database it cuts the fill's
-  cost on the worst path from 0.316 to 0.051 ns (`runs/fill_timing.rst`).
-  On run 18w, the release ECO's two passes repeated in the work build
-  (the same timing as run 13c-eco4 without fill, +0.099 ns), every mode
-  meets setup and hold at both corners with the timing-aware fill tied to
-  ground: setup +0.060 ns slow, hold +0.022 ns fast and +0.164 ns slow
-  (`runs/release.rst`).
-  It is the fourth attempt on this item, after lower Metal3 to Metal5 fill,
-  a fill-aware ECO and a copy of the push inverter (`runs/eco.rst`). The
-  item closes when `make check-fill-timing` passes on the clean run's final
-  database.
-- **One clean `make signoff`.** The release flow runs the ECO that built run
-  13c-eco4. Run 18, `make signoff` on a clean clone of commit ed9040f,
-  rebuilt run 13c's routed database byte for byte, and its first ECO pass
-  gave the same database as run 18w's. It was stopped in the second pass
-  when the time available for it ran out. The next invocation in the same clone
-  goes on from its finished steps.
-  The committed views and `runs/signoff.csv` are still run 13c-eco4's
-  (`runs/release.rst`).
+**Signed off.** Run 18, `make signoff` on a clean clone (commits ed9040f,
+45f383d and a112cd9 in three invocations, the last 11:36 to 13:17 UTC on
+a112cd9), gave SIGNOFF PASS under `--release` with every own check of
+`scripts/` passing beside its fault run (32 passed, 0 failed). Its final
+database is byte for byte run 13c-eco4's, so the sign-off figures in the table
+hold for it. With its timing-aware fill tied to ground, every mode meets setup
+and hold at both corners (setup +0.060 ns slow, hold +0.022 ns fast,
+`make check-fill-timing`), and `signoff/pending` is empty. The record of each
+invocation is in `runs/release.rst`.
 
 How run 12a's misses were traced and closed is told in `runs/history.rst`.
 The hand-off views, the rebuild and the known limitations of the 1.0
