@@ -31,7 +31,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Every outcome is decided in cycle t+1, and a refusal raises
        ``pe_op_blocked`` with the stall.
      - bench run refuse, operand pipeline model
-     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
+     - run 18 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - R2
      - A refused writeback made the PE execute its instruction again, and the
@@ -40,7 +40,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - A refused writeback is presented again as it was, and it is refused in
        cycle t+1.
      - bench run refuse
-     - run 13c-eco4 sign-off run (bench)
+     - run 18 sign-off run (bench)
      - passes
    * - R3
      - A request pairing a mailbox pop with an empty entry popped the word and
@@ -49,7 +49,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Inter-thread and mailbox operands are granted only when all operands
        are, and a refusal discards bank data already read.
      - bench run refuse, operand pipeline model
-     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
+     - run 18 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - R4
      - A BIST start toggle across two resets started BIST when either side was
@@ -58,7 +58,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Crossings are four-phase levels, acted on only at a rising edge seen low
        since the receiver's own reset.
      - bench runs bist and resets
-     - run 13c-eco4 sign-off run (bench)
+     - run 18 sign-off run (bench)
      - passes
    * - R5
      - Two threads each writing the other's entry before reading their own
@@ -66,7 +66,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - critical
      - A write is accepted whenever full is clear. Empty only records the wait.
      - bench run handshake, message model
-     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
+     - run 18 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - R6
      - Two writebacks to one awaited entry in one cycle were both accepted, and
@@ -74,7 +74,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - major
      - Two writes to one thread's entries in one cycle are a conflict.
      - bench run conflicts, message model
-     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
+     - run 18 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - R7
      - A read was granted ahead of an earlier write to its word that had lost
@@ -83,7 +83,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - A read waits for earlier held writes to its word, and a read and write
        of one word in one cycle forward the data.
      - bench run ordering
-     - run 13c-eco4 sign-off run (bench)
+     - run 18 sign-off run (bench)
      - passes
    * - R8
      - A 128-word program load stalled the fetch lane of the same bank for
@@ -91,7 +91,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - major
      - The loader and the other side take turns, behind a two-entry buffer.
      - bench run loader
-     - run 13c-eco4 sign-off run (bench)
+     - run 18 sign-off run (bench)
      - passes
    * - R9
      - A neighbor's asynchronous reset dropped a link valid inside this tile's
@@ -100,7 +100,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Link outputs change only at edges of ``clk`` (see S4).
      - bench runs resets and mailbox, two-tile bench and structure query
        (``make neighbor-reset``)
-     - run 13c-eco4 sign-off run (bench); run 13c-eco4 own checks (neighbor reset)
+     - run 18 sign-off run (bench); run 18 own checks (neighbor reset)
      - passes
    * - R10
      - The block's GDS had no TopMetal2, so the 25% TopMetal2 density rule
@@ -109,7 +109,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - TopMetal2 fill between the chip's reserved bands, and no fill below
        TopMetal2 in the keep-out.
      - sign-off drc with density
-     - run 12a sign-off run; run 13c-eco4 sign-off run
+     - run 12a sign-off run; run 18 sign-off run
      - passes
    * - R11
      - About 360 nets passed a 120 um channel mouth with about 385 usable
@@ -127,7 +127,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The core is sized from the area after scan replacement, so the core
        less the keep-out is about 4.06 mm2.
      - utilization script
-     - placement run 4, run 10; run 13c-eco4 own checks (floorplan)
+     - placement run 4, run 10; run 18 own checks (floorplan)
      - passes
    * - R13
      - The macro input hold of up to 1.02 ns at the slow corner was not
@@ -136,7 +136,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Each macro is clocked 0.5 to 0.75 ns ahead of its bank-port registers,
        and delay cells pad the rest.
      - sign-off timing, hold in every mode at both corners
-     - run 13c-eco4 sign-off run and own checks (clock)
+     - run 18 sign-off run and own checks (clock)
      - passes
    * - R14
      - The power grid took the whole limit for the block (1.56% estimated) and
@@ -145,14 +145,14 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The block grid is designed for 1% at the workload's power, with a
        TopMetal1 ring and 10% of Metal5 for each rail.
      - sign-off ir
-     - run 12a sign-off run; run 13c-eco4 sign-off run
+     - run 12a sign-off run; run 18 sign-off run
      - passes
    * - R15
      - On a 280 um grid a spare group moved off a macro left flops 244 um away.
      - minor
      - Spare groups on a 240 um grid.
      - spare-cell reach script
-     - run 12a; run 13c-eco4 own checks (layout)
+     - run 12a; run 18 own checks (layout)
      - passes
    * - S1
      - A read of word X presented one cycle after lane 3's write to X, which
@@ -162,7 +162,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - A read entering its register is compared with each lane's writeback
        held on the PE's inputs and counts it in the read-after-write check.
      - bench run ordering
-     - run 13c-eco4 sign-off run (bench)
+     - run 18 sign-off run (bench)
      - passes
    * - S2
      - Operands a and b naming one entry or one mailbox stalled the lane
@@ -171,7 +171,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Operands a and b naming one word, entry or mailbox are one access,
        returned on both.
      - bench run conflicts, operand pipeline model
-     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
+     - run 18 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - S3
      - Two lanes each reading the same two mailboxes each won one of them under
@@ -180,7 +180,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - One rotating head lane for all read resources, moved on when the head's
        request completes or is refused.
      - bench run conflicts, message model with two mailboxes
-     - run 13c-eco4 sign-off run (bench); ``make model`` (``runs/models.rst``)
+     - run 18 sign-off run (bench); ``make model`` (``runs/models.rst``)
      - passes
    * - S4
      - An asynchronous core reset could send a torn word to a neighbor and
@@ -189,7 +189,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The core reset is synchronous in assertion, and the ports are forced
        quiet one edge before the rest of the core resets.
      - bench run resets
-     - run 13c-eco4 sign-off run (bench)
+     - run 18 sign-off run (bench)
      - passes
    * - S5
      - An APB reset in mid-write could clear the payload while the core sampled
@@ -198,7 +198,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Payload registers are not cleared by the source reset and change only
        while request and acknowledge are low.
      - bench runs apb and bist
-     - run 13c-eco4 sign-off run (bench)
+     - run 18 sign-off run (bench)
      - passes
    * - S6
      - A steady stream of writes to one bank starved a read of that bank, since
@@ -207,7 +207,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Writes are compared by word, and the set a read waits for is fixed in
        its first cycle.
      - bench run ordering
-     - run 13c-eco4 sign-off run (bench)
+     - run 18 sign-off run (bench)
      - passes
    * - L1
      - With the instruction banks in the west band, each 596 um wide in a
@@ -217,7 +217,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - The instruction banks stand in the bands north and south of the data
        macros, and the west band beside the data macros holds no macro.
      - flow run to global route with no overflow, floorplan check
-     - runs 12a and 13c; run 13c-eco4 own checks (floorplan)
+     - runs 12a and 13c; run 18 own checks (floorplan)
      - passes
    * - L2
      - A clock gate with 32 registers had two tree levels below it, so the tree
@@ -227,8 +227,8 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Each clock gate is copied before the tree is built until no copy drives
        more than 8 registers, which the IHP fanout limit lets one gate drive
        with no buffer.
-     - sign-off timing, setup in every mode
-     - run 13c-eco4 sign-off run
+     - sign-off timing, setup in every mode; fill timing
+     - run 18 sign-off run and own checks (fill timing)
      - passes
 
    * - L3
@@ -237,7 +237,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - major
      - Rows 1 and 2 stand 2 um apart.
      - sign-off drc on the filled GDS, floorplan check
-     - run 12a sign-off run; run 13c-eco4 sign-off run and own checks (floorplan)
+     - run 12a sign-off run; run 18 sign-off run and own checks (floorplan)
      - passes
    * - L4
      - Each Metal1 rail met each TopMetal1 strap in a via stack as wide as the
@@ -251,7 +251,7 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        about 0.7 um across.
      - global route of run 12's placement (no overflow), sign-off grid and
        IR drop
-     - run 12 global route, run 12a sign-off run; run 13c-eco4 sign-off run
+     - run 12 global route, run 12a sign-off run; run 18 sign-off run
      - passes
    * - L5
      - Rows were cut 2 um from the macros. A macro's NWell reaches 0.225 um
@@ -263,30 +263,31 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - Rows are cut 2.5 um from every macro, and the floorplan check measures
        the NWell clearance of every row against every macro.
      - floorplan check, sign-off drc on the filled GDS
-     - run 13c; run 13c-eco4 sign-off run and own checks (floorplan)
+     - run 13c; run 18 sign-off run and own checks (floorplan)
      - passes
 
 "passes" means that every covering bench run passes through the sign-off bench
 check on the current RTL and that the covering model runs pass under ``make
-model``. The bench runs were last judged in the whole sign-off run of run
-13c-eco4, on the RTL frozen at dbc95d5, which gave SIGNOFF PASS. CI runs them
-as well, and passed them on a clean clone of commit 59e39c6. The Murphi models are run neither by CI nor by ``make
-signoff``. Their last recorded run is the one in ``runs/models.rst``, where
-every size ended with "No error found". The models have not changed since,
-and no later run of them is recorded.
+model``. The bench runs were last judged in the sign-off run of run 18, the
+release's ``make signoff`` on a clean clone, on the RTL frozen at dbc95d5,
+which gave SIGNOFF PASS under ``--release``. CI runs them as well. The Murphi
+models are run neither by CI nor by ``make signoff``. Their last recorded run
+is the one in ``runs/models.rst``, where every size ended with "No error
+found". The models have not changed since, and no later run of them is
+recorded.
 
 For R9 a second bench joins two tiles by a link, resets one of them at times
 off the clock edge in mid-transfer, and checks the other's words and that no
 link signal changes between edges. A digital simulation can't show
 metastability, so a Yosys query also checks that every flop driving a link
 output takes its reset from a flop on ``clk``. Both run with ``make
-neighbor-reset``, which passed on run 13c-eco4 beside its fault run.
+neighbor-reset``, which passed in run 18 beside its fault run.
 Metastability itself has not been checked.
 
 R12 is held by the floorplan check on placement run 4 (start utilization
 52.00%). Run 10 measured 51.99%, and the floorplan check, which holds the
-start utilization within 0.5 points of 52%, passed on run 13c-eco4 (111
-passed).
+start utilization within 0.5 points of 52%, passed on run 18's final database
+(111 passed).
 
 For R10, R11, R14, R15, L1, L3 and L4 "passes" first meant that run 12a's
 covering runs passed: global route with no overflow (R11, L1, L4), the
@@ -296,27 +297,27 @@ rules (R10) and no violation between data macro rows 1 and 2 (L3), the grid
 and IR drop of its sign-off run, 0.688% on VDD and 0.803% on VSS at the
 workload's power against the 1% design target (R14, L4), and the spare-cell
 script, with the farthest flop 169.9 um from a group (R15). Global route of
-run 13c had no overflow on the first route or after any repair (R11, L1).
-The sign-off run of run 13c-eco4 covers R10, L3 and L4 again with DRC 0 on
-the filled GDS (862 rules and density) and with 0.733% on VDD and 0.663% on
-VSS at 122.0 mW (R14, L4). Its own checks cover L1 and L3 with the floorplan
-check (111 passed) and R15 with the layout check (farthest flop 173.5 um).
-The ECO passes routed their changed nets again, and the overflow of those
-routes was not judged, so R11 rests on run 13c.
+run 13c had no overflow on the first route or after any repair (R11, L1), and
+run 18's global route gave the same route guides as run 15, whose global
+route had run 13c's layer usage and no overflow. The sign-off run of run 18 covers R10, L3 and L4 again
+with DRC 0 on the filled GDS (862 rules and density) and with 0.733% on VDD
+and 0.663% on VSS at 122.0 mW (R14, L4). Its own checks cover L1 and L3 with
+the floorplan check (111 passed) and R15 with the layout check (farthest flop
+173.5 um). The ECO passes routed their changed nets again, and the overflow
+of those routes was not judged, so R11 rests on run 13c.
 
-R13 passes on run 13c-eco4's sign-off run, whose hold is met in every mode at
-every corner, and ``scripts/check_clock`` measures every SRAM clock 0.553 to
-0.678 ns ahead of its registers on that database at the slow corner (run 13c:
-0.298 to 0.470 ns on four macros after routing, before the timing ECO
-corrected the leads). L2 passes on the same run, where no clock gate's enable
-misses setup in any mode or corner (four missed at the slow corner in run
-13c). With the metal fill tied to ground, six slot clock-gate enables of the
-north mailbox miss setup by 0.034 ns on run 13c-eco4. That miss comes from
-their data path from the input ``mbx_n_in_valid``, which gets 0.142 ns slower
-with fill, and it is open (``runs/fill_timing.rst``). L5 passes on run 13c, whose sign-off drc found no violation and whose
-placement passes the floorplan check, which fails on run 12a's placement on
-four rows beside data banks 0, 1, 6 and 7. On run 13c-eco4 the sign-off drc
-is again 0 and the floorplan check passes.
-
-The clean ``make signoff`` run will restate every status above on its own
-database. It has not been run yet.
+R13 passes on run 18's sign-off run, whose hold is met in every mode at every
+corner, and ``scripts/check_clock`` measures every SRAM clock 0.553 to 0.678
+ns ahead of its registers on that database at the slow corner (run 13c: 0.298
+to 0.470 ns on four macros after routing, before the timing ECO corrected the
+leads). L2 passes on the same run, where no clock gate's enable misses setup
+in any mode or corner (four missed at the slow corner in run 13c). With run
+13c-eco4's earlier metal fill tied to ground, six slot clock-gate enables of
+the north mailbox missed setup by 0.034 ns, on their data path from the input
+``mbx_n_in_valid`` (``runs/fill_timing.rst``). With run 18's timing-aware
+fill tied to ground, every mode meets setup and hold at both corners (setup
++0.060 ns slow, ``make check-fill-timing``), so L2 also passes with fill. L5
+passes on run 13c, whose sign-off drc found no violation and whose placement
+passes the floorplan check, which fails on run 12a's placement on four rows
+beside data banks 0, 1, 6 and 7. On run 18 the sign-off drc is again 0 and
+the floorplan check passes.

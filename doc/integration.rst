@@ -8,10 +8,11 @@ edge. The ports and registers are specified in the Interface of the local
 memory tile and the design in the Specification of the local memory tile. This
 document gives what the chip needs to place, feed, clock and test the tile.
 
-The figures below come from the final database, run 13c-eco4, and its whole
-sign-off run, unless they name another run. The detailed tables are generated
-from that run's sign-off output folder into the Hand-off results of the local
-memory tile (``scripts/handoff_results``).
+The figures below come from release 1.0, whose final database run 18 built
+and signed off (``make signoff`` on a clean clone), unless they name another
+run. That database is byte for byte the one of run 13c-eco4. The detailed
+tables are generated from run 18's sign-off output folder into the Hand-off
+results of the local memory tile (``scripts/handoff_results``).
 
 Hand-off views
 --------------
@@ -231,15 +232,15 @@ Liberty models of the final database.
 
 A port's slack says how much of its budget the tile leaves unused. The tile's
 own share of a ``clk`` cycle at a port is the period less 0.25 ns of
-uncertainty, the budget and the setup slack. At the slow corner of run 12a the
-link outputs leave at least 0.92 ns, so the sending tile uses at most
-8.083 - 4.2 - 0.92 = 2.96 ns, while the link inputs miss by up to 0.11 ns, so
-the receiving tile uses up to 3.99 ns. That leaves about 1.13 ns of the cycle
-for the wire between two tiles and their clock skew. The PE inputs also miss by
-up to 0.23 ns at the slow corner of run 12a, among the setup misses that are
-still open in that run. Hold is met at every port with no delay outside the
-tile. The Hand-off results of the local memory tile (Port timing) give the
-worst setup and hold slack of every port group in every mode and corner.
+uncertainty, the budget and the setup slack. At the slow corner of run 18 the
+link outputs leave at least 0.529 ns, so the sending tile uses at most
+8.083 - 4.2 - 0.529 = 3.354 ns, while the link inputs leave 0.099 ns, so the
+receiving tile uses up to 3.784 ns. That leaves about 0.945 ns of the cycle
+for the wire between two tiles and their clock skew. The PE inputs leave
+0.155 ns and the PE outputs 0.799 ns at the slow corner. Hold is met at every
+port with no delay outside the tile. The Hand-off results of the local
+memory tile (Port timing) give the worst setup and hold slack of every port
+group in every mode and corner.
 
 Mailbox links
 -------------
@@ -308,7 +309,8 @@ at 0 and ``scan_mode`` still at 1. In functional use both ``scan_en`` and
 ``scan_mode`` are tied to 0 from power-up, before ``rst_n`` falls. The spare
 flops and the macros are on no chain, and the macros are covered by BIST. In
 ``shift`` the TAP ports have 16 ns outside (40% of the 40 ns TCK period), and
-run 13c meets setup in that mode by 1.560 ns at the slow corner.
+run 18 meets setup in that mode by 1.468 ns at the slow corner, on
+``tap_tdo``.
 
 Memory BIST
 -----------
@@ -334,13 +336,13 @@ A run needs ``clk`` and takes about 5,200 cycles (43 us). While it runs every
 core port refuses transfers, so the PE stalls. Bank contents are undefined
 afterwards, so programs and data are loaded again through the loader, and a
 core reset stops a run and clears its result. In the gate-level simulation of
-the final netlist of run 13c-eco4 all twelve macros pass. The Hand-off results of
+the final netlist of run 18 all twelve macros pass. The Hand-off results of
 the local memory tile (Memory BIST) give one row per macro.
 
 Spare groups
 ------------
 
-Run 13c-eco4 holds 62 spare groups on a 240 um grid, each of two scan flops
+Run 18 holds 62 spare groups on a 240 um grid, each of two scan flops
 (``sg13g2_sdfrbpq_1``) and nine gates (``inv_2``, ``nand2_1``, ``nor2_1``,
 ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``buf_2``, ``and2_1`` and ``or2_1``), 682
 cells or 1.44% of the logic instances. Every flop of the design is within
@@ -383,10 +385,10 @@ final database alone.
      - Value
      - Why it is an estimate
    * - Workload power and current per rail
-     - 122.0 mW, 101.7 mA a rail (run 13c-eco4)
+     - 122.0 mW, 101.7 mA a rail (run 18)
      - typical corner only, activity from a run without cell delays
    * - Chip grid's share of the IR limit
-     - 13.0 mV at 1.25 times the workload's power (run 13c-eco4)
+     - 13.0 mV at 1.25 times the workload's power (run 18)
      - follows from the power above, with the tile fed from ideal sources
    * - BIST run time
      - about 5,200 cycles

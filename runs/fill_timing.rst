@@ -827,22 +827,23 @@ of that is Metal2's, which this database could not keep free. This database
 is the ECO's input and misses setup without fill, so the check fails on it as
 it must. Run 13c-eco4 met setup by +0.099 ns without fill, and its fill cost
 0.133 ns. Whether the timing-aware fill closes the final database is judged
-on the clean run's final database, with its own critical nets; that has not
-been run yet. On run 18w (``runs/release.rst``), the release ECO's two passes
+on the clean run's final database, with its own critical nets. On run 18w (``runs/release.rst``), the release ECO's two passes
 repeated in the work build, which times as run 13c-eco4 without fill
 (+0.099 ns), the timing-aware fill kept 616 nets and every mode met setup
 and hold at both corners with it tied to ground: setup +0.060 ns at the slow
 corner in func and bist (``u_read_arbiter.starved[4]``), hold +0.022 ns fast
 and +0.164 ns slow, shift +1.295 ns. Its fill costs the worst path 0.039 ns,
-where run 13c-eco4's cost 0.133 ns.
+where run 13c-eco4's cost 0.133 ns. Run 18, the clean run, built the same
+database and the same fill, and ``make check-fill-timing`` gave the same
+figures on it.
 
 Not checked for the timing-aware fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- DRC and LVS of a GDS with the timing-aware fill: they run in the sign-off
-  run of the clean run's final database, not yet reached. The density
-  windows above are this project's own count (``flow/fill.py``), not the
-  kit's deck.
+- DRC and LVS of a GDS with the timing-aware fill were not run on run 18w.
+  Run 18's sign-off run passed both on its filled GDS. The density windows
+  above are this project's own count (``flow/fill.py``), and the sign-off
+  DRC judged the kit's deck on run 18.
 - Floating fill, and fill on TopMetal1 and TopMetal2, are not in the
   extraction, as before.
 - The distances were measured on one database (run 13c's, before the ECO).

@@ -5,8 +5,9 @@ Run 12a was the first routed and filled tile to go through the whole sign-off
 run. It missed setup by 2.537 ns on 291 endpoints and hold by 0.163 ns, with
 268 slew and 144 capacitance pins over their limits, clock skew at the port
 registers, clock-pin slew and three NW.b1 violations. Runs 13 to 13c-eco4
-closed all of these. Timing on the filled database, measured after that, is
-still open.
+closed all of these. Timing on the filled database, measured after that, was
+closed by the timing-aware fill, and run 18 signed off the same final database
+from a clean clone.
 
 Causes and fixes
 ----------------
@@ -43,6 +44,11 @@ Run 13c-eco4 then missed setup by 0.034 ns with its fill tied to ground
 above the minimum density, but on run 13c's database that took only 0.04 ns
 off a fill cost of about 0.32 ns. Run 15 rebuilt run 13c exactly from a clean
 clone with ``make signoff`` and was stopped after the flow to a filled GDS
+(``release.rst``). The fill was then kept away from the nets of the paths
+with less than 0.3 ns of setup slack (``fill_timing.rst``), and run 18, a
+clean ``make signoff`` with that fill, rebuilt run 13c-eco4's database byte for
+byte and met setup by +0.060 ns with its fill tied to ground. It gave SIGNOFF
+PASS under ``--release`` with every own check passing, and is release 1.0
 (``release.rst``).
 
 Results
@@ -85,11 +91,9 @@ From the whole sign-off runs (``scripts/check_clock`` for the SRAM lead):
 Open and not run
 ----------------
 
-- Setup with the fill tied to ground, -0.034 ns on run 13c-eco4 (6 endpoints
-  of the north mailbox). The final database with the lower fill has not been
-  timed.
-- No ``make signoff`` from a clean clone has finished. Run 15 did not reach
-  the ECO, the sign-off run or the own checks.
+- Run 13c-eco4's own fill missed setup by 0.034 ns tied to ground (6
+  endpoints of the north mailbox). Run 18's timing-aware fill on the same
+  database meets it by +0.060 ns.
 - Whether the ECO gives the same database at 8 threads as at 13 was not
   checked. Only its forecast and its routing's violation counts were compared
   (run 15-dr8).
@@ -112,7 +116,7 @@ Records
      - ``eco.rst``
    * - Fill timing of runs 12a, 13c-eco4 and 15
      - ``fill_timing.rst``
-   * - 15 and 15-dr8
+   * - 15, 15-dr8, 18 and 18w
      - ``release.rst``
    * - Every run in one table
      - ``runs.rst``

@@ -1,74 +1,12 @@
 Run 18: make signoff of the release flow
 ========================================
 
-Run 18 ended with SIGNOFF PASS under ``--release`` and every own check
-passing in its third invocation (commit a112cd9, ``make signoff
-SIGNOFF_RUN="run 18"``, 11:36 to 13:17 UTC, exit 0, 32 passed, 0 failed).
-Every step before the views was kept by its stamps.
+Run 18 is release 1.0. It ended with SIGNOFF PASS under ``--release`` and
+every own check passing in its third invocation (commit a112cd9, ``make
+signoff SIGNOFF_RUN="run 18"``, 11:36 to 13:17 UTC, exit 0, 32 passed, 0
+failed), and its final database is byte for byte run 13c-eco4's.
 
-Invocation 2
-------------
-
-``make signoff`` on commit 45f383d, 06:35 to 09:42 UTC, in the same clone.
-``flow``, ``spef_base``, ``eco_1`` and ``spef_base_eco1`` were kept
-(inputs unchanged). ``eco_2`` passed in 4,372 s with run 13c-eco4's
-forecast lines, and its ``6_final.odb`` (4350fd7c2652) and ``6_final.v`` are
-byte for byte run 18w's second pass. ``6_final.gds`` and ``6_filled.gds``
-equal run 18w's in every GDS record but the dates. ``fill_gds`` passed in
-1,576 s and kept the same 616 nets with the same layer densities as run 18w
-(Metal2 filled without the kept nets, lowest window 25.5% and 26.0% at the
-two distances). ``views`` passed in 591 s.
-
-The sign-off run failed on ``rebuilt`` alone (29 passed): the committed
-LEF's first line named the variant ``r13c_eco4``, and the built one
-``base_eco2``, the rest being equal. ``handoff_results`` and its fault run
-failed because a ``base_*`` variant carries no run name. Every other own
-check passed. Commit a112cd9 copied the views of ``base_eco2``
-(``make views-commit``) and passes the run name.
-
-Invocation 3
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Time (s)
-     - Status
-   * - flow, spef_base, eco_1, spef_base_eco1, eco_2, fill_gds
-     - 0 to 3 each
-     - pass, reused
-   * - views
-     - 637
-     - pass
-   * - signoff (``--release``, 8 jobs)
-     - 5,230
-     - SIGNOFF PASS, 30 passed; lock, frozen, levels, faults not applicable
-   * - check_floorplan, scan_shift, four_state, four_state_netlist,
-       neighbor_reset, check_layout, check_fill, check_fill_timing,
-       check_views, check_clock, check_ir, handoff_results
-     - 0 to 480
-     - pass, each beside its fault run (also pass)
-
-Sign-off figures of run 18 (invocation 2's report, the same database):
-setup +0.099 / +1.300 / +2.022 ns in func and bist and +1.468 / +2.399 /
-+2.943 ns in shift (slow / typical / fast); hold +0.134 / +0.096 / +0.017
-ns; DRC 0; LVS clean; antenna 0; IR 0.733% VDD, 0.663% VSS (0.917% at 1.25
-times); port skew 0.392 ns, clock-pin slew 119.0 ps. Own checks: SRAM lead
-0.553 to 0.678 ns, decap 73.6%, spares 1.44% (farthest flop 173.5 um),
-floorplan 111, fill 40, views 43, scan shift through all 8 chains.
-
-``make check-fill-timing`` on run 18's final database, fill tied to ground:
-setup +0.060 ns slow (``u_read_arbiter.starved[4]``) and +2.010 ns fast in
-func and bist, +1.295 / +2.887 ns in shift; hold +0.164 ns slow and +0.022
-ns fast in every mode. Its fault run failed as it must (-0.440 ns).
-
-No ``--record`` run was made on run 18. The 19 figures of
-``runs/signoff.csv`` (run 13c-eco4) equal run 18's to the six digits they are
-written with, and the release run's ``record`` check passed (21 of 21).
-
-
-Run 18 is ``make signoff`` from a clean clone of the release flow, in a
+It ran ``make signoff`` from a clean clone of the release flow, in a
 folder under /var/cache with an empty ``build/`` (a link to another folder
 under /var/cache), on a machine of 15 cores. The release flow is the ECO of
 runs 13c-eco3 and 13c-eco4 (``flow/eco.tcl`` as at 59e39c6), with
@@ -143,13 +81,82 @@ fill and timing sessions), a CI run and run 18w below.
      - stopped in its first minutes
      -
 
-The invocation was stopped there, when the time available for it ran out, so it does not
-sign off the tile. Its finished steps (``flow``, ``spef_base``, ``eco_1``,
-``spef_base_eco1``) are stamped in its build folder. The next invocation,
-``make signoff`` again in the same clone at the commit with the
-timing-aware fill, keeps them by the content of their inputs and runs the
-second ECO pass, the fill, the views, the sign-off run and the own checks
-(about 2 h 30 min at the times above). No sign-off run, view or own check was run on run 18 yet.
+The invocation was stopped there, when the time available for it ran out,
+so it does not sign off the tile. Its finished steps (``flow``,
+``spef_base``, ``eco_1``, ``spef_base_eco1``) are stamped in its build
+folder. The next invocation, ``make signoff`` again in the same clone at the
+commit with the timing-aware fill, keeps them by the content of their inputs
+and runs the second ECO pass, the fill, the views, the sign-off run and the
+own checks (about 2 h 30 min at the times above). No sign-off run, view or
+own check was run in this invocation.
+
+Invocation 2
+------------
+
+``make signoff`` on commit 45f383d, 06:35 to 09:42 UTC, in the same clone.
+``flow``, ``spef_base``, ``eco_1`` and ``spef_base_eco1`` were kept
+(inputs unchanged). ``eco_2`` passed in 4,372 s with run 13c-eco4's
+forecast lines, and its ``6_final.odb`` (4350fd7c2652) and ``6_final.v`` are
+byte for byte run 18w's second pass. ``6_final.gds`` and ``6_filled.gds``
+equal run 18w's in every GDS record but the dates. ``fill_gds`` passed in
+1,576 s and kept the same 616 nets with the same layer densities as run 18w
+(Metal2 filled without the kept nets, lowest window 25.5% and 26.0% at the
+two distances). ``views`` passed in 591 s.
+
+The sign-off run failed on ``rebuilt`` alone (29 passed): the committed
+LEF's first line named the variant ``r13c_eco4``, and the built one
+``base_eco2``, the rest being equal. ``handoff_results`` and its fault run
+failed because a ``base_*`` variant carries no run name. Every other own
+check passed. Commit a112cd9 copied the views of ``base_eco2``
+(``make views-commit``) and passes the run name.
+
+Invocation 3
+------------
+
+``make signoff SIGNOFF_RUN="run 18"`` on commit a112cd9, 11:36 to 13:17 UTC,
+in the same clone, exit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Status
+   * - flow, spef_base, eco_1, spef_base_eco1, eco_2, fill_gds
+     - 0 to 3 each
+     - pass, reused
+   * - views
+     - 637
+     - pass
+   * - signoff (``--release``, 8 jobs)
+     - 5,230
+     - SIGNOFF PASS, 30 passed; lock, frozen, levels, faults not applicable
+   * - check_floorplan, scan_shift, four_state, four_state_netlist,
+       neighbor_reset, check_layout, check_fill, check_fill_timing,
+       check_views, check_clock, check_ir, handoff_results
+     - 0 to 480
+     - pass, each beside its fault run (also pass)
+
+Figures
+-------
+
+Sign-off figures of run 18 (invocation 2's report, the same database):
+setup +0.099 / +1.300 / +2.022 ns in func and bist (from a mailbox link
+input) and +1.468 / +2.399 / +2.943 ns in shift (``tap_tdo``), slow /
+typical / fast, port paths included; hold +0.134 / +0.096 / +0.017
+ns; DRC 0; LVS clean; antenna 0; IR 0.733% VDD, 0.663% VSS (0.917% at 1.25
+times); port skew 0.392 ns, clock-pin slew 119.0 ps. Own checks: SRAM lead
+0.553 to 0.678 ns, decap 73.6%, spares 1.44% (farthest flop 173.5 um),
+floorplan 111, fill 40, views 43, scan shift through all 8 chains.
+
+``make check-fill-timing`` on run 18's final database, fill tied to ground:
+setup +0.060 ns slow (``u_read_arbiter.starved[4]``) and +2.010 ns fast in
+func and bist, +1.295 / +2.887 ns in shift; hold +0.164 ns slow and +0.022
+ns fast in every mode. Its fault run failed as it must (-0.440 ns).
+
+No ``--record`` run was made on run 18. The 19 figures of
+``runs/signoff.csv`` (run 13c-eco4) equal run 18's to the six digits they are
+written with, and the release run's ``record`` check passed (21 of 21).
 
 Run 18w: the release ECO's passes in the work build
 ---------------------------------------------------
@@ -220,9 +227,10 @@ fast). With the timing-aware fill every mode meets setup and hold at both
 corners: the fill costs the worst path 0.039 ns, where run 13c-eco4's fill
 cost it 0.133 ns (-0.034 ns). The north mailbox's slot gates, the worst
 paths with the earlier fill, are no longer the worst. This is the work
-build's database, not the clean run's, so ``signoff/pending`` keeps the item
-until ``make check-fill-timing`` passes in run 18. DRC and LVS of this filled
-GDS were not run.
+build's database, not the clean run's, so ``signoff/pending`` kept the item
+until ``make check-fill-timing`` passed in run 18's third invocation, with
+the same figures. DRC and LVS of this filled GDS were not run; those of run
+18's filled GDS passed in its sign-off run.
 
 Run 15: make signoff from a clean clone
 =======================================
@@ -370,8 +378,8 @@ against run 15's 23, and its tree step was slower than run 15's, since it
 shared the machine with an ECO pass. The ECO passes were not compared at two
 counts as whole databases, so they stay at 8.
 
-Not run
--------
+Not run in run 15
+-----------------
 
 - The second ECO pass, the views, the sign-off run and the own checks of a
   clean run. Run 15 was stopped before them.
@@ -380,6 +388,6 @@ Not run
   forecast and its routing's violation counts were compared. A copy of run
   16's first pass at 7 threads, to compare with its database at 8, was
   started and then stopped, since ``flow/eco.tcl`` changed under it.
-- No clean ``make signoff`` was started after run 15. The ECO that it would
-  run is not settled (``runs/eco.rst``, runs 16 and 17), and the committed
-  views and ``runs/signoff.csv`` are still run 13c-eco4's.
+
+Run 18 (above) later ran the first two items on a clean clone, with the ECO
+of run 13c-eco4 and the timing-aware fill.

@@ -353,13 +353,18 @@ area over the core.
      - as 13c
    * - 18
      - dbc95d5
-     - make signoff of the release flow on a clean clone of ed9040f, first
-       invocation (``release.rst``)
-     - routed database byte for byte run 15's; not timed in this invocation
-     - not read
-     - not read
-     - 0 (run 15's counts)
-     - 0 router violations
+     - ``make signoff`` of the release flow on a clean clone in three
+       invocations (ed9040f, 45f383d, a112cd9; ``release.rst``): routed
+       database byte for byte run 15's, final database byte for byte run
+       13c-eco4's; SIGNOFF PASS under ``--release``, 32 own checks passed;
+       release 1.0
+     - +0.099 (sign-off, func and bist, slow); +0.060 with the timing-aware
+       fill tied to ground
+     - 0.00
+     - +0.134 slow, +0.096 typical, +0.017 fast (sign-off, every mode);
+       with fill +0.022 fast, +0.164 slow
+     - 0 (run 15's route guides)
+     - 0 router violations; sign-off drc 0, LVS clean
      - as 13c
    * - 18w
      - dbc95d5
@@ -377,7 +382,9 @@ area over the core.
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and
 ``signoff run signoff/lmem_tile.toml -D variant=r13c_eco4 --record``
 rewrote it from run 13c-eco4's whole sign-off run. The sign-off check
-``record`` compares later runs with it.
+``record`` compares later runs with it. No ``--record`` run was made on run
+18, whose final database is run 13c-eco4's byte for byte; its ``record``
+check passed 21 of 21 against the file.
 
 Runs 5 and 6 were placed with 4 and 6 threads and runs 7 and 8 built the
 tree with 6 and 8 (``NUM_CORES``), so they repeat only at those counts. Runs

@@ -23,52 +23,56 @@ picture of run 10 is `runs/lmem_tile_placed.png`.
 
 Each figure names the run that gave it and the commit that records it. Bench
 and function runs go through the sign-off command, and flow runs are listed in
-`runs/runs.rst`. Run 13c-eco4 is run 13c's routed database after two passes of
-the timing ECO, on the RTL frozen at dbc95d5.
+`runs/runs.rst`. Run 18 is `make signoff` on a clean clone, whose last
+invocation ran at a112cd9; its final database is byte for byte run
+13c-eco4's (run 13c's routed database after two passes of the timing ECO, on
+the RTL frozen at dbc95d5). Where a row names run 13c-eco4, run 18's sign-off
+run passed the same check again, but the count shown was read from run
+13c-eco4's report.
 
 | Target (block implementation specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 | bench run workload (1,200-cycle window), sign-off run of run 13c-eco4 | 52fa52b |
-| Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run | 52fa52b |
-| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty | 8.333 ns | func and bist: +0.099 ns slow, +1.300 ns typical, +2.022 ns fast; shift: +1.554, +2.913, +3.234 ns (run 13c before the ECO: -0.368 ns on 41 endpoints) | sign-off run of run 13c-eco4 | 52fa52b (run 13c: 6a17ecc) |
-| Hold, every mode at every corner | met | +0.134 ns slow, +0.096 ns typical, +0.017 ns fast, every mode | sign-off run of run 13c-eco4 | 52fa52b |
-| Setup and hold on the filled database, fill tied to ground | met | setup +0.060 ns slow, +2.010 ns fast (func and bist); hold +0.164 ns slow, +0.022 ns fast; shift +1.295 / +2.887 ns (make check-fill-timing) | run 18 | a112cd9 |
-| Slew and capacitance (Liberty, SDC) | within limits | met at every corner (run 13c before the ECO: 37 slew and 5 capacitance pins over) | sign-off run of run 13c-eco4 | 52fa52b (run 13c: 6a17ecc) |
-| Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns | both met (sign-off clocks, clock-pin slew 119.0 ps, port skew 0.392 ns); clk port registers -0.282/+0.392 ns at the slow corner (scripts/check_clock) | run 13c-eco4 | 52fa52b |
-| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.553 to 0.678 ns on all twelve macros (scripts/check_clock, slow corner, with the views' extraction) | run 13c-eco4 | 52fa52b |
+| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 (bench run workload, 1,200-cycle window) | run 18 | 1b6be9f |
+| Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run; run 18 | 1b6be9f |
+| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty, port paths included | 8.333 ns | func and bist: +0.099 ns slow, +1.300 ns typical, +2.022 ns fast (from a mailbox link input); shift: +1.468, +2.399, +2.943 ns (`tap_tdo`); run 13c before the ECO: -0.368 ns on 41 endpoints | run 18 | 1b6be9f (run 13c: 6a17ecc) |
+| Hold, every mode at every corner | met | +0.134 ns slow, +0.096 ns typical, +0.017 ns fast | run 18 | 1b6be9f |
+| Setup and hold on the filled database, fill tied to ground | met | setup +0.060 ns slow, +2.010 ns fast (func and bist), +1.295 / +2.887 ns (shift); hold +0.164 ns slow, +0.022 ns fast (`make check-fill-timing`) | run 18 | 1b6be9f |
+| Slew and capacitance (Liberty, SDC) | within limits | met at every corner (run 13c before the ECO: 37 slew and 5 capacitance pins over) | run 18 | 1b6be9f |
+| Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns | clock-pin slew 119.0 ps, port skew 0.392 ns; `clk` port registers -0.282/+0.392 ns at the slow corner (`scripts/check_clock`) | run 18 | 1b6be9f |
+| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.553 to 0.678 ns on all twelve macros (`scripts/check_clock`, slow corner) | run 18 | 1b6be9f |
 | Global routing overflow | none | 0 on the first route and after every repair | run 13c | 6a17ecc |
-| Router violations, antenna, LVS | clean | 0 router violations, 0 nets over an antenna rule; LVS clean (279,327 instances, 48,453 nets, 1,189 ports) | sign-off run of run 13c-eco4 | 52fa52b |
-| DRC, filled GDS, no waiver | clean | 0 (862 KLayout rules and density, macros as black boxes) | sign-off run of run 13c-eco4 | 52fa52b |
-| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.733% VDD, 0.663% VSS at 122.0 mW; 0.917% at 1.25 times (scripts/ir_scaled) | sign-off run of run 13c-eco4 | 52fa52b |
+| Router violations, antenna, LVS | clean | 0, 0, clean | run 18 | 1b6be9f |
+| DRC, filled GDS, no waiver | clean | 0 (862 KLayout rules and density, macros as black boxes) | run 18 | 1b6be9f |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.733% VDD, 0.663% VSS at 122.0 mW; 0.917% at 1.25 times (`scripts/ir_scaled`) | run 18 | 1b6be9f |
 | Start utilization | 52% | 51.99% | run 10 | 4917fec |
-| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die 2,169.12 x 2,014.74 um (locked goal) | run 10; sign-off run of run 13c-eco4 | 4917fec; 52fa52b |
-| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | sign-off run of run 13c-eco4 | 52fa52b |
-| Cells | about 31,000 | 28,986 logic cells (sign-off size check) | sign-off run of run 13c-eco4 | 52fa52b |
-| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed netlist (sign-off gatesim, 24 of 24) | sign-off run of run 13c-eco4 | 52fa52b |
-| Decap | 70% of free row space | 73.6% (scripts/check_layout on the routed database) | run 13c-eco4 | 52fa52b |
-| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of 47,387 logic instances in 62 groups), farthest flop 173.5 um | run 13c-eco4 | 52fa52b |
-| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed netlist | sign-off run of run 13c-eco4 | 52fa52b |
-| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | sign-off run of run 13c-eco4 | 52fa52b |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off run of run 13c-eco4 | 52fa52b |
-| Coverage of lines and branches | 90% | 100% of lines, 100% of branches | sign-off run of run 13c-eco4 | 52fa52b |
-| Hand-off views | rebuilt equal to the committed LEF and Liberty | rebuilt 4 of 4 (views copied from this run before it); scripts/check_views 43 passed, 0 failed | run 13c-eco4 | 52fa52b |
+| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die 2,169.12 x 2,014.74 um (locked goal) | run 10; run 18 | 4917fec; 1b6be9f |
+| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | run 13c-eco4 | 52fa52b |
+| Cells | about 31,000 | 28,986 logic cells (sign-off size check) | run 13c-eco4 | 52fa52b |
+| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed netlist (gatesim, 24 of 24) | run 18 | 1b6be9f |
+| Decap | 70% of free row space | 73.6% (`scripts/check_layout`) | run 18 | 1b6be9f |
+| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of 47,387 logic instances in 62 groups), farthest flop 173.5 um | run 18 | 1b6be9f |
+| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed netlist | run 18 | 1b6be9f |
+| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | run 13c-eco4 | 52fa52b |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 13c-eco4 | 52fa52b |
+| Coverage of lines and branches | 90% | 100% of lines, 100% of branches | run 13c-eco4 | 52fa52b |
+| Hand-off views | rebuilt equal to the committed LEF and Liberty | rebuilt passed; `scripts/check_views` 43 passed, 0 failed | run 18 | 1b6be9f |
 
 ## Status
 
-**Signed off.** Run 18, `make signoff` on a clean clone (commits ed9040f,
-45f383d and a112cd9 in three invocations, the last 11:36 to 13:17 UTC on
-a112cd9), gave SIGNOFF PASS under `--release` with every own check of
-`scripts/` passing beside its fault run (32 passed, 0 failed). Its final
-database is byte for byte run 13c-eco4's, so the sign-off figures in the table
-hold for it. With its timing-aware fill tied to ground, every mode meets setup
-and hold at both corners (setup +0.060 ns slow, hold +0.022 ns fast,
-`make check-fill-timing`), and `signoff/pending` is empty. The record of each
-invocation is in `runs/release.rst`.
+**Signed off, release 1.0.** Run 18, `make signoff` on a clean clone in
+three invocations (commits ed9040f, 45f383d and a112cd9, the last 11:36 to
+13:17 UTC on a112cd9), gave SIGNOFF PASS under `--release` with every own
+check of `scripts/` passing beside its fault run (32 passed, 0 failed), and
+`signoff/pending` is empty. With its timing-aware fill tied to ground, every
+mode meets setup and hold at both corners (setup +0.060 ns slow, hold
++0.022 ns fast, `make check-fill-timing`). The record of each invocation is
+in `runs/release.rst`.
 
-How run 12a's misses were traced and closed is told in `runs/history.rst`.
-The hand-off views, the rebuild and the known limitations of the 1.0
-candidate are in `doc/release_notes.rst`, and the design review findings with
-their covering runs in `doc/design_review.rst`.
+The release notes (`doc/release_notes.rst`) give the release's figures, the
+hand-off views, the rebuild and the known limitations, among them the thin
+setup and hold margins. How run 12a's misses were traced and closed is told
+in `runs/history.rst`, and the design review findings with their covering
+runs are in `doc/design_review.rst`.
 
 ## Building and testing
 
@@ -98,8 +102,11 @@ the run that shows it failing on a bad input. The own checks run beside the
 sign-off run, and those that read its parasitics or reports (clock arrival,
 IR, hand-off results) follow it. Among them, `make check-fill-timing` times
 every mode at the slow and fast corners with the metal fill of the filled GDS
-tied to ground. The run takes about five hours, so it is kept outside CI, and
-its misses go to `signoff/pending`. Its thread counts and stage times, and
+tied to ground. The run takes about 9 hours (run 18), so it is kept outside
+CI, and its misses go to `signoff/pending`. Run again in the same clone, it
+keeps the flow's stages, the extractions, the ECO passes and the fill when
+their inputs are unchanged, and runs the views, the sign-off run and the own
+checks again. Its thread counts and stage times, and
 the other make targets, are listed in `doc/release_notes.rst`. `build/` holds
 every result and is never committed.
 
