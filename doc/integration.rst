@@ -18,8 +18,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final, filled database into
-``build/flow/views/VARIANT/``, where VARIANT is the flow variant of the run
-(``base`` by default).
+``build/flow/views/VARIANT/``, where VARIANT is the flow variant of the run.
+The release's final database is ``base_eco2``, the second ECO pass, for which
+``make signoff`` builds them. ``make views`` alone takes ``base``, the
+database before the ECO, unless ``FLOW_VARIANT=base_eco2`` is given.
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,10 @@ Release 1.0 is ``lmem_tile`` as run 18 built it: the RTL frozen at dbc95d5,
 taken by ``make signoff`` from a clean clone through the flow, two passes of
 the timing ECO, metal fill, the hand-off views, ``signoff run
 signoff/lmem_tile.toml --release`` and every own check of ``scripts/``. The
-sign-off run gave SIGNOFF PASS, and the 32 own checks passed, each beside the
-run that shows it failing on a bad input. ``signoff/pending`` is empty. The
+sign-off run gave SIGNOFF PASS, and every step of ``make signoff`` passed (32
+of 32: the flow, the ECO passes with their extractions, the fill, the views,
+the sign-off run, and 12 own checks with 11 runs that show them failing on a
+bad input). ``signoff/pending`` is empty. The
 final database is byte for byte the one of run 13c-eco4, which had been
 built stage by stage from the same RTL and ECO.
 
@@ -46,7 +48,7 @@ clone, each going on from the last finished step. The full record is in ``runs/r
      - kept every step before the views; ran the views (637 s), the
        sign-off run (5,230 s) and the own checks
      - SIGNOFF PASS under ``--release`` (30 passed; lock, frozen, levels and
-       faults not applicable), 32 own checks passed, exit 0
+       faults not applicable); 32 of 32 steps passed, exit 0
 
 Commit a112cd9 changed only the committed views' first lines (copied from
 the second ECO pass by ``make views-commit``) and the steps that name the run
@@ -59,7 +61,9 @@ sign-off output folder is not kept, so the sentence was taken out of the
 committed hand-off results as the corrected script leaves it out, and the
 rest of the file is as the script wrote it. No input of a flow stage or of a
 stamped step changed, so ``make signoff`` on a clean clone of the release
-commit repeats run 18.
+commit should build run 18's databases again, as run 18 rebuilt run 15's
+routed database and run 13c-eco4's final one. It has not been run on the
+release commit.
 
 Design
 ------
@@ -168,8 +172,10 @@ Everything is rebuilt from a clean clone with
 on a machine of 15 cores. ``SIGNOFF_RUN`` names the run in the hand-off
 results (the commit by default). Synthesis, floorplan, placement and the clock
 tree run at ``PLACE_CORES`` (8 threads), which gave the same databases as 4
-(run 15-p8), global route at ``GRT_CORES`` (4), whose database differed at 8,
-and each ECO pass at ``ECO_CORES`` (8), the count of run 13c's ECO passes.
+(run 15-p8), and global route at ``GRT_CORES`` (4). Global route's database
+is not repeatable byte for byte. It differed from run 15's at 8 threads (run
+15-p8) and again at 4 (run 18), but in run 18 its route guides and the
+routed database after it were run 15's. Each ECO pass runs at ``ECO_CORES`` (8), the count of run 13c's ECO passes.
 ``NUM_CORES`` (8 by default) sets detailed routing and the sign-off run's
 jobs. Detailed routing gave the same database at 7 and 8 threads (runs 15 and
 15-dr8) and has not been compared at other counts, so ``NUM_CORES`` should
@@ -248,9 +254,11 @@ Sign-off figures of release 1.0
 -------------------------------
 
 From run 18's sign-off run and own checks. The timing, layout and IR figures
-are read from the report of invocation 2, whose database invocation 3 signed
-off unchanged. Setup is the worst path of every path group, port paths
-included, with the budgets of the constraints.
+were read from the report of invocation 2, which failed on ``rebuilt`` alone.
+Invocation 3's sign-off run, which passed, read the same database, and the
+hand-off results generated from it give the same slacks and IR drop. Setup
+is the worst path of every path group, port paths included, with the budgets
+of the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -312,11 +320,13 @@ Known limitations
 - Hold at the fast corner is met by only +0.017 ns without fill (+0.022 ns
   with the fill tied to ground), on the bank ports' forwarding registers.
 - Setup margins are thin: +0.099 ns at the slow corner without fill and
-  +0.060 ns with the fill tied to ground. The tightest paths start at the
-  north link's ``mbx_n_in_valid``. Its push term runs 2.6 mm to the north
-  mailbox's count logic, placed beside the read arbiter, and 2.4 mm back to
-  the odd slots' clock-gate decode, and the paths end at
-  ``u_read_arbiter.starved`` and at those gates (``runs/fill_timing.rst``,
+  +0.060 ns with the fill tied to ground. Without fill the worst path starts
+  at a mailbox link input, and with fill it ends at
+  ``u_read_arbiter.starved[4]``. In the earlier runs that were traced, the
+  tightest paths came from the north link's ``mbx_n_in_valid`` and ended at
+  the ``starved`` registers and the north mailbox's odd slot clock gates. Its
+  push term runs 2.6 mm to the mailbox's count logic, placed beside the read
+  arbiter, and 2.4 mm back to the slots' decode (``runs/fill_timing.rst``,
   ``runs/eco.rst``). The release does not fix this placement.
 - Fill timing is read with the metal fill on Metal1 to Metal5 tied to
   ground, which bounds the fill's cost from above. Floating fill and the fill

@@ -826,8 +826,8 @@ The fill now costs the worst path 0.051 ns, against 0.316 ns before; 0.019 ns
 of that is Metal2's, which this database could not keep free. This database
 is the ECO's input and misses setup without fill, so the check fails on it as
 it must. Run 13c-eco4 met setup by +0.099 ns without fill, and its fill cost
-0.133 ns. Whether the timing-aware fill closes the final database is judged
-on the clean run's final database, with its own critical nets. On run 18w (``runs/release.rst``), the release ECO's two passes
+0.133 ns. Whether the timing-aware fill closes the final database was left
+to the clean run's final database, with its own critical nets. On run 18w (``runs/release.rst``), the release ECO's two passes
 repeated in the work build, which times as run 13c-eco4 without fill
 (+0.099 ns), the timing-aware fill kept 616 nets and every mode met setup
 and hold at both corners with it tied to ground: setup +0.060 ns at the slow

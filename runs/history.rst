@@ -1,4 +1,4 @@
-Closure of runs 12a to 15
+Closure of runs 12a to 18
 =========================
 
 Run 12a was the first routed and filled tile to go through the whole sign-off

@@ -2,9 +2,11 @@ Run 18: make signoff of the release flow
 ========================================
 
 Run 18 is release 1.0. It ended with SIGNOFF PASS under ``--release`` and
-every own check passing in its third invocation (commit a112cd9, ``make
-signoff SIGNOFF_RUN="run 18"``, 11:36 to 13:17 UTC, exit 0, 32 passed, 0
-failed), and its final database is byte for byte run 13c-eco4's.
+every step of ``make signoff`` passing in its third invocation (commit
+a112cd9, ``make signoff SIGNOFF_RUN="run 18"``, 11:36 to 13:17 UTC, exit 0,
+32 passed, 0 failed: the flow, the ECO passes with their extractions, the
+fill, the views, the sign-off run, and 12 own checks with 11 fault runs), and
+its final database is byte for byte run 13c-eco4's.
 
 It ran ``make signoff`` from a clean clone of the release flow, in a
 folder under /var/cache with an empty ``build/`` (a link to another folder
@@ -84,10 +86,10 @@ fill and timing sessions), a CI run and run 18w below.
 The invocation was stopped there, when the time available for it ran out,
 so it does not sign off the tile. Its finished steps (``flow``,
 ``spef_base``, ``eco_1``, ``spef_base_eco1``) are stamped in its build
-folder. The next invocation, ``make signoff`` again in the same clone at the
-commit with the timing-aware fill, keeps them by the content of their inputs
-and runs the second ECO pass, the fill, the views, the sign-off run and the
-own checks (about 2 h 30 min at the times above). No sign-off run, view or
+folder. The next invocation, ``make signoff`` again in the same clone at
+45f383d, with the timing-aware fill, was to keep them by the content of their
+inputs and run the second ECO pass, the fill, the views, the sign-off run and
+the own checks (forecast at about 2 h 30 min; it took 3 h 7 min). No sign-off run, view or
 own check was run in this invocation.
 
 Invocation 2
@@ -140,7 +142,9 @@ in the same clone, exit 0.
 Figures
 -------
 
-Sign-off figures of run 18 (invocation 2's report, the same database):
+Sign-off figures of run 18, read from invocation 2's report (the same
+database as invocation 3, whose hand-off results give the same slacks and IR
+drop):
 setup +0.099 / +1.300 / +2.022 ns in func and bist (from a mailbox link
 input) and +1.468 / +2.399 / +2.943 ns in shift (``tap_tdo``), slow /
 typical / fast, port paths included; hold +0.134 / +0.096 / +0.017

@@ -356,8 +356,8 @@ area over the core.
      - ``make signoff`` of the release flow on a clean clone in three
        invocations (ed9040f, 45f383d, a112cd9; ``release.rst``): routed
        database byte for byte run 15's, final database byte for byte run
-       13c-eco4's; SIGNOFF PASS under ``--release``, 32 own checks passed;
-       release 1.0
+       13c-eco4's; SIGNOFF PASS under ``--release``, 32 of 32 steps of
+       ``make signoff`` passed; release 1.0
      - +0.099 (sign-off, func and bist, slow); +0.060 with the timing-aware
        fill tied to ground
      - 0.00

@@ -12,11 +12,12 @@ over APB, and memory BIST of all twelve macros is started through an IEEE
 
 ![Routed tile, run 18](runs/lmem_tile_routed.png)
 
-The picture shows run 18, the final database (byte for byte run 13c-eco4), routed on Metal2 to Metal5
-(`make routed-picture`). The lane logic fills the west band, the eight data
-banks stand in two columns and four rows against the east edge with their bank
-ports in the two channels, the instruction banks sit in the bands north and
-south of them, and the keep-out takes the north-east corner. The placement
+The picture shows run 18's final database (byte for byte run 13c-eco4's),
+routed on Metal2 to Metal5. `make routed-picture` on it draws this file byte
+for byte. The lane logic fills the west band, the eight data banks stand in
+two columns and four rows against the east edge with their bank ports in the
+two channels, the instruction banks sit in the bands north and south of them,
+and the keep-out takes the north-east corner. The placement
 picture of run 10 is `runs/lmem_tile_placed.png`.
 
 ## Targets and results
@@ -47,10 +48,10 @@ run passed the same check again, but the count shown was read from run
 | Start utilization | 52% | 51.99% | run 10 | 4917fec |
 | Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die 2,169.12 x 2,014.74 um (locked goal) | run 10; run 18 | 4917fec; 1b6be9f |
 | Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | run 13c-eco4 | 52fa52b |
-| Cells | about 31,000 | 28,986 logic cells (sign-off size check) | run 13c-eco4 | 52fa52b |
+| Cells | about 31,000 | 28,986 logic cells in the synthesized netlist (sign-off size check) | run 13c-eco4 | 52fa52b |
 | Memory BIST | passes on every macro | all 12 pass on RTL and on the routed netlist (gatesim, 24 of 24) | run 18 | 1b6be9f |
 | Decap | 70% of free row space | 73.6% (`scripts/check_layout`) | run 18 | 1b6be9f |
-| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of 47,387 logic instances in 62 groups), farthest flop 173.5 um | run 18 | 1b6be9f |
+| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of the routed database's 47,387 logic instances, in 62 groups), farthest flop 173.5 um | run 18 | 1b6be9f |
 | Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed netlist | run 18 | 1b6be9f |
 | Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | run 13c-eco4 | 52fa52b |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 13c-eco4 | 52fa52b |
@@ -61,9 +62,10 @@ run passed the same check again, but the count shown was read from run
 
 **Signed off, release 1.0.** Run 18, `make signoff` on a clean clone in
 three invocations (commits ed9040f, 45f383d and a112cd9, the last 11:36 to
-13:17 UTC on a112cd9), gave SIGNOFF PASS under `--release` with every own
-check of `scripts/` passing beside its fault run (32 passed, 0 failed), and
-`signoff/pending` is empty. With its timing-aware fill tied to ground, every
+13:17 UTC on a112cd9), gave SIGNOFF PASS under `--release`, and every step of
+`make signoff` passed (32 of 32: the flow, the ECO passes with their
+extractions, the fill, the views, the sign-off run, and 12 own checks of
+`scripts/` with 11 fault runs). `signoff/pending` is empty. With its timing-aware fill tied to ground, every
 mode meets setup and hold at both corners (setup +0.060 ns slow, hold
 +0.022 ns fast, `make check-fill-timing`). The record of each invocation is
 in `runs/release.rst`.
