@@ -39,7 +39,8 @@ database before the ECO, unless ``FLOW_VARIANT=base_eco2`` is given.
    * - Liberty, slow, typical and fast
      - timing model of the ports at 1.08 V and 125 C, 1.20 V and 25 C, and
        1.32 V and -40 C, each written with that corner alone loaded and
-       without a driving cell on the inputs
+       without a driving cell on the inputs (the fast model times the SRAM
+       macros at -55 C, see below)
    * - Verilog netlist
      - the final netlist without supply pins, spare groups included, for
        simulation and timing
@@ -63,6 +64,15 @@ clock-to-output of the tile is up to 1.87 ns earlier at the slow corner and
 the top must not rely on the models' clock-to-output. ``scripts/check_views``
 holds each model to the tile's own timing with its SPEF within 0.01 ns for
 setup, hold and insertion delay, and 0.1 ns for clock-to-output.
+
+The fast corner reads the SRAM macros' Liberty at 1.32 V and -55 C
+(``fast_1p32V_m55C``), the only fast view that the PDK ships for them, beside
+standard cells at -40 C. The fast model and the fast hold figures of the
+Hand-off results therefore time paths into and out of the macros with the
+macros 15 C colder than the logic. No kit view measures what the 15 C moves,
+so a top that wants that margin must take it on the tile's fast hold figures
+at the macro pins. The tile's own hold margin at the macro inputs comes from
+the slow corner, where the macros' hold requirement is largest.
 
 The static IR drop, memory BIST, workload power, clock insertion delay, port
 timing, pin, macro and spare-group tables are not views. They are in the

@@ -158,7 +158,9 @@ Liberty into ``views/``, the only views that are committed.
      - copies the LEF and Liberty into ``views/``
    * - ``make handoff-results``
      - the IR, BIST, power, clock and port tables of the sign-off run into
-       ``doc/handoff_results.rst`` (``-fault``: on bad inputs)
+       ``build/handoff/handoff_results.rst`` (``-fault``: on bad inputs)
+   * - ``make handoff-results-commit``
+     - copies them into ``doc/handoff_results.rst``
 
 Rebuilding
 ----------

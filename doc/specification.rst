@@ -634,6 +634,16 @@ Every path is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
 also at the fast corner. The clock period less setup uncertainty leaves
 8.333 - 0.25 = 8.083 ns.
 
+The fast corner reads the standard cells at 1.32 V and -40 C but the SRAM
+macros at 1.32 V and -55 C (``fast_1p32V_m55C``), because that is the only
+fast view that the PDK ships for these macros. Inside the macros the fast
+corner is therefore 15 C colder than in the logic. The kit gives no view that
+tells how much that moves the macros' arcs, so the fast hold figures at the
+macro pins (clock-to-output of the read data and the hold requirement of the
+command, data and BIST inputs) carry that difference unmeasured. The macro
+inputs' hold binds at the slow corner anyway, where the requirement is 0.89 to
+1.02 ns against 0.36 to 0.38 ns at the fast corner (see Macro input hold).
+
 Stall outputs
   The PE ports have a 3.3 ns output budget, so a stall must leave the tile
   within 8.083 - 3.3 = 4.78 ns of the clock edge. Out of that come the clock's
@@ -675,6 +685,50 @@ Port inputs
   The minimum input delay is 0, so the clock's insertion delay at an input
   register appears as hold at the port. Delay cells cover it where the port
   registers are far from the clock root.
+
+Margins
+~~~~~~~
+
+The tile is hardened once and placed eight times, so its timing is signed off
+with margin rather than at zero. Setup must be at least +0.150 ns at the slow
+corner in every mode, port paths included, both on the sign-off extraction and
+with the metal fill tied to ground. Hold must be at least +0.050 ns in every
+mode at every corner on the sign-off extraction, and at the slow and fast
+corners with the fill tied to ground, which are the corners that the fill's
+extraction covers. The two bars are the goals ``setup_slack_ns`` and
+``hold_slack_ns`` of the sign-off run, kept in
+``signoff/lmem_tile.margins.toml``, and ``scripts/check_fill_timing`` holds the
+filled database to the same two numbers.
+
+The steps after routing aim above the bars by what each has been measured to
+lose afterwards. In release 1.0 the ECO's last forecast was +0.117 ns setup and
++0.033 ns fast hold, sign-off read +0.099 and +0.017 ns, and the fill tied to
+ground took the setup to +0.060 ns on nets that it keeps clear of (run 18).
+
+.. list-table:: Aims derived from the bars
+   :header-rows: 1
+
+   * - Aim
+     - Derivation
+     - Value
+   * - ECO setup margin, and the setup that useful skew must leave on the
+       delayed registers' other paths
+     - setup bar + 0.018 ns forecast to sign-off + 0.039 ns fill on kept
+       nets, rounded up
+     - 0.210 ns
+   * - ECO hold margin, and the hold that useful skew must leave at the
+       delayed registers' inputs
+     - hold bar + 0.016 ns forecast to sign-off, rounded up
+     - 0.070 ns
+   * - Fill threshold: nets on the worst path to an endpoint below it are
+       kept clear of fill
+     - setup bar + 0.375 ns, the most that ordinary fill took from a path
+       near zero slack
+     - 0.525 ns
+
+A change of either bar moves these aims with it, and ``make signoff`` then
+runs the ECO passes and what follows them again, but not the flow or the
+extraction of the routed database.
 
 Power
 -----

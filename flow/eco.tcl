@@ -17,6 +17,13 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} 
 }
 read_db $::env(ECO_INPUT_ODB)
 
+# Parasitics ahead of the constraints, as sign-off reads them: the port
+# budgets count from the register nearest the mean clock arrival, which the
+# parasitics move. Read the other way round, run 18's forecast of the port
+# paths was 0.34 ns off sign-off's.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
 # Sign-off's func mode with the built tree, as after clock tree synthesis
 # (flow/cts.tcl), with the scan controls left free as in the flow
 # (flow/scan_free.sdc), so that hold in shift is seen at every scan input
@@ -29,9 +36,6 @@ read_sdc $flow/scan_free.sdc
 source $flow/rc.tcl
 source $flow/global_route.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 proc lmem_report {label} {
   utl::report "eco: [clock format [clock seconds] -format %H:%M:%S]"
@@ -369,8 +373,20 @@ foreach net [$block getNets] {
 utl::report "eco: $repeated repeaters on long nets"
 lmem_report "repeaters"
 
+# Aims: the sign-off bars plus what run 18 lost after the ECO's forecast.
+# Setup lost 0.018 ns to sign-off and 0.039 ns more to the fill on its kept
+# nets, and hold lost 0.016 ns to sign-off (Specification, Margins).
+foreach variable {LMEM_SETUP_BAR LMEM_HOLD_BAR} {
+  if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+    utl::error FLW 990 "eco: $variable is not set to a number"
+  }
+}
+set setup_aim [expr {$::env(LMEM_SETUP_BAR) + 0.06}]
+set hold_aim [expr {$::env(LMEM_HOLD_BAR) + 0.02}]
+utl::report [format "eco: aims setup %.3f ns, hold %.3f ns" $setup_aim $hold_aim]
+
 # The resizer keeps the extracted parasitics of the nets that it sizes.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_iterations 500 -sequence "sizeup,swap"
+repair_timing -setup -setup_margin $setup_aim -repair_tns 100 -max_iterations 500 -sequence "sizeup,swap"
 lmem_report "repair_timing -setup"
 
 # Useful skew on what sizing left. Run 13c's last misses were mailbox link
@@ -380,10 +396,8 @@ lmem_report "repair_timing -setup"
 # the paths that leave them have over 1.2 ns to spare. Such an endpoint takes
 # a delay cell on its clock pin, beside it on the same leaf, the smallest that
 # meets its setup, as long as every path out of the registers that it clocks
-# keeps its setup and every input of theirs its hold.
+# keeps the setup aim and every input of theirs the hold aim.
 set skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set skew_margin 0.05
-set skew_target 0.1
 
 proc lmem_slack {inst mterm side} {
   return [get_property [get_pins "[$inst getName]/$mterm"] slack_$side]
@@ -460,7 +474,7 @@ foreach entry $skew_endpoints {
   set setup_in [lmem_slack $inst $endpoint_pin max]
   set registers [lmem_clocked_registers $inst]
   lassign [lmem_skew_slacks $inst $registers] setup_out hold_in
-  if {$setup_in >= 0 || $setup_out < 2 * $skew_margin || $hold_in < 2 * $skew_margin} {
+  if {$setup_in >= $setup_aim || $setup_out < $setup_aim || $hold_in < $hold_aim} {
     continue
   }
   set clock_iterm [$inst findITerm CLK]
@@ -476,11 +490,11 @@ foreach entry $skew_endpoints {
   foreach cell $skew_cells {
     replace_cell $buffer_name $cell
     lassign [lmem_skew_slacks $inst $registers] trial_out trial_hold
-    if {$trial_out < $skew_margin || $trial_hold < $skew_margin} {
+    if {$trial_out < $setup_aim || $trial_hold < $hold_aim} {
       break
     }
     set choice $cell
-    if {[lmem_slack $inst $endpoint_pin max] >= $skew_target} {
+    if {[lmem_slack $inst $endpoint_pin max] >= $setup_aim} {
       break
     }
   }
@@ -502,10 +516,8 @@ utl::report "eco: $skewed clock pins delayed"
 lmem_report "useful skew"
 
 # Hold buffers stand beside the registers that they delay, and their short
-# new nets are timed without wire. The margin covers the moved SRAM clocks'
-# new wires, which cost up to 0.03 ns of fast-corner hold in the forecast on
-# run 13c.
-repair_timing -hold -hold_margin 0.06 -setup_margin 0.0 -max_iterations 500
+# new nets are timed without wire.
+repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_aim -max_iterations 500
 lmem_report "repair_timing -hold"
 
 # Only new and resized cells move; the rest stand where they were routed.

@@ -19,6 +19,21 @@ STAGE = ORFS="$(ORFS)" FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) bash 
 STAGE_PLACE = ORFS="$(ORFS_PLACE)" FLOW_WORK=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) bash flow/stage.sh
 export FLOW_VARIANT
 
+# Setup and hold bars of the sign-off run, from which the ECO's aims and the
+# fill's threshold follow (Specification of the local memory tile, Margins)
+MARGINS = signoff/lmem_tile.margins.toml
+margin = $(shell python3 -c 'import tomllib; print({goal["figure"]: goal["min"] for goal in tomllib.load(open("$(MARGINS)", "rb"))["goal"]}["$(1)"])')
+SETUP_BAR := $(call margin,setup_slack_ns)
+HOLD_BAR := $(call margin,hold_slack_ns)
+ifeq ($(strip $(SETUP_BAR)),)
+$(error no setup_slack_ns goal in $(MARGINS))
+endif
+ifeq ($(strip $(HOLD_BAR)),)
+$(error no hold_slack_ns goal in $(MARGINS))
+endif
+export LMEM_SETUP_BAR := $(SETUP_BAR)
+export LMEM_HOLD_BAR := $(HOLD_BAR)
+
 # Inputs of each stage, whose content decides whether it runs again
 SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/scan_free.sdc flow/rc.tcl flow/rcx_rules.py flow/config.mk
 FLOORPLAN_INPUTS = $(addprefix flow/,size.tcl checks.tcl scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl feed_pins.tcl tracks.tcl)
@@ -191,8 +206,10 @@ FILLED_GDS = $(FLOW_RESULTS)/6_filled.gds
 # The fill is timing-aware: it keeps its distance from the wires of the nets on
 # the worst path to each endpoint with less than FILL_NETS_SLACK ns of setup
 # slack at the slow corner without fill, in func and bist (flow/fill_nets.tcl,
-# on the extraction of make views-spef into a folder of its own).
-FILL_NETS_SLACK ?= 0.3
+# on the extraction of make views-spef into a folder of its own). The
+# threshold is the setup bar plus the most that ordinary fill took from a
+# path near zero slack, 0.375 ns (runs/fill_timing.rst).
+FILL_NETS_SLACK ?= $(shell python3 -c 'print(round($(SETUP_BAR) + 0.375, 3))')
 FILL_NETS_WORK = $(FLOW_WORK)/fill_nets/$(FLOW_VARIANT)
 FILL_NETS = FILL_NETS_VIEWS=$(FILL_NETS_WORK) FILL_NETS_ODB=$(FLOW_RESULTS)/6_final.odb FILL_NETS_SLACK=$(FILL_NETS_SLACK) \
             timeout 1800 openroad -exit -no_init -threads 1 flow/fill_nets.tcl
@@ -219,6 +236,7 @@ FILL_TIMING_VIEWS ?= $(FLOW_WORK)/views/$(FLOW_VARIANT)
 FILL_TIMING_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FILL_TIMING_WORK = $(FLOW_WORK)/fill_timing/$(FLOW_VARIANT)
 FILL_TIMING = FILL_TIMING_VIEWS=$(FILL_TIMING_VIEWS) FILL_TIMING_ODB=$(FILL_TIMING_ODB) \
+              FILL_TIMING_SETUP_BAR=$(SETUP_BAR) FILL_TIMING_HOLD_BAR=$(HOLD_BAR) \
               timeout 1800 openroad -exit -no_init -threads 1 scripts/check_fill_timing
 .PHONY: check-fill-timing check-fill-timing-fault
 check-fill-timing:
@@ -229,7 +247,8 @@ check-fill-timing:
 	done; done; test $$failed = 0
 
 # With 0.5 ns more setup uncertainty on clk, func setup at the slow corner
-# must fail and hold must still pass
+# must fail and hold must still pass, and without a hold bar the check must
+# fail before it times anything
 check-fill-timing-fault:
 	@mkdir -p $(FILL_TIMING_WORK)
 	@if FILL_TIMING_MODE=func FILL_TIMING_CORNER=slow FILL_TIMING_SDC=tests/cases/clock_uncertainty_up.sdc \
@@ -238,7 +257,13 @@ check-fill-timing-fault:
 	fi
 	@grep '^FAIL  func slow setup with fill' $(FILL_TIMING_WORK)/fault.txt
 	@grep -q '^pass  func slow hold with fill' $(FILL_TIMING_WORK)/fault.txt
-	@echo "check_fill_timing failed on setup alone, as it must"
+	@if FILL_TIMING_VIEWS=$(FILL_TIMING_VIEWS) FILL_TIMING_ODB=$(FILL_TIMING_ODB) FILL_TIMING_MODE=func FILL_TIMING_CORNER=slow \
+	    FILL_TIMING_SETUP_BAR=$(SETUP_BAR) FILL_TIMING_HOLD_BAR= \
+	    timeout 1800 openroad -exit -no_init -threads 1 scripts/check_fill_timing > $(FILL_TIMING_WORK)/no_bar.txt 2>&1; then \
+	  cat $(FILL_TIMING_WORK)/no_bar.txt; echo "check_fill_timing passed without a hold bar"; exit 1; \
+	fi
+	@grep '^FAIL  FILL_TIMING_HOLD_BAR is not set to a number' $(FILL_TIMING_WORK)/no_bar.txt
+	@echo "check_fill_timing failed on setup alone and without a bar, as it must"
 
 # Timing ECO on the routed database of FLOW_VARIANT (flow/eco.tcl). It reads
 # the slow and fast SPEF that make views extracts from the final database
@@ -271,11 +296,17 @@ eco:
 fill-gds-eco:
 	$(MAKE) --no-print-directory fill-gds FLOW_VARIANT=$(ECO_VARIANT)
 
-# Hand-off result tables of the sign-off run into doc/handoff_results.rst;
-# RUN names the run when the flow variant is not rNN
-.PHONY: handoff-results handoff-results-fault
+# Hand-off result tables of the sign-off run, written under build/ so that a
+# run leaves the checkout alone; handoff-results-commit copies them into
+# doc/handoff_results.rst. RUN names the run when the flow variant is not rNN.
+HANDOFF_RESULTS = build/handoff/handoff_results.rst
+.PHONY: handoff-results handoff-results-commit handoff-results-fault
 handoff-results:
-	scripts/handoff_results $(if $(RUN),--run "$(RUN)") build/signoff/lmem_tile
+	mkdir -p $(dir $(HANDOFF_RESULTS))
+	scripts/handoff_results $(if $(RUN),--run "$(RUN)") --output $(HANDOFF_RESULTS) build/signoff/lmem_tile
+
+handoff-results-commit:
+	cp $(HANDOFF_RESULTS) doc/handoff_results.rst
 
 # The same on copies of the sign-off folder without the VSS branch currents and
 # without a BIST verdict, which must fail and leave their output alone

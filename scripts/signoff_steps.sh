@@ -79,14 +79,15 @@ if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
         run_step "eco_$pass" flow/stamped.sh "$stamps/$eco_variant/eco.sha256" \
             "$source_results/6_final.odb" "$source_results/1_2_yosys.v" \
             "$spef_dir/lmem_tile_slow.spef" "$spef_dir/lmem_tile_fast.spef" \
-            flow/eco.tcl flow/rc.tcl flow/global_route.tcl flow/scan_free.sdc flow/config.mk constraints/*.sdc -- \
+            flow/eco.tcl flow/rc.tcl flow/global_route.tcl flow/scan_free.sdc flow/config.mk constraints/*.sdc \
+            signoff/lmem_tile.margins.toml -- \
             make eco FLOW_VARIANT="$source_variant" ECO_VARIANT="$eco_variant" NUM_CORES="$eco_threads"
         source_variant=$eco_variant
     done
     run_step fill_gds flow/stamped.sh "$stamps/$final_variant/fill_gds.sha256" \
         "$results/6_final.odb" "$results/6_final.gds" flow/fill.py flow/fill_nets.tcl flow/flow.mk \
         flow/views/sources.py flow/views/extract.tcl flow/views.mk flow/rc.tcl flow/rcx_rules.py flow/config.mk \
-        signoff/lmem_tile.toml constraints/*.sdc -- \
+        signoff/lmem_tile.toml signoff/lmem_tile.margins.toml constraints/*.sdc -- \
         make fill-gds FLOW_VARIANT="$final_variant"
     run_step views make views FLOW_VARIANT="$final_variant"
     names+=(signoff)

@@ -1,4 +1,4 @@
-include = "signoff/lmem_tile.limits.toml"
+include = ["signoff/lmem_tile.limits.toml", "signoff/lmem_tile.margins.toml"]
 design = "design.json"
 
 # The final database of the base flow by default; -D final=3_place judges an

@@ -106,8 +106,14 @@ the run that shows it failing on a bad input. The own checks run beside the
 sign-off run, and those that read its parasitics or reports (clock arrival,
 IR, hand-off results) follow it. Among them, `make check-fill-timing` times
 every mode at the slow and fast corners with the metal fill of the filled GDS
-tied to ground. The run takes about 9 hours (run 18), so it is kept outside
-CI, and its misses go to `signoff/pending`. Run again in the same clone, it
+tied to ground. Run 18 took about 9 hours beside other work on the same
+machine. A clean `make signoff` of commit 6454895 on a 15-core machine with
+nothing else running took 3 h 48 min (the flow 1 h 45 min, of it detailed
+routing 1 h 12 min, the two ECO passes 41 and 30 min, the fill 13 min, the
+views 4 min and the sign-off run 32 min). It is kept outside CI, and its
+misses go to `signoff/pending`. The hand-off results are written to
+`build/handoff/handoff_results.rst`, and `make handoff-results-commit` copies
+them into `doc/handoff_results.rst`, so a run leaves the checkout as it was. Run again in the same clone, it
 keeps the flow's stages, the extractions, the ECO passes and the fill when
 their inputs are unchanged, and runs the views, the sign-off run and the own
 checks again. Its thread counts and stage times, and
