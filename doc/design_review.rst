@@ -5,7 +5,9 @@ The tile's specification was reviewed before design work by working concrete
 cases through it. Findings R1 to R15 come from that review and S1 to S6 from a
 second reading of the specification. L1 to L5 come from the first global
 route, clock tree, fill and sign-off runs, and their fixes changed the floorplan and the clock
-structure, so they were worked through the same way. Every fix is now part of the Specification
+structure, so they were worked through the same way. M1 to M5 come from a
+review of the plan for release 1.1, which must sign the tile off with margin
+(Specification of the local memory tile, Margins). Every fix is now part of the Specification
 of the local memory tile and the Interface of the local memory tile. A critical
 finding loses data or deadlocks, a major one breaks a rule or a target in some
 case, and a minor one loses margin.
@@ -265,6 +267,61 @@ Bench runs are runs of the testbench, and the two Murphi models run with
      - floorplan check, sign-off drc on the filled GDS
      - run 13c; run 18 sign-off run and own checks (floorplan)
      - passes
+   * - M1
+     - A word is pushed into the empty north FIFO in cycle c, and lane 0's link
+       read registered at edge c+1 must be granted in c+1. With one word left,
+       a pop in c must refuse the next read in c+1. So ``mbx_n_in_valid``
+       reaches ``pe_op_stall``, ``pe_op_blocked`` and the arbiter's ``load``
+       through exactly one register, and a retiming can only move the
+       crossing, never remove it. Keeping ``starved`` a register behind a new
+       one grants the refused read and pops an empty FIFO.
+     - serious
+     - The north link is fixed by placement and repair, with no RTL change,
+       and its input paths are measured against the setup bar; a stale
+       ``starved`` is ruled out.
+     - bench runs of the locked testbench; port timing in ``runs/margin.rst``
+     - open
+     - open
+   * - M2
+     - An endpoint at +0.31 ns without fill gets ordinary fill, which costs
+       paths near zero slack up to 0.375 ns, and ends below the +0.150 ns bar.
+     - serious
+     - The fill keeps clear of nets on paths below the setup bar plus
+       0.375 ns (0.525 ns).
+     - ``make check-fill-timing`` at the bars, the fill's density report
+     - open
+     - open
+   * - M3
+     - An endpoint at +0.12 ns before the ECO is left there by a setup aim of
+       0.1 ns, and a 0.06 ns hold aim routes to about +0.04 ns.
+     - serious
+     - The ECO aims at the bars plus the losses measured after it (setup
+       0.210 ns, hold 0.070 ns), and reads the extraction before the port
+       budgets.
+     - the ECO's forecast against sign-off, per pass, in ``runs/margin.rst``
+     - open
+     - open
+   * - M4
+     - A margin goal missed after three attempts still fails its item under
+       ``--release`` when it is listed as pending, so the verdict is SIGNOFF
+       FAIL.
+     - serious
+     - A missed goal leaves release 1.1 not signed off, said so in the README
+       and release notes, release 1.0 stays the signed-off release, and the
+       goal is not lowered.
+     - the release run's verdict
+     - open
+     - open
+   * - M5
+     - A release 1.1 database more than 2% of the period (0.167 ns) better
+       than release 1.0 fails the ``record`` check against release 1.0's
+       ``runs/signoff.csv``, and ``--record`` is refused beside ``--release``.
+     - serious
+     - The candidate database is recorded by ``signoff run --record``, then
+       committed, then a clean ``make signoff`` of that commit must repeat it.
+     - the clean release run's ``record`` check
+     - open
+     - open
 
 "passes" means that every covering bench run passes through the sign-off bench
 check on the current RTL and that the covering model runs pass under ``make

@@ -67,6 +67,12 @@ export LMEM_CHANNEL = 150
 export LMEM_COLUMN_GAP = 50
 export LMEM_ROW_GAP = 2
 export LMEM_CHANNEL_MOUTH = 40
+# Links whose mailbox control registers stand by their pins
+# (flow/mailbox_anchors.tcl), any of n, e and w, and a third setup repair
+# where the second strings new rebuffer chains (flow/rebuffer.tcl). Both are
+# off in release 1.0's flow (runs/margin.rst).
+export LMEM_MAILBOX_ANCHORS ?=
+export LMEM_REPAIR_NEW_CHAINS ?= 0
 export LMEM_KEEPOUT = 150
 export LMEM_FETCH_MARGIN = 60
 export LMEM_FETCH_GAP = 70

@@ -195,10 +195,7 @@ report_clock_skew
 
 repair_timing_helper -setup -max_iterations 500
 source $::env(LMEM_FLOW)/rebuffer.tcl
-if {[lmem_remove_rebuffer_chains]} {
-  estimate_parasitics -placement
-  repair_timing_helper -setup -max_iterations 500
-}
+lmem_repair_without_chains
 repair_timing_helper -hold
 detailed_placement
 

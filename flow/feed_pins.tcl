@@ -42,3 +42,8 @@ foreach net_name {VDD VSS} {
 source $::env(LMEM_FLOW)/checks.tcl
 lmem_check_macros
 lmem_check_supplies
+
+# Mailbox control registers by their link pins (flow/mailbox_anchors.tcl)
+if {[llength $::env(LMEM_MAILBOX_ANCHORS)]} {
+  source $::env(LMEM_FLOW)/mailbox_anchors.tcl
+}

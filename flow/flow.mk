@@ -36,7 +36,7 @@ export LMEM_HOLD_BAR := $(HOLD_BAR)
 
 # Inputs of each stage, whose content decides whether it runs again
 SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/scan_free.sdc flow/rc.tcl flow/rcx_rules.py flow/config.mk
-FLOORPLAN_INPUTS = $(addprefix flow/,size.tcl checks.tcl scan_replace.tcl floorplan.tcl rows.tcl pdn.tcl feed_pins.tcl tracks.tcl)
+FLOORPLAN_INPUTS = $(addprefix flow/,size.tcl checks.tcl scan_replace.tcl floorplan.tcl mailbox_anchors.tcl rows.tcl pdn.tcl feed_pins.tcl tracks.tcl)
 PLACE_INPUTS = $(addprefix flow/,resize.tcl repair_place.tcl scan_stitch.tcl scan_domains.tcl check_place.tcl fastroute.tcl)
 CTS_INPUTS = $(addprefix flow/,cts_macros.tcl clock_gates.tcl cts.tcl port_clock.tcl rebuffer.tcl)
 ROUTE_INPUTS = $(addprefix flow/,pre_global_route.tcl global_route.tcl spares.tcl decap.tcl)

@@ -21,3 +21,21 @@ proc lmem_remove_rebuffer_chains {} {
   }
   return [llength $chained]
 }
+
+# Chains out, then a second repair. With LMEM_REPAIR_NEW_CHAINS, chains that
+# the second repair strings come out again and a third repair goes without the
+# buffering move: in the tree stage of a run with the mailbox anchors
+# (flow/mailbox_anchors.tcl) the second repair left a chain of 25 rebuffer
+# cells (2.6 ns) on the north mailbox's count[0] and missed by 0.80 ns
+# (runs/margin.rst).
+proc lmem_repair_without_chains {} {
+  if {![lmem_remove_rebuffer_chains]} {
+    return
+  }
+  estimate_parasitics -placement
+  repair_timing_helper -setup -max_iterations 500
+  if {$::env(LMEM_REPAIR_NEW_CHAINS) && [lmem_remove_rebuffer_chains]} {
+    estimate_parasitics -placement
+    repair_timing_helper -setup -max_iterations 500 -skip_buffering
+  }
+}

@@ -8,9 +8,6 @@ estimate_parasitics -placement
 repair_timing_helper -setup -max_iterations 500
 
 source $::env(LMEM_FLOW)/rebuffer.tcl
-if {[lmem_remove_rebuffer_chains]} {
-  estimate_parasitics -placement
-  repair_timing_helper -setup -max_iterations 500
-}
+lmem_repair_without_chains
 report_worst_slack -max
 report_tns

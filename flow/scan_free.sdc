@@ -16,3 +16,11 @@ set_output_delay {*}$core_clock -max 0.0 $flow_scan_outputs
 # scan_mode to scan_out[6] and [7]: timed from the core clock against the APB
 # and TAP clocks' shift budgets, a path that no mode has
 set_false_path -from [get_ports scan_mode] -to [get_ports {scan_out[6] scan_out[7]}]
+
+# Transition limit for the flow's repairs alone. Gates that come in one size
+# (sg13g2_o21ai_1, sg13g2_nand3_1) drove 0.1 pF of wire at 1.5 ns of slew on
+# the write router's PE input paths, inside the Liberty limit, so no repair
+# buffered them by the driver (runs/margin.rst).
+if {[info exists ::env(LMEM_FLOW_MAX_TRANSITION)] && $::env(LMEM_FLOW_MAX_TRANSITION) != ""} {
+  set_max_transition $::env(LMEM_FLOW_MAX_TRANSITION) [current_design]
+}

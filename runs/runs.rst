@@ -377,7 +377,84 @@ area over the core.
      - not read
      - check-fill 40 of 40; DRC and LVS not run
      - as 13c
-
+   * - 19
+     - dbc95d5
+     - release 1.0's flow rebuilt to detailed routing from commit 6454895's
+       files (``base``, ``margin.rst``): routed database byte for byte run
+       15's; first ECO pass with the margins' aims (f3fa0ef)
+     - -0.64 global route; -0.368 routed (extraction); ECO forecast -0.057
+       after legalization
+     - -6.31 global route; -4.254 routed
+     - +0.051 fast routed; ECO forecast +0.006 after legalization
+     - 0 (global route)
+     - as run 15
+     - 59%
+   * - m1
+     - dbc95d5
+     - three mailboxes' count, room, popped and write pointer held by their
+       pins until detailed placement (``margin.rst``)
+     - -0.70 tree, -1.18 global route
+     - -17.22, -24.19
+     - +0.10 tree
+     - 0 (global route)
+     - not run
+     - not read
+   * - m3
+     - dbc95d5
+     - m1, repair after the chains without buffering
+     - -1.22 tree
+     - -112.10
+     - not read
+     - not run
+     - not run
+     - not read
+   * - c1
+     - dbc95d5
+     - release 1.0's flow, third repair where chains come back, setup aim
+       +0.21 ns after the tree and at global route
+     - -0.76 tree
+     - -14.41
+     - not read
+     - GRT-0116 after repair_design
+     - not run
+     - not read
+   * - m4
+     - dbc95d5
+     - c1 with the north and west mailboxes held by their pins
+     - -0.62 tree, -0.75 global route
+     - -7.96, -3.89
+     - not read
+     - 0 (global route)
+     - not run
+     - 58%
+   * - m5
+     - dbc95d5
+     - c1's placement, sizing across footprints, no setup aim
+     - -0.59 tree
+     - -9.07
+     - not read
+     - GRT-0116 after repair_design
+     - not run
+     - not read
+   * - m6
+     - dbc95d5
+     - m4 with sizing across footprints: m4's databases
+     - -0.62 tree, -0.75 global route
+     - -7.96, -3.89
+     - not read
+     - 0 (global route)
+     - not run
+     - 58%
+   * - m7
+     - dbc95d5
+     - m4 with a 1.2 ns transition limit for the flow's repairs; global
+       route without the flow's repair after it
+     - -0.01 tree, -0.71 global route (no repair)
+     - -0.02, -15.16
+     - not read
+     - GRT-0116 with the repair; 0 without it
+     - not run
+     - 59%
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and
 ``signoff run signoff/lmem_tile.toml -D variant=r13c_eco4 --record``
@@ -400,3 +477,10 @@ threads; runs 13c, 14 and 15 were routed in detail with 7, and the ECOs of run 1
 ran with 8. Detailed routing gave the same database at 8 threads as at 7
 (run 15-dr8), and synthesis to the clock tree gave the same databases at 8
 threads as at 4 (run 15-p8), where global route did not.
+
+Run 19 and the variants m1 to m7 are recorded in ``margin.rst``. They were
+synthesized, placed and given their trees at 8 threads (m5, m6 and m4's
+later stages at 4, m7 at 3, which give the same databases), routed globally
+at 4 and in detail at 8 (run 19) or 7 (m7). Their WNS and TNS are the flow's
+own figures after the tree and in ``5_global_route.rpt``, and run 19's routed
+figures are the first ECO pass's reading of the extraction.

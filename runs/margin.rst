@@ -1,0 +1,324 @@
+Setup and hold margin
+=====================
+
+Release 1.0 was signed off with +0.099 ns of setup and +0.017 ns of hold, and
++0.060 ns of setup with its metal fill tied to ground. Release 1.1 must reach
++0.150 ns of setup and +0.050 ns of hold (Specification of the local memory
+tile, Margins). This record gives release 1.0's worst paths by cause, and
+each attempt at a cause with the stage that judged it.
+
+Release 1.0 by cause
+--------------------
+
+The figures come from run 18 and from a clean ``make signoff`` of commit
+6454895, which repeated run 18's databases exactly (``5_2_route.odb``
+f2da1d1ab05f, ``6_final.odb`` a9aa547bf1a3, SHA-1). Setup is the slow
+corner in func and bist, and hold the fast corner, where every mode gives the
+same worst paths.
+
+.. list-table:: Release 1.0, worst paths by cause (ns)
+   :header-rows: 1
+
+   * - Cause
+     - Check
+     - Slack
+     - Startpoint
+     - Endpoint
+   * - North link push
+     - setup
+     - +0.099
+     - ``mbx_n_in_valid``
+     - ``g_mailbox[0].u_mailbox.g_slot[3].u_gate.u_cell_copy3``
+   * -
+     - setup
+     - +0.103
+     - ``mbx_n_in_valid``
+     - ``u_read_arbiter.starved[4]``
+   * -
+     - setup
+     - +0.122 / +0.125
+     - ``mbx_n_in_valid``
+     - slot 5 gate / ``u_read_arbiter.starved[7]``
+   * -
+     - setup, fill tied to ground
+     - +0.060
+     - ``mbx_n_in_valid``
+     - ``u_read_arbiter.starved[4]/D``
+   * - Return path from the bank ports
+     - setup
+     - +0.117
+     - ``g_dbank[3].u_bank_port.hit2``
+     - ``u_return_mux.g_operand[0].data[14]``
+   * - Scan links between bank-port registers
+     - hold
+     - +0.017
+     - ``g_dbank[6].u_bank_port.wr_addr[1]``
+     - ``g_dbank[6].u_bank_port.forward2[0]/SCD``
+   * -
+     - hold
+     - +0.021
+     - ``g_dbank[6].u_bank_port.wr_addr[3]``
+     - ``g_dbank[6].u_bank_port.forward1[0]/SCD``
+   * -
+     - hold
+     - +0.028
+     - ``g_dbank[4].u_bank_port.forward2[23]``
+     - ``g_dbank[4].u_bank_port.wr_addr[5]/SCD``
+   * -
+     - hold, fill tied to ground
+     - +0.022
+     -
+     - ``g_dbank[6].u_bank_port.forward2[0]/SCD``
+
+The ECO of release 1.0 reached these figures from the routed database's
+-0.368 ns (the return path, ``u_return_mux.g_operand[7].data[11]``) in two
+passes. Its last forecast was +0.117 ns setup and +0.033 ns fast hold, and it
+clocked the north mailbox's slot gates and ``u_read_arbiter.starved`` later by
+useful skew (``runs/eco.rst``).
+
+North link
+~~~~~~~~~~
+
+Release 1.0's flow was rebuilt to global route (variant ``base``, from the
+files of commit 6454895). Its placement puts the north mailbox's FIFO by the
+link's pins but its count, room and popped registers beside the read
+arbiter, because the count also feeds ``mbx_nonempty_next`` there.
+
+.. list-table:: Release 1.0's placement (um)
+   :header-rows: 1
+
+   * - Cells
+     - Mean x
+     - Mean y
+   * - ``mbx_n_in_valid`` pin
+     - 1681.8
+     - 2013.7
+   * - North slot words (256) and slot gates (8)
+     - 1440.7 / 1402.9
+     - 1816.7 / 1726.5
+   * - North write and read pointers
+     - 1370.2 / 1282.7
+     - 1723.7 / 1737.5
+   * - North count (4)
+     - 799.0
+     - 388.4
+   * - North room / popped
+     - 950.4 / 951.8
+     - 680.4 / 722.0
+   * - ``u_read_arbiter.starved`` (8)
+     - 376.7
+     - 518.8
+   * - East words / count / room
+     - 1525.7 / 781.6 / 1050.7
+     - 310.7 / 362.9 / 340.2
+   * - West words / count / room
+     - 229.9 / 465.5 / 438.7
+     - 1838.2 / 418.6 / 536.8
+
+The push term is formed by the pin, but the inverter that every one of its
+loads shares stands by the count, so the push runs down about 2.6 mm and back
+up about 2.4 mm to the slot gate decode. After the tree (``4_cts.odb``,
+``scripts/worst_paths``) the slot 3 gate misses by 0.589 ns, and the stages
+from the first long wire to the gate decode take 2.2 of its 3.5 ns::
+
+  4.200    8.239 ^ input external delay
+  0.182    8.571 v _44710_/Y (sg13g2_nand2_2)
+  0.438    9.585 v place21557/A (sg13g2_buf_16)     wire, 0.408 pF
+  0.056   10.002 ^ _44723_/Y (sg13g2_inv_8)
+  0.485   10.659 ^ place21203/A (sg13g2_buf_16)     wire, 0.428 pF
+  0.018   11.756 ^ g_mailbox[0].u_mailbox.g_slot[3].u_gate.u_cell/GATE
+         -0.589   slack (VIOLATED)
+
+After the tree the flow's own figures were -0.57 ns worst and -10.13 ns TNS,
+and after global route -0.64 ns and -6.31 ns (``5_global_route.rpt``).
+
+Attempts
+--------
+
+Every attempt below was run from synthesis with the thread counts of
+``flow/flow.mk`` and judged with the flow's own timing, slow corner, after the
+tree unless noted. "Tree mean" is the mean clock arrival at the clk
+registers, from which the port budgets count.
+
+.. list-table:: Attempts judged before detailed routing
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Tree mean (ns)
+     - Result
+   * - ``base``
+     - release 1.0's flow
+     - tree / global route
+     - -0.57 / -0.64
+     - -10.13 / -6.31
+     - 4.035
+     - reference
+   * - ``m1``
+     - the three mailboxes' count, room, popped and write pointer placed
+       150 um inward of their pins until detailed placement
+     - tree / global route
+     - -0.70 / -1.18
+     - -17.22 / -24.19
+     - 4.668
+     - worse, see below
+   * - ``m3``
+     - ``m1``, and the repair after the rebuffer chains are taken out runs
+       without the buffering move, at placement and after the tree
+     - tree
+     - -1.22
+     - -112.10
+     - 5.017
+     - worse, see below
+   * - ``c1``
+     - release 1.0's placement flow, with a third repair without buffering
+       only where the second strings new chains, and setup repair after the
+       tree and at global route aiming at +0.21 ns
+     - tree / global route
+     - -0.76 / stopped
+     - -14.41 / stopped
+     - 4.053
+     - stopped: the incremental route after global route's repair_design
+       ended with congestion (GRT-0116)
+   * - ``m4``
+     - ``c1`` with the north and west mailboxes' registers held by their
+       pins, the east left free
+     - tree / global route
+     - -0.62 / -0.75
+     - -7.96 / -3.89
+     - 4.020
+     - north link paths from -0.59 to -0.04 ns (slot gates) and from -0.49 to
+       -0.20 ns (``starved``) after the tree; worst is now the write
+       router's PE input paths
+   * - ``m5``
+     - ``c1``'s placement, sizing across footprints in every repair
+       (``MATCH_CELL_FOOTPRINT`` 0, which the platform sets to 1), no setup
+       aim above zero
+     - tree / global route
+     - -0.59 / stopped
+     - -9.07 / stopped
+     - 4.053
+     - stopped as ``c1``, GRT-0116 after repair_design
+   * - ``m6``
+     - ``m4`` with sizing across footprints
+     - tree / global route
+     - -0.62 / -0.75
+     - -7.96 / -3.89
+     - 4.020
+     - the same databases as ``m4`` byte for byte after the tree, and the same
+       figures after global route: no repair of this design is held back by
+       the footprint rule
+   * - ``m7``
+     - ``m4`` with a 1.2 ns transition limit for the flow's repairs alone
+       (``LMEM_FLOW_MAX_TRANSITION``, ``flow/scan_free.sdc``)
+     - tree / global route
+     - -0.01 / stopped
+     - -0.02 / stopped
+     - 4.013
+     - no port register more than 0.3 ns before the mean; global route
+       stopped on GRT-0116 after repair_design (Metal4, GRT-0704 asks for a
+       reserve of 9% for 10%)
+
+With the registers held by the pins the north slot gates leave the list of
+worst paths. At placement the worst path from ``mbx_n_in_valid`` was
+``u_read_arbiter.starved[7]`` at +0.11 ns, where release 1.0's placement has
+the slot gates. The attempt failed elsewhere, in two ways.
+
+- The second setup repair after the tree strung a chain of 25 rebuffer cells
+  (2.6 ns) on ``g_mailbox[0].u_mailbox.count[0]/D`` and left it at -0.80 ns.
+  With ``LMEM_REPAIR_NEW_CHAINS`` the flow takes such chains out a second
+  time and repairs once more without the buffering move
+  (``flow/rebuffer.tcl``). It is off by default: ``c1`` and ``m5``, whose
+  placement differs from release 1.0's only by that third repair, stopped in
+  global route (below).
+- The east mailbox's FIFO moved from about x = 1,526 um to the east edge,
+  which widened the tree's sink region from 1,833 to 2,041 um. The tree came
+  out 0.6 to 1.0 ns deeper at every unit, and the registers that the port
+  budgets reach (``u_write_router.pair``) stood up to 0.74 ns before the mean
+  that the budgets count from, so the PE input paths failed by up to 0.74 ns.
+
+With the east mailbox left free (``m4``) the tree's mean came back to
+4.020 ns. After the tree the worst path from ``mbx_n_in_valid`` was
+``u_read_arbiter.starved[2]`` at -0.20 ns and the worst slot gate -0.04 ns
+(release 1.0's placement: ``starved[6]`` -0.49 and the slot 3 gate
+-0.59 ns). The worst paths became the write router's PE inputs, at
+-0.56 ns, with 85 port registers more than 0.3 ns before the mean against 4
+in release 1.0's tree. These path figures come from ``scripts/worst_paths``
+on each ``4_cts.odb``, which reads the placement estimate before the
+constraints, as sign-off reads its parasitics.
+
+.. list-table:: After the tree, from ``scripts/worst_paths`` (ns, slow corner)
+   :header-rows: 1
+
+   * - Variant
+     - Worst from ``mbx_n_in_valid``
+     - Worst north slot gate
+     - Worst from ``mbx_e_in_valid`` / ``mbx_w_in_valid``
+     - Worst of the clk group
+   * - ``base``
+     - -0.59 (slot 3 gate); ``starved[6]`` -0.49
+     - -0.59
+     - -0.40 / -0.16
+     - -0.59, north slot gates
+   * - ``m4``
+     - -0.20 (``starved[2]``)
+     - -0.04
+     - -0.12 / +0.05
+     - -0.56, ``u_write_router.pair[7]``
+   * - ``m7``
+     - +0.01 (``starved[6]``)
+     - +0.11
+     - +0.07 / +0.06
+     - +0.01, ``u_read_arbiter.starved[6]``
+
+Lifting the footprint rule changed nothing (``m6``), because the flow's
+repairs size no cell across footprints here. The write router's worst PE
+input path (``pe_wb_addr[48]`` to ``u_write_router.pair[7]``) passes an
+``sg13g2_o21ai_1``, which comes in one size, driving 0.099 pF of wire at
+1.49 ns of slew (1.17 ns of delay), inside the Liberty limit. A transition
+limit for the flow's repairs alone (1.2 ns, ``m7``) makes repair_design
+buffer such nets by their drivers. After the tree that took the worst path
+from -0.62 to -0.01 ns and the TNS from -7.96 to -0.02 ns, and left no port
+register more than 0.3 ns before the mean, for 0.9% more cell area than
+release 1.0 (2,437,773 against 2,415,944 um2).
+
+Global route after repair_design stopped on congestion (GRT-0116) in
+``c1``, ``m5`` and ``m7``, and passed in ``base`` and ``m4``. In every one
+of these runs the legalization after repair_design moved one cell about
+227 um (223.0 um in ``base``), and the incremental route that follows allows
+no overflow. ``m7`` stopped again with a Metal4 reserve of 0.09 for 0.10.
+Without the flow's repair after global route (``SKIP_INCREMENTAL_REPAIR``)
+``m7`` routed globally with no overflow (31.57% of the capacity used, 29.67%
+in ``m4`` and 32.11% in ``base``) at -0.71 ns and -15.16 ns TNS on the
+global route's estimate. That database is the one being routed in detail.
+
+Hold and the ECO
+----------------
+
+Release 1.0's flow was routed again from the rebuilt global route
+(``5_2_route.odb`` f2da1d1ab05f, release 1.0's, 8 threads, 70 min), and the
+ECO with the new aims (0.210 ns setup, 0.070 ns hold, commit f3fa0ef) ran on
+it. Before the ECO, on the extraction, fast-corner hold is +0.051 ns. The ECO
+itself loses the hold margin: its hold repair reaches +0.072 ns, and the
+legalization of its new and resized cells leaves +0.006 ns in the forecast,
+as in release 1.0's first pass.
+
+::
+
+  eco: before, slow: setup -0.368 ns (TNS -4.254 ns), hold 0.138 ns
+  eco: before, fast: setup 1.965 ns (TNS 0.000 ns), hold 0.051 ns
+  eco: repair_timing -setup, slow: setup -0.028 ns (TNS -0.191 ns), hold 0.138 ns
+  eco: useful skew, slow: setup 0.065 ns (TNS 0.000 ns), hold 0.138 ns
+  eco: repair_timing -hold, fast: setup 2.003 ns (TNS 0.000 ns), hold 0.072 ns
+  eco: legalised, slow: setup -0.057 ns (TNS -0.057 ns), hold 0.138 ns
+  eco: legalised, fast: setup 2.002 ns (TNS 0.000 ns), hold 0.006 ns
+
+Before legalization the sizing reached -0.028 ns against its 0.210 ns aim,
+and useful skew took ten endpoints (the north slot gates and
+``u_read_arbiter.starved``) to +0.065 ns. The TNS before the ECO is -4.254
+ns, not release 1.0's -5.905 ns, because the ECO now reads the extraction
+before the constraints and so counts the port budgets from sign-off's mean
+clock arrival.

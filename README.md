@@ -60,12 +60,21 @@ run passed the same check again, but the count shown was read from run
 
 ## Status
 
-**Signed off, release 1.0.** Run 18, `make signoff` on a clean clone in
+**Release 1.0 (commit 6454895) is the signed-off release. Release 1.1 is in
+work.** Release 1.1 must sign the same tile off with margin, at least
++0.150 ns of setup and +0.050 ns of hold (the specification's Margins). The
+two bars are goals of the sign-off configuration from commit f3fa0ef on.
+Release 1.0's database does not meet them (+0.099 and +0.017 ns), so they
+stand in `signoff/pending` with the fill timing check, and `make signoff`
+of the current commit does not give SIGNOFF PASS under `--release`.
+`runs/margin.rst` records the causes and every attempt so far.
+
+Release 1.0: Run 18, `make signoff` on a clean clone in
 three invocations (commits ed9040f, 45f383d and a112cd9, the last 11:36 to
 13:17 UTC on a112cd9), gave SIGNOFF PASS under `--release`, and every step of
 `make signoff` passed (32 of 32: the flow, the ECO passes with their
 extractions, the fill, the views, the sign-off run, and 12 own checks of
-`scripts/` with 11 fault runs). `signoff/pending` is empty. With its timing-aware fill tied to ground, every
+`scripts/` with 11 fault runs), with `signoff/pending` empty. With its timing-aware fill tied to ground, every
 mode meets setup and hold at both corners (setup +0.060 ns slow, hold
 +0.022 ns fast, `make check-fill-timing`). The record of each invocation is
 in `runs/release.rst`.
