@@ -42,7 +42,7 @@ same worst paths.
    * -
      - setup, fill tied to ground
      - +0.060
-     - ``mbx_n_in_valid``
+     - not in the kept reports
      - ``u_read_arbiter.starved[4]/D``
    * - Return path from the bank ports
      - setup
@@ -67,7 +67,7 @@ same worst paths.
    * -
      - hold, fill tied to ground
      - +0.022
-     -
+     - not in the kept reports
      - ``g_dbank[6].u_bank_port.forward2[0]/SCD``
 
 The ECO of release 1.0 reached these figures from the routed database's
@@ -115,9 +115,10 @@ arbiter, because the count also feeds ``mbx_nonempty_next`` there.
      - 229.9 / 465.5 / 438.7
      - 1838.2 / 418.6 / 536.8
 
-The push term is formed by the pin, but the inverter that every one of its
-loads shares stands by the count, so the push runs down about 2.6 mm and back
-up about 2.4 mm to the slot gate decode. After the tree (``4_cts.odb``,
+The push term is formed by the pin, but the inverter through which it
+reaches the slot gate decode (``_44723_``) stands by the count, so the push
+runs down about 2.6 mm and back up about 2.4 mm to the decode
+(``runs/fill_timing.rst``). After the tree (``4_cts.odb``,
 ``scripts/worst_paths``) the slot 3 gate misses by 0.589 ns, and the stages
 from the first long wire to the gate decode take 2.2 of its 3.5 ns::
 
@@ -293,7 +294,39 @@ no overflow. ``m7`` stopped again with a Metal4 reserve of 0.09 for 0.10.
 Without the flow's repair after global route (``SKIP_INCREMENTAL_REPAIR``)
 ``m7`` routed globally with no overflow (31.57% of the capacity used, 29.67%
 in ``m4`` and 32.11% in ``base``) at -0.71 ns and -15.16 ns TNS on the
-global route's estimate. That database is the one being routed in detail.
+global route's estimate. It was routed in detail at 7 threads (no violation
+after the second route, as in release 1.0) and extracted with ``make
+views-spef``. Before any ECO, ``scripts/worst_paths`` on that extraction
+reads:
+
+.. list-table:: ``m7`` routed, before the ECO (ns)
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Endpoint
+   * - Setup, slow
+     - -0.55
+     - ``g_mailbox[2].u_mailbox.g_slot[0].u_gate.u_cell_copy1/GATE``, from
+       ``mbx_w_in_valid``
+   * -
+     - -0.41
+     - ``u_mbist.bist_active[11]/D``
+   * -
+     - -0.37
+     - ``g_dbank[4].u_bank_port.u_wr_gate.u_cell_copy4/GATE``
+   * - Setup from ``mbx_n_in_valid`` / ``mbx_e_in_valid``
+     - +0.09 / +0.60
+     - north slot 3 gate / ``u_read_arbiter.starved[7]``
+   * - Hold, fast
+     - -0.03
+     - ``g_mailbox[1].u_mailbox.g_slot[3].word[20]/D``
+
+Release 1.0's routed database reads -0.368 ns setup and +0.051 ns fast hold
+before its ECO. Held by its pins and routed, the north link has a margin
+before any ECO, but the west link, whose registers are held 150 um inward
+of its pins, is now the worst path, and the flow's repair after global route
+is missing. Why the west slot gate misses has not been traced.
 
 Hold and the ECO
 ----------------
@@ -322,3 +355,64 @@ and useful skew took ten endpoints (the north slot gates and
 ns, not release 1.0's -5.905 ns, because the ECO now reads the extraction
 before the constraints and so counts the port budgets from sign-off's mean
 clock arrival.
+
+The first pass's routed database came out far below its forecast, and the
+second pass could not win it back. Both passes' lines, with release 1.0's
+(``runs/eco.rst``) beside them, in ns:
+
+.. list-table:: ECO passes on release 1.0's routed database
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0's ECO
+     - Aims of the margins (run 19)
+   * - Pass 1 forecast, setup slow / hold fast
+     - -0.022 / +0.006
+     - -0.057 / +0.006
+   * - Pass 1 routed (pass 2 before), setup slow / hold fast
+     - -0.185 / -0.013
+     - -0.490 / -0.055
+   * - Pass 2 forecast, setup slow / hold fast
+     - +0.117 / +0.033
+     - -0.021 / +0.032
+   * - Sign-off
+     - +0.099 / +0.017
+     - not run
+
+After the first pass the worst setup path is
+``g_dbank[7].u_bank_port.wr_word[23]/D`` at -0.49 ns, the path through
+``place19326`` and the one-size ``sg13g2_nand3_1`` that run 13c-eco3 also
+missed, and the worst fast hold is a scan input of
+``g_dbank[0].u_bank_port.capture[10]`` at -0.06 ns (``scripts/worst_paths``
+on ``base_eco1`` with its extraction). The first pass routed 274 nets
+again and laid 301 again on their global routes (release 1.0's first pass:
+307 and 307), yet it lost 0.43 ns of setup between its forecast and the
+route, against 0.16 ns in release 1.0. Why the route lost more was not
+traced. So the aims alone do not give margin. The ECO as committed (f3fa0ef)
+forecasts less setup than release 1.0's, and a ``make signoff`` of it is not
+expected to reach even zero setup.
+
+The fill of run 19's final database (``base_eco2``) at the new threshold of
+0.525 ns kept 1,279 nets clear (181 endpoints below the threshold in func and
+in bist, worst -0.019 ns, which is the second pass's routed setup), against
+616 nets at 0.3 ns in release 1.0. The density fallbacks held as in release
+1.0: Metal2 came to 24.8% and 25.5% in its lowest 800 um window at 3 / 2 um
+and 1.5 / 1 um from the kept nets, and was filled a third time to 36.6%.
+Metal1, Metal3, Metal4 and Metal5 kept 3 / 2 um, with lowest windows of
+37.4%, 29.1%, 27.8% and 33.9%, and TopMetal1 reached 48.2%. ``make
+check-fill`` and ``make check-fill-timing`` were not run on it.
+
+Open
+----
+
+- No candidate reaches the bars. Run 19's two ECO passes end at -0.019 ns of
+  setup (routed, no fill), so the ECO's aims alone lose setup against release
+  1.0, and its legalization takes fast hold from +0.072 to +0.006 ns in each
+  first pass.
+- ``m7`` holds the north link to +0.09 ns before the ECO, but its global
+  route stops on congestion after repair_design, and without that repair the
+  routed database misses by 0.55 ns on the west link.
+- The return path from the bank ports (+0.117 ns in release 1.0) has not been
+  measured on its own in any variant.
+- No sign-off run, ``--record`` run or clean ``make signoff`` has been made on
+  a release 1.1 candidate.

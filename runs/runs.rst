@@ -381,11 +381,12 @@ area over the core.
      - dbc95d5
      - release 1.0's flow rebuilt to detailed routing from commit 6454895's
        files (``base``, ``margin.rst``): routed database byte for byte run
-       15's; first ECO pass with the margins' aims (f3fa0ef)
-     - -0.64 global route; -0.368 routed (extraction); ECO forecast -0.057
-       after legalization
-     - -6.31 global route; -4.254 routed
-     - +0.051 fast routed; ECO forecast +0.006 after legalization
+       15's; two ECO passes with the margins' aims (f3fa0ef)
+     - -0.64 global route; -0.368 routed (extraction); first pass -0.057
+       forecast, -0.490 routed; second pass -0.021 forecast
+     - -6.31 global route; -4.254 routed; -1.704 after the first pass
+     - +0.051 fast routed; first pass +0.006 forecast, -0.055 routed;
+       second pass +0.032 forecast
      - 0 (global route)
      - as run 15
      - 59%
@@ -448,13 +449,15 @@ area over the core.
    * - m7
      - dbc95d5
      - m4 with a 1.2 ns transition limit for the flow's repairs; global
-       route without the flow's repair after it
-     - -0.01 tree, -0.71 global route (no repair)
+       route without the flow's repair after it, then detailed route
+     - -0.01 tree, -0.71 global route (no repair), -0.55 routed
+       (extraction, before any ECO)
      - -0.02, -15.16
-     - not read
+     - -0.03 fast routed
      - GRT-0116 with the repair; 0 without it
-     - not run
+     - m7 routed: 0 router violations; sign-off not run
      - 59%
+
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and
 ``signoff run signoff/lmem_tile.toml -D variant=r13c_eco4 --record``
@@ -483,4 +486,4 @@ synthesized, placed and given their trees at 8 threads (m5, m6 and m4's
 later stages at 4, m7 at 3, which give the same databases), routed globally
 at 4 and in detail at 8 (run 19) or 7 (m7). Their WNS and TNS are the flow's
 own figures after the tree and in ``5_global_route.rpt``, and run 19's routed
-figures are the first ECO pass's reading of the extraction.
+figures are the ECO passes' readings of the extraction.

@@ -66,8 +66,12 @@ work.** Release 1.1 must sign the same tile off with margin, at least
 two bars are goals of the sign-off configuration from commit f3fa0ef on.
 Release 1.0's database does not meet them (+0.099 and +0.017 ns), so they
 stand in `signoff/pending` with the fill timing check, and `make signoff`
-of the current commit does not give SIGNOFF PASS under `--release`.
-`runs/margin.rst` records the causes and every attempt so far.
+of the current commit does not give SIGNOFF PASS under `--release`. Its ECO
+aims above the bars, and on release 1.0's routed database its two passes
+forecast -0.021 ns of setup and +0.032 ns of hold, and the second pass's
+routed database reads -0.019 ns of setup (run 19), less than release 1.0's
+own ECO gave. `runs/margin.rst` records the causes and every attempt
+so far.
 
 Release 1.0: Run 18, `make signoff` on a clean clone in
 three invocations (commits ed9040f, 45f383d and a112cd9, the last 11:36 to
