@@ -102,10 +102,9 @@ runs. Beside them it runs the flow through global placement
 (`make check-floorplan`), the same check on a deliberately bad database
 (`make check-floorplan-fault`, which passes only when the check fails) and
 `signoff run --early` on the placed database. It ends with a line
-`N passed, N failed`. On a clean clone of commit d8601c1 with an empty HOME,
-on a machine of 15 cores with nothing else running, `.ci/run` passed in 979 s
-(9 passed, 0 failed). The release commit differs from d8601c1 only in this
-paragraph.
+`N passed, N failed`. On a clean clone of commit c350ad4 with an empty HOME,
+on a machine of 15 cores beside two flow runs, `.ci/run` passed in 1008 s
+(9 passed, 0 failed). Later commits change only documents.
 
 `make signoff` rebuilds the flow from a clean checkout to the routed
 database, runs the timing ECO of run 13c-eco4 on it twice (`make eco`, each
