@@ -299,9 +299,11 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        0.210 ns, hold 0.070 ns), and reads the extraction before the port
        budgets.
      - the ECO's forecast against sign-off, per pass, in ``runs/margin.rst``
-     - run 19, two passes on release 1.0's routed database, no sign-off run
-     - open: the passes forecast -0.021 ns setup and +0.032 ns hold, so the
-       aims alone do not give margin
+     - run 19, two passes on release 1.0's routed database and a sign-off
+       run without ``--release``
+     - open: the passes forecast -0.021 ns setup and +0.032 ns hold, and
+       sign-off reads -0.019 and -0.192 ns, so the aims alone do not give
+       margin
    * - M4
      - A margin goal missed after three attempts still fails its item under
        ``--release`` when it is listed as pending, so the verdict is SIGNOFF

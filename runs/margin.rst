@@ -392,6 +392,24 @@ traced. So the aims alone do not give margin. The ECO as committed (f3fa0ef)
 forecasts less setup than release 1.0's, and a ``make signoff`` of it is not
 expected to reach even zero setup.
 
+The sign-off run on run 19's final database (``signoff run
+signoff/lmem_tile.toml -D variant=base_eco2``, not ``--release``) confirms the
+setup and finds hold far below the forecast, on the scan links that release
+1.0 ended on:
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.018971 ns (at least 0), mbx_n_in_valid to u_read_arbiter.starved[5]$_DFF_PN0_/D; 1 of 16319 endpoints miss
+  fail hold/func/typ_1p20V_25C: -0.090861 ns (at least 0), g_dbank[4].u_bank_port.forward2[23]$_DFF_P_/Q to g_dbank[4].u_bank_port.wr_addr[5]$_DFF_P_/SCD; 9 of 16296 endpoints miss
+  fail hold/func/fast_1p32V_m40C: -0.19214 ns (at least 0), g_dbank[6].u_bank_port.wr_addr[1]$_DFF_P_/Q to g_dbank[6].u_bank_port.forward2[0]$_DFF_P_/SCD; 23 of 16296 endpoints miss
+
+The second pass forecast +0.032 ns of fast hold, so sign-off reads that link
+0.224 ns worse than the ECO's forecast (release 1.0: +0.033 against
++0.017 ns). Both passes moved the clock buffers of ``g_dbank[6]`` and
+``g_dbank[4]``'s macros onto other taps, and the forecast gives the moved
+buffers' nets only a placement estimate. Whether those moves shift the bank
+ports' gated clocks has not been traced.
+
 The fill of run 19's final database (``base_eco2``) at the new threshold of
 0.525 ns kept 1,279 nets clear (181 endpoints below the threshold in func and
 in bist, worst -0.019 ns, which is the second pass's routed setup), against
@@ -406,9 +424,10 @@ Open
 ----
 
 - No candidate reaches the bars. Run 19's two ECO passes end at -0.019 ns of
-  setup (routed, no fill), so the ECO's aims alone lose setup against release
-  1.0, and its legalization takes fast hold from +0.072 to +0.006 ns in each
-  first pass.
+  setup and -0.192 ns of fast hold at sign-off, so the ECO's aims alone lose
+  against release 1.0. Its legalization takes fast hold from +0.072 to
+  +0.006 ns in the first pass, and sign-off reads the bank-port scan links
+  0.224 ns below the second pass's forecast.
 - ``m7`` holds the north link to +0.09 ns before the ECO, but its global
   route stops on congestion after repair_design, and without that repair the
   routed database misses by 0.55 ns on the west link.

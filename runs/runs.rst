@@ -383,10 +383,10 @@ area over the core.
        files (``base``, ``margin.rst``): routed database byte for byte run
        15's; two ECO passes with the margins' aims (f3fa0ef)
      - -0.64 global route; -0.368 routed (extraction); first pass -0.057
-       forecast, -0.490 routed; second pass -0.021 forecast
+       forecast, -0.490 routed; second pass -0.021 forecast, -0.019 sign-off
      - -6.31 global route; -4.254 routed; -1.704 after the first pass
      - +0.051 fast routed; first pass +0.006 forecast, -0.055 routed;
-       second pass +0.032 forecast
+       second pass +0.032 forecast; sign-off -0.192 fast, -0.091 typical
      - 0 (global route)
      - as run 15
      - 59%

@@ -68,9 +68,9 @@ Release 1.0's database does not meet them (+0.099 and +0.017 ns), so they
 stand in `signoff/pending` with the fill timing check, and `make signoff`
 of the current commit does not give SIGNOFF PASS under `--release`. Its ECO
 aims above the bars, and on release 1.0's routed database its two passes
-forecast -0.021 ns of setup and +0.032 ns of hold, and the second pass's
-routed database reads -0.019 ns of setup (run 19), less than release 1.0's
-own ECO gave. `runs/margin.rst` records the causes and every attempt
+forecast -0.021 ns of setup and +0.032 ns of hold, and sign-off of the
+result reads -0.019 ns of setup and -0.192 ns of fast hold (run 19), worse
+than release 1.0's own ECO gave. `runs/margin.rst` records the causes and every attempt
 so far.
 
 Release 1.0: Run 18, `make signoff` on a clean clone in
