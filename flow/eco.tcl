@@ -205,7 +205,12 @@ foreach net [$block getNets] {
   # The tap net whose arrival is nearest the corrected one, at its nearest
   # pin, at 0.05 ns for each 100 um to the buffer, since the new wire has only
   # an estimate. An upper net of the tree qualifies where it passes the
-  # macro's buffer. The tap in use costs its measured error alone.
+  # macro's buffer. The tap in use costs its measured error alone. A net
+  # driven by a repeater of the tree's trunk (wire*, max_length*) is no tap:
+  # it runs far, and it is routed again with the new pin. Run 19's second
+  # pass hung g_dbank[4]'s clock buffer on wire27774, whose routed net came
+  # to 0.335 pF and clocked g_dbank[6]'s forward gate 0.45 ns late, which
+  # took the scan link into forward2[0] to -0.192 ns of hold at sign-off.
   set input [$buffer findITerm A]
   set old_net [$input getNet]
   set target [expr {[lmem_arrival [get_pins [$buffer getName]/A]] + $lead - $lead_target}]
@@ -214,7 +219,8 @@ foreach net [$block getNets] {
   set best_cost [expr {abs($lead - $lead_target)}]
   foreach tap $taps {
     set tap_net [$tap getNet]
-    if {$tap_net == $old_net || [lmem_input_count $tap_net] >= 8} {
+    if {$tap_net == $old_net || [lmem_input_count $tap_net] >= 8
+        || [regexp {^(wire|max_length)\d+$} [[$tap getInst] getName]]} {
       continue
     }
     foreach iterm [$tap_net getITerms] {
@@ -385,6 +391,126 @@ set setup_aim [expr {$::env(LMEM_SETUP_BAR) + 0.06}]
 set hold_aim [expr {$::env(LMEM_HOLD_BAR) + 0.02}]
 utl::report [format "eco: aims setup %.3f ns, hold %.3f ns" $setup_aim $hold_aim]
 
+# Repeaters on the long wires of the paths under the setup aim. Run 19's
+# second pass left the north link's paths with one wire of 0.436 ns (0.55 pF
+# over about 2.5 mm from rebuffer27489 to place21557) and the slot gates'
+# decode with a second of 0.362 ns; its first pass had routed one net of the
+# write path again to a wire of 0.54 ns. A wire of over 0.2 ns between cells
+# more than 500 um apart takes a buffer halfway, which carries the load at
+# its far end and every load of the net within 200 um of it. It stays only
+# where the endpoint gains by the estimate of both nets; the wire's
+# resistance grows with its length, so two halves take about half its
+# delay. Both nets are estimated from placement until the route.
+set wire_delay_limit 0.2
+set wire_length_limit [ord::microns_to_dbu 500]
+set wire_cluster [ord::microns_to_dbu 200]
+set wire_hops [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_aim] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous != ""} {
+      lassign $previous previous_pin previous_arrival
+      if {[get_property $previous_pin direction] == "output" && [get_property $pin direction] == "input"
+          && ![get_property $pin is_port] && ![get_property $previous_pin is_port]
+          && $arrival - $previous_arrival > $wire_delay_limit} {
+        set key [get_full_name $pin]
+        if {![dict exists $wire_hops $key]} {
+          dict set wire_hops $key [list $previous_pin $pin [get_property $path endpoint]]
+        }
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+}
+set wire_repeated 0
+set wire_undone 0
+if {[dict size $wire_hops]} {
+  # The estimator is set up by one estimate of every net; the extraction
+  # then comes back
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+}
+set wire_nets {}
+set wire_gain 0.02
+dict for {key hop} $wire_hops {
+  lassign $hop driver_pin load_pin endpoint
+  set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+  set load [sta::sta_to_db_inst [get_cells -of_objects $load_pin]]
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$load getLocation] load_x load_y
+  if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < $wire_length_limit} {
+    continue
+  }
+  set sta_net [get_nets -of_objects $load_pin]
+  set net [sta::sta_to_db_net $sta_net]
+  if {[dict exists $clock_nets [$net getName]] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $load_x) + abs($y - $load_y) <= $wire_cluster} {
+      lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  # Before and after by the same estimate: the extraction against an
+  # estimate would judge the route, not the repeater
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+  set before [get_property $endpoint slack_max]
+  set x [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]]
+  set y [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]
+  incr wire_repeated
+  set buffer_name eco_wire_repeater_$wire_repeated
+  set new_net_name eco_wire_repeater_net_$wire_repeated
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -load_pins $loads -location [list $x $y] \
+    -buffer_name $buffer_name -net_name $new_net_name
+  # The resizer may append a number to the names that it is given
+  set new_net [sta::sta_to_db_net [get_nets -of_objects $load_pin]]
+  set buffer [[$new_net getFirstOutput] getInst]
+  set new_net_name [$new_net getName]
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+  est::estimate_parasitic_net [sta::find_net $new_net_name]
+  set after [get_property $endpoint slack_max]
+  if {$after < $before + $wire_gain} {
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm getInst] != $buffer} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new_net
+    incr wire_undone
+    utl::report [format "eco: %s, wire %s to %s not repeated: endpoint %.3f to %.3f ns" [$net getName] \
+      [get_full_name $driver_pin] [get_full_name $load_pin] $before $after]
+    incr wire_repeated -1
+    continue
+  }
+  lappend estimated_nets [$net getName] $new_net_name
+  lappend wire_nets [$net getName] $new_net_name
+  utl::report [format "eco: %s, wire %s to %s (%d loads) repeated at (%.1f, %.1f) um: %s %.3f to %.3f ns" \
+    [$net getName] [get_full_name $driver_pin] [get_full_name $load_pin] [llength $loads] $x $y \
+    [get_full_name $endpoint] $before $after]
+}
+# A net left as it was takes its extraction back, and the repeated ones
+# their estimate
+if {$wire_undone} {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+  foreach name $wire_nets {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+}
+utl::report "eco: $wire_repeated repeaters on long wires of critical paths"
+lmem_report "wire repeaters"
+
 # The resizer keeps the extracted parasitics of the nets that it sizes.
 repair_timing -setup -setup_margin $setup_aim -repair_tns 100 -max_iterations 500 -sequence "sizeup,swap"
 lmem_report "repair_timing -setup"
@@ -456,7 +582,7 @@ proc lmem_skew_slacks {inst registers} {
 }
 
 set skew_endpoints {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_aim] {
   set endpoint [get_property $path endpoint]
   set pin_name [get_property $endpoint lib_pin_name]
   if {[get_property $endpoint direction] == "input" && $pin_name in {D GATE}} {
@@ -514,6 +640,59 @@ foreach entry $skew_endpoints {
 }
 utl::report "eco: $skewed clock pins delayed"
 lmem_report "useful skew"
+
+# Scan data inputs under the scan hold aim take a delay cell beside the
+# register, the smallest that reaches the aim while the input keeps the
+# setup aim. A scan link runs between neighbouring registers, so its hold
+# slack is the clock skew between them less a short wire, and any move of
+# the clock tree reaches it in full: run 18 ended on g_dbank[6]'s
+# wr_addr[1] to forward2[0] link at +0.017 ns, and run 19 on the same link
+# at -0.192 ns. Their setup slack in shift is most of the period.
+set scan_hold_aim [expr {$hold_aim + 0.03}]
+set scan_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set scan_delayed 0
+foreach pin [get_pins -hierarchical */SCD] {
+  set slack [get_property $pin slack_min]
+  if {$slack >= $scan_hold_aim || [get_nets -quiet -of_objects $pin] == ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  incr scan_delayed
+  set buffer_name eco_scan_hold_$scan_delayed
+  insert_buffer -buffer_cell [lindex $scan_cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $buffer_name -net_name eco_scan_hold_net_$scan_delayed
+  set buffer_name [[[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst] getName]
+  set choice [lindex $scan_cells 0]
+  foreach cell $scan_cells {
+    replace_cell $buffer_name $cell
+    if {[get_property $pin slack_max] < $setup_aim} {
+      break
+    }
+    set choice $cell
+    if {[get_property $pin slack_min] >= $scan_hold_aim} {
+      break
+    }
+  }
+  replace_cell $buffer_name $choice
+  # A delay cell's slow edge raises the register's hold time: one that
+  # leaves the input worse than it found it comes out again
+  if {[get_property $pin slack_min] <= $slack} {
+    if {[$block findInst $buffer_name] == "NULL"} {
+      utl::error FLW 991 "eco: no delay cell $buffer_name to remove"
+    }
+    # Named, since remove_buffers without a name removes every buffer
+    remove_buffers $buffer_name
+    utl::report [format "eco: %s hold %.3f ns, no delay cell helps" [get_full_name $pin] $slack]
+    incr scan_delayed -1
+    continue
+  }
+  utl::report [format "eco: %s hold %.3f to %.3f ns through %s" [get_full_name $pin] $slack \
+    [get_property $pin slack_min] $choice]
+}
+utl::report [format "eco: %d scan data inputs delayed to the scan hold aim of %.3f ns" $scan_delayed $scan_hold_aim]
+lmem_report "scan hold"
 
 # Hold buffers stand beside the registers that they delay, and their short
 # new nets are timed without wire.
