@@ -272,7 +272,7 @@ check-fill-timing-fault:
 # (FLOW_VARIANT_eco by default), which the flow's own report and GDS steps
 # finish, and fill-gds-eco fills:
 # make views eco fill-gds-eco
-# make signoff runs two passes, the second on the first's result.
+# make signoff runs three passes, each on the one before.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmem_tile/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lmem_tile/$(ECO_VARIANT)

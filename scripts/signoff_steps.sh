@@ -9,7 +9,7 @@ set -uo pipefail
 # writes the variant NAME_ecoN from the one before, and the last is the final
 # database.
 variant=${FLOW_VARIANT:-base}
-eco_passes=${ECO_PASSES:-2}
+eco_passes=${ECO_PASSES:-3}
 final_variant=${variant}_eco${eco_passes}
 flow_results=build/flow/results/ihp-sg13g2/lmem_tile/$variant
 results=build/flow/results/ihp-sg13g2/lmem_tile/$final_variant
@@ -55,7 +55,8 @@ run_logged() {
 # since no pass has been compared at another count as a whole.
 # Each ECO pass reads the SPEF extracted from the database before it. Run 13c
 # needed two passes: the first left the misses that its own new routes made
-# (runs/eco.rst). Only the final database is filled: no pass reads the fill.
+# (runs/eco.rst). The third takes what the second's routes cost the margins
+# (runs/margin.rst). Only the final database is filled: no pass reads the fill.
 # The extraction, the ECO passes and the fill run again only when the content
 # of their inputs changed (flow/stamped.sh), as the flow's stages do
 # (flow/stage.sh), so that a second invocation after a change to the fill

@@ -2,7 +2,7 @@ include = ["signoff/lmem_tile.limits.toml", "signoff/lmem_tile.margins.toml"]
 design = "design.json"
 
 # The final database of the base flow by default; -D final=3_place judges an
-# earlier stage, -D variant=NAME another flow variant (base_eco2 after the two
+# earlier stage, -D variant=NAME another flow variant (base_eco3 after the three
 # ECO passes of make signoff)
 [vars]
 final = "6_final"
