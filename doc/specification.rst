@@ -720,11 +720,23 @@ ground took the setup to +0.060 ns on nets that it keeps clear of (run 18).
        delayed registers' inputs
      - hold bar + 0.016 ns forecast to sign-off, rounded up
      - 0.070 ns
+   * - ECO scan hold aim: a scan data input below it takes a delay cell
+       beside its register
+     - ECO hold margin + 0.030 ns, twice the hold bar. The scan links took
+       the last hold figure of release 1.0 (+0.017 ns) and of run 19
+       (-0.192 ns), since their slack is the clock skew between two
+       neighbouring registers less a short wire, and they have most of the
+       period of setup slack, so the margin costs no path
+     - 0.100 ns
    * - Fill threshold: nets on the worst path to an endpoint below it are
        kept clear of fill
      - setup bar + 0.375 ns, the most that ordinary fill took from a path
        near zero slack
      - 0.525 ns
+
+Useful skew may delay the clock of any register or clock gate whose setup is
+under the ECO's setup margin, not only of those that miss, as long as the
+paths that leave it keep that margin and its inputs the hold margin.
 
 A change of either bar moves these aims with it, and ``make signoff`` then
 runs the ECO passes and what follows them again, but not the flow or the

@@ -401,9 +401,15 @@ lmem_report "repair_timing -setup"
 # ns before the port registers' mean that the input budget counts from, while
 # the paths that leave them have over 1.2 ns to spare. Such an endpoint takes
 # a delay cell on its clock pin, beside it on the same leaf, the smallest that
-# meets its setup, as long as every path out of the registers that it clocks
-# keeps the setup aim and every input of theirs the hold aim.
+# meets the setup aim, as long as every path out of the registers that it
+# clocks keeps the setup aim and every input of theirs stays above the skew
+# hold floor. The hold repair below takes those inputs back to the hold aim
+# on the short paths' own branches: on run 19-eco3's database it took the
+# floor's +0.018 ns at u_read_arbiter.starved[1] back to +0.070 ns at no cost
+# in setup, where the hold aim as the floor had left starved[4] at +0.071 ns
+# of setup. Scan data inputs are the scan hold step's.
 set skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set skew_hold_floor [expr {$hold_aim - 0.15}]
 
 proc lmem_slack {inst mterm side} {
   return [get_property [get_pins "[$inst getName]/$mterm"] slack_$side]
@@ -448,7 +454,8 @@ proc lmem_skew_slacks {inst registers} {
         continue
       }
       set mterm [[$iterm getMTerm] getName]
-      if {$mterm == "CLK"} {
+      # A scan data input's hold is the scan hold step's, which follows
+      if {$mterm == "CLK" || $mterm == "SCD"} {
         continue
       }
       if {[$iterm isOutputSignal]} {
@@ -480,7 +487,7 @@ foreach entry $skew_endpoints {
   set setup_in [lmem_slack $inst $endpoint_pin max]
   set registers [lmem_clocked_registers $inst]
   lassign [lmem_skew_slacks $inst $registers] setup_out hold_in
-  if {$setup_in >= $setup_aim || $setup_out < $setup_aim || $hold_in < $hold_aim} {
+  if {$setup_in >= $setup_aim || $setup_out < $setup_aim || $hold_in < $skew_hold_floor} {
     continue
   }
   set clock_iterm [$inst findITerm CLK]
@@ -496,7 +503,7 @@ foreach entry $skew_endpoints {
   foreach cell $skew_cells {
     replace_cell $buffer_name $cell
     lassign [lmem_skew_slacks $inst $registers] trial_out trial_hold
-    if {$trial_out < $setup_aim || $trial_hold < $hold_aim} {
+    if {$trial_out < $setup_aim || $trial_hold < $skew_hold_floor} {
       break
     }
     set choice $cell
