@@ -19,9 +19,11 @@ Hand-off views
 
 ``make views`` writes the views of the final, filled database into
 ``build/flow/views/VARIANT/``, where VARIANT is the flow variant of the run.
-The release's final database is ``base_eco2``, the second ECO pass, for which
-``make signoff`` builds them. ``make views`` alone takes ``base``, the
-database before the ECO, unless ``FLOW_VARIANT=base_eco2`` is given.
+Release 1.0's final database is ``base_eco2``, the second ECO pass, for which
+its ``make signoff`` built them. From commit bb1e144 on, ``make signoff`` runs
+three ECO passes and builds the views of ``base_eco3``. ``make views`` alone
+takes ``base``, the database before the ECO, unless ``FLOW_VARIANT`` names
+another.
 
 .. list-table::
    :header-rows: 1

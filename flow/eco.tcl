@@ -410,6 +410,12 @@ lmem_report "repair_timing -setup"
 # of setup. Scan data inputs are the scan hold step's.
 set skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set skew_hold_floor [expr {$hold_aim - 0.15}]
+# Skew aims 0.1 ns above the setup aim: the legalization and the extraction
+# read again after it took up to 0.08 ns from such endpoints in run
+# 19-eco4's forecast (g_mailbox[0].u_mailbox.room, from above the setup aim
+# to +0.15 ns, and +0.124 ns at sign-off), and a delayed register's other
+# paths have far more to spare.
+set skew_aim [expr {$setup_aim + 0.1}]
 
 proc lmem_slack {inst mterm side} {
   return [get_property [get_pins "[$inst getName]/$mterm"] slack_$side]
@@ -469,7 +475,7 @@ proc lmem_skew_slacks {inst registers} {
 }
 
 set skew_endpoints {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_aim] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_aim] {
   set endpoint [get_property $path endpoint]
   set pin_name [get_property $endpoint lib_pin_name]
   if {[get_property $endpoint direction] == "input" && $pin_name in {D GATE}} {
@@ -487,7 +493,7 @@ foreach entry $skew_endpoints {
   set setup_in [lmem_slack $inst $endpoint_pin max]
   set registers [lmem_clocked_registers $inst]
   lassign [lmem_skew_slacks $inst $registers] setup_out hold_in
-  if {$setup_in >= $setup_aim || $setup_out < $setup_aim || $hold_in < $skew_hold_floor} {
+  if {$setup_in >= $skew_aim || $setup_out < $setup_aim || $hold_in < $skew_hold_floor} {
     continue
   }
   set clock_iterm [$inst findITerm CLK]
@@ -500,14 +506,20 @@ foreach entry $skew_endpoints {
   set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
   set buffer_name [$buffer getName]
   set choice ""
+  # Past the setup aim, skew takes no input below the hold aim: the hold
+  # repair cannot always win it back where the short path shares the long
+  # one's last cells (run 19-eco4: u_read_arbiter.starved[0] at +0.030 ns)
+  set reached $setup_in
   foreach cell $skew_cells {
     replace_cell $buffer_name $cell
     lassign [lmem_skew_slacks $inst $registers] trial_out trial_hold
-    if {$trial_out < $setup_aim || $trial_hold < $skew_hold_floor} {
+    if {$trial_out < $setup_aim || $trial_hold < $skew_hold_floor
+        || ($reached >= $setup_aim && $trial_hold < $hold_aim)} {
       break
     }
     set choice $cell
-    if {[lmem_slack $inst $endpoint_pin max] >= $setup_aim} {
+    set reached [lmem_slack $inst $endpoint_pin max]
+    if {$reached >= $skew_aim} {
       break
     }
   }

@@ -107,10 +107,11 @@ on a machine of 15 cores beside two flow runs, `.ci/run` passed in 1008 s
 (9 passed, 0 failed). Later commits change only documents.
 
 `make signoff` rebuilds the flow from a clean checkout to the routed
-database, runs the timing ECO of run 13c-eco4 on it twice (`make eco`, each
-pass reading the extraction of the database before it from `make views-spef`,
-and writing the flow variant `base_eco1` or `base_eco2`), fills the result and
-builds its views. Each stage runs again only when the content of its inputs
+database, runs the timing ECO (`flow/eco.tcl`) on it three times (`make eco`,
+each pass reading the extraction of the database before it from `make
+views-spef`, and writing the flow variant `base_eco1`, `base_eco2` or
+`base_eco3`; release 1.0 ran two passes and ended on `base_eco2`), fills the
+result and builds its views. Each stage runs again only when the content of its inputs
 changed (`flow/stage.sh`, `flow/stamped.sh`). It then runs the whole
 `signoff run signoff/lmem_tile.toml --release` on it, where nothing may be
 open, and every own check of `scripts/` on the final database, each beside
