@@ -709,7 +709,15 @@ proc lmem_destroy_wires {nets} {
 }
 lmem_destroy_wires $rewired_nets
 utl::report "eco: [llength $rewired_nets] nets routed again, [llength $resized_nets] laid again on their global routes"
-global_route -allow_congestion -verbose -congestion_report_file $::env(ECO_CONGESTION_REPORT)
+# The router's extra iterations against overflow stopped with a range error
+# (std::vector, index 0 of 0) in the second pass of the first make signoff
+# at commit c1ba0e9. Such a stop is reported, and the route is laid again
+# without those iterations, leaving what overflow there is to the detailed
+# router.
+if {[catch {global_route -allow_congestion -verbose -congestion_report_file $::env(ECO_CONGESTION_REPORT)} message]} {
+  utl::warn FLW 992 "eco: global route stopped ($message), laid again without extra iterations"
+  global_route -allow_congestion -congestion_iterations 0 -verbose -congestion_report_file $::env(ECO_CONGESTION_REPORT)
+}
 foreach net $resized_nets {
   if {![llength [dict get $guides [$net getName]]]} {
     continue

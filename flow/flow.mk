@@ -283,7 +283,7 @@ ECO_SPEF_FAST ?= $(FLOW_WORK)/views/$(FLOW_VARIANT)/lmem_tile_fast.spef
 eco:
 	test -n "$(ECO_SPEF_SLOW)" && test -f "$(ECO_SPEF_SLOW)" && test -n "$(ECO_SPEF_FAST)" && test -f "$(ECO_SPEF_FAST)"
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_filled.gds
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb \
 	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
