@@ -416,6 +416,20 @@ set skew_hold_floor [expr {$hold_aim - 0.15}]
 # to +0.15 ns, and +0.124 ns at sign-off), and a delayed register's other
 # paths have far more to spare.
 set skew_aim [expr {$setup_aim + 0.1}]
+# Registers on port paths must stay within 0.5 ns of the mean clock arrival
+# (sign-off's clocks check, with macros). Run 19-eco5's skew on the north
+# slot gates clocked g_mailbox[0]'s slot 7 words 0.510 ns after the mean, so
+# no register that a delayed pin clocks may come later than 0.45 ns after
+# the mean at the slow corner.
+set skew_clock_bound [expr {[mean_clock_arrival clk slow] + 0.45}]
+utl::report [format "eco: skew keeps every register's clock before %.3f ns" $skew_clock_bound]
+proc lmem_latest_clock {registers} {
+  set latest -1e9
+  foreach register $registers {
+    set latest [expr {max($latest, [lmem_arrival [get_pins "[$register getName]/CLK"]])}]
+  }
+  return $latest
+}
 
 proc lmem_slack {inst mterm side} {
   return [get_property [get_pins "[$inst getName]/$mterm"] slack_$side]
@@ -514,7 +528,8 @@ foreach entry $skew_endpoints {
     replace_cell $buffer_name $cell
     lassign [lmem_skew_slacks $inst $registers] trial_out trial_hold
     if {$trial_out < $setup_aim || $trial_hold < $skew_hold_floor
-        || ($reached >= $setup_aim && $trial_hold < $hold_aim)} {
+        || ($reached >= $setup_aim && $trial_hold < $hold_aim)
+        || [lmem_latest_clock $registers] > $skew_clock_bound} {
       break
     }
     set choice $cell
