@@ -300,10 +300,13 @@ Bench runs are runs of the testbench, and the two Murphi models run with
        budgets.
      - the ECO's forecast against sign-off, per pass, in ``runs/margin.rst``
      - run 19, two passes on release 1.0's routed database and a sign-off
-       run without ``--release``
-     - open: the passes forecast -0.021 ns setup and +0.032 ns hold, and
-       sign-off reads -0.019 and -0.192 ns, so the aims alone do not give
-       margin
+       run without ``--release``; runs 19-eco3 to 19-eco6, each pass
+       against the sign-off run's timing group; run 20
+     - open: the aims alone did not give margin (run 19: forecast -0.021 /
+       +0.032 ns, sign-off -0.019 / -0.192 ns). With the ECO of commit
+       085f162 a pass forecast +0.209 / +0.064 ns and sign-off read +0.207 /
+       +0.065 ns (run 19-eco6); no ``make signoff`` of one commit has
+       reached the bars yet
    * - M4
      - A margin goal missed after three attempts still fails its item under
        ``--release`` when it is listed as pending, so the verdict is SIGNOFF

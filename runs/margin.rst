@@ -420,18 +420,187 @@ Metal1, Metal3, Metal4 and Metal5 kept 3 / 2 um, with lowest windows of
 37.4%, 29.1%, 27.8% and 33.9%, and TopMetal1 reached 48.2%. ``make
 check-fill`` and ``make check-fill-timing`` were not run on it.
 
+The ECO at the causes
+---------------------
+
+The hold miss of run 19 was traced on its sign-off report. The capture
+clock of ``g_dbank[6].u_bank_port.forward2[0]`` passes ``wire27774``, a
+repeater that repair_design put on the tree's trunk, and then
+``wire27773``, whose delay at the fast corner is 0.557 ns: the net of
+``wire27774`` carries 0.335 pF. The second pass had hung ``g_dbank[4]``'s
+SRAM clock buffer on that net to correct its lead, and the net was routed
+again with the new pin. The forward gate of ``g_dbank[6]`` is clocked about
+0.45 ns late, and its scan link from ``wr_addr[1]`` fails hold by 0.192 ns;
+the same net took ``g_dbank[4]``'s scan links to -0.091 ns at the typical
+corner. The forecast gave the moved buffer's nets a placement estimate and
+could not see the new route. The setup miss is the north link as in release
+1.0: on run 19's final database one wire of 0.436 ns (0.549 pF from
+``rebuffer27489`` to ``place21557``, about 2.5 mm) lies on every path from
+``mbx_n_in_valid`` to ``u_read_arbiter.starved`` and the north slot gates,
+and the ECO's useful skew took only endpoints that missed, so the paths
+between zero and the setup aim kept what they had.
+
+The ECO (``flow/eco.tcl``) was changed at these causes, and each change was
+judged by its forecast on run 19's final database (``ECO_PRE_ROUTE=1``,
+which stops before the route) and then by a routed pass and the sign-off
+run's timing group (``signoff run ... --only timing``):
+
+- No SRAM clock buffer is hung on a net that a trunk repeater
+  (``wire*``, ``max_length*``) drives.
+- Each scan data input under a scan hold aim of 0.100 ns takes a delay cell
+  beside its register (the specification, Margins).
+- Useful skew takes every endpoint under the setup aim, not only misses,
+  and aims 0.1 ns above the setup aim. Its hold guard leaves out scan data
+  inputs, which the scan hold step mends, and lets an input fall to 0.15 ns
+  under the hold aim while the endpoint is still under the setup aim, since
+  the hold repair that follows takes such inputs back on their own
+  branches.
+- A repeater halfway along each wire of over 0.2 ns on a path under the
+  setup aim was tried and taken out again: on the north link the estimate of
+  both halves gave +0.066 ns, but the routed wire came to 0.605 pF against
+  0.549 pF unrepeated and the path lost 0.19 ns against its forecast.
+
+.. list-table:: The ECO as further passes on run 19's final database (ns)
+   :header-rows: 1
+
+   * - Pass (commit of ``flow/eco.tcl``)
+     - Forecast, setup slow / hold fast
+     - Sign-off timing, setup / hold (every mode and corner)
+     - Worst endpoint at sign-off
+   * - 19-eco3 (8507204: trunk taps, scan hold, skew under the aim,
+       repeaters)
+     - +0.154 / +0.074
+     - -0.039 / +0.072
+     - ``u_read_arbiter.starved[6]``, through the repeated wire
+   * - 19-eco4 on 19-eco3 (c1ba0e9: no repeaters, skew hold floor)
+     - +0.153 / +0.065
+     - +0.124 / +0.064
+     - ``g_mailbox[0].u_mailbox.room``, from ``mbx_n_in_valid``; every other
+       setup endpoint at +0.206 ns or more
+   * - 19-eco5 on 19-eco4 (464b831: skew aim 0.1 ns above the setup aim)
+     - +0.238 / +0.064
+     - +0.231 / +0.064; clocks check failed on port skew (0.510 ns)
+     - ``g_mailbox[0].u_mailbox.g_slot[3].u_gate.u_cell_copy3/GATE``, from
+       ``mbx_n_in_valid``; hold ``u_read_arbiter.starved[4]/D``
+   * - 19-eco6 on 19-eco4 (085f162: skew bounded by the port skew limit)
+     - +0.209 / +0.064
+     - +0.207 / +0.065; every check of the timing group passed (slack,
+       clocks with port skew, electrical, corners, constrained, exceptions,
+       sdc)
+     - ``g_mailbox[0].u_mailbox.g_slot[7].u_gate.u_cell_copy1/GATE``, from
+       ``mbx_n_in_valid``; hold ``u_read_arbiter.starved[0]/D``
+
+19-eco5 met both bars in the timing group but broke the port skew limit:
+its skew on the north slot gates clocked ``g_mailbox[0]``'s slot 7 words
+0.510 ns after the mean clock arrival, against 0.5 ns for registers on port
+paths (8 of 2,220 over). The skew now keeps every register that a delayed
+pin clocks within 0.45 ns of the mean (``mean_clock_arrival clk slow`` of
+the sign-off SDC helpers).
+
+Run 19-eco4's forecast of +0.126 ns before its own pass (the extraction of
+19-eco4 read by 19-eco5) matches sign-off's +0.124 ns, so on a routed
+database whose nets the ECO did not change the forecast is within a few
+picoseconds. The losses come from what a pass changes: 19-eco4's skew took
+the room register to above the setup aim before legalization, and the
+legalization and the extraction read again after it left +0.15 ns, which
+routed to +0.124 ns. Hold agrees to within 0.002 ns at every pass.
+
+So the ECO of commit 085f162, as a further pass on a routed database,
+gives the margin that release 1.1 asks for at sign-off in every mode and
+corner: the north link at +0.207 ns, every other path higher, and fast hold
+at +0.065 ns. These are the sign-off run's timing group on a database that
+came through run 19's two passes and three further ones, each of another
+commit, so no single commit's ``make signoff`` has made it.
+
+Two weaknesses remain in the ECO itself. Without trunk taps, the SRAM
+clock lead can stay under the window: ``g_dbank[4]``'s lead was 0.496 ns
+after 19-eco3, with no better tap, and the first pass of run 20 left three
+macros at 0.410 to 0.485 ns. A rule that takes the nearest tap whose lead,
+its new wire counted as delay, lies inside the window was tried on run 20's
+first pass by its forecast: every lead came into the window but
+``u_fetch.g_lane[1]`` (0.755 ns), and with the moved buffers' nets estimated
+before the repairs, hold held at +0.071 ns while setup fell to -0.070 ns in
+the legalization. It is not committed. And the first pass still loses its
+forecast to the route (run 20: +0.172 ns forecast, -0.278 ns routed), which
+the later passes win back.
+
+The first ``make signoff`` with these changes (commit c1ba0e9, in the work
+build) stopped in its second ECO pass: the global router's extra iterations
+against overflow stopped with a range error (``std::vector``, index 0 of 0).
+Its third pass then read run 19's database, which the stopped pass had left
+in the variant's folder. ``make eco`` now removes the variant's earlier
+results first, and the ECO lays such a route again without the extra
+iterations.
+
+Run 20 is ``make signoff`` in the work build (``runs.rst`` says how its
+flow was kept and at which commits its passes ran). Its passes, as the ECO
+read them (ns, setup at the slow corner / hold at the fast corner):
+
+.. list-table:: Run 20's ECO passes
+   :header-rows: 1
+
+   * - Pass
+     - Before, on the extraction
+     - Forecast
+     - SRAM clock buffers moved
+   * - 1 (a64104e)
+     - -0.368 / +0.051
+     - +0.172 / +0.006
+     - 4
+   * - 2 (085f162)
+     - -0.278 / -0.072
+     - +0.165 / +0.065
+     - 1
+   * - 3 (085f162)
+     - +0.237 / +0.061
+     - +0.237 / +0.069
+     - 0
+
+The second pass's route came out 0.072 ns above its setup forecast, so the
+third pass found both bars met before it began and changed little (one
+clock pin delayed, five scan data inputs). After the second pass the leads
+of ``g_dbank[6]``, ``g_dbank[4]`` and ``u_fetch.g_lane[1]`` read 0.489,
+0.487 and 0.405 ns, and no tap off the trunk served them.
+
+Run 20's sign-off run (make signoff's own, under --release) passed every check
+that had ended when this record was written but ``rebuilt``, which compares
+the committed views, still release 1.0's. Slack: setup +0.235 ns at
+``u_read_arbiter.starved[7]`` from ``mbx_n_in_valid`` in func and bist, hold
++0.070 ns at ``u_read_arbiter.starved[4]/D`` in every mode and corner; the
+return path's worst is +0.298 ns. Clocks (port skew included), lvs, antenna,
+equiv, gatesim, bench, coverage, power, ir, mutants and the rest passed; drc,
+goals and record had not ended. Its own checks passed with their fault runs up
+to the views, among them the fill tied to ground: setup +0.195 ns
+(``starved[4]``) and hold +0.063 ns (``g_dbank[0].u_bank_port.wr_word[1]/D``).
+``check_clock`` and ``check_ir``, which follow the sign-off run, had not run.
+
+Run 19-eco6 was also filled and given a whole sign-off run without
+``--release``: every check passed, drc and lvs among them, but ``rebuilt`` (no
+views were built) and ``goals``, whose only failures were the pending rows of
+the two margins, which the command asks to remove since both goals are met.
+``make check-clock`` on it failed on ``g_dbank[4]``'s lead alone (0.495 ns).
+So the two margin rows leave ``signoff/pending``, and the SRAM lead stands
+there instead.
+
 Open
 ----
 
-- No candidate reaches the bars. Run 19's two ECO passes end at -0.019 ns of
-  setup and -0.192 ns of fast hold at sign-off, so the ECO's aims alone lose
-  against release 1.0. Its legalization takes fast hold from +0.072 to
-  +0.006 ns in the first pass, and sign-off reads the bank-port scan links
-  0.224 ns below the second pass's forecast.
+- No ``make signoff`` of one commit has reached the bars. Run 19-eco6 meets
+  both in the sign-off run's timing group, through ECO passes of several
+  commits. Run 20 meets both at sign-off (+0.235 / +0.070 ns) and with its
+  fill tied to ground (+0.195 / +0.063 ns), but its first pass ran at another
+  commit than the rest, and its drc had not ended.
+- The ECO can leave an SRAM clock lead under 0.5 ns when no tap off the
+  tree's trunk serves; the window rule tried on run 20's first pass is not
+  committed.
+- The first ECO pass loses most of its forecast to its route; the later
+  passes win it back.
 - ``m7`` holds the north link to +0.09 ns before the ECO, but its global
   route stops on congestion after repair_design, and without that repair the
-  routed database misses by 0.55 ns on the west link.
-- The return path from the bank ports (+0.117 ns in release 1.0) has not been
-  measured on its own in any variant.
-- No sign-off run, ``--record`` run or clean ``make signoff`` has been made on
-  a release 1.1 candidate.
+  routed database misses by 0.55 ns on the west link. The north link is now
+  closed by the ECO's useful skew, not at its cause in the floorplan.
+- The return path from the bank ports has not been measured on its own; in
+  run 19-eco6 its worst endpoint (``u_return_mux.g_operand[0].data[28]``,
+  from ``g_dbank[3].u_bank_port.hit2``) reads +0.355 ns at sign-off.
+- No ``--record`` run and no clean ``make signoff`` has been made on a
+  release 1.1 candidate.

@@ -457,6 +457,34 @@ area over the core.
      - GRT-0116 with the repair; 0 without it
      - m7 routed: 0 router violations; sign-off not run
      - 59%
+   * - 19-eco3 to 19-eco6
+     - dbc95d5
+     - further ECO passes on run 19's final database, each on the one
+       before (19-eco5 and 19-eco6 both on 19-eco4), with the ECO of commits
+       8507204, c1ba0e9, 464b831 and 085f162; the sign-off run's timing
+       group on each (``margin.rst``)
+     - forecast / sign-off: +0.154 / -0.039; +0.153 / +0.124; +0.238 /
+       +0.231 (port skew 0.510 ns over its 0.5 ns); +0.209 / +0.207
+     - 0 at sign-off from 19-eco4 on
+     - forecast / sign-off, every mode and corner: +0.074 / +0.072; +0.065 /
+       +0.064; +0.064 / +0.064; +0.064 / +0.065
+     - 0 (the ECO's global routes)
+     - router 0 violations each; sign-off drc and lvs passed (19-eco6, whole run without --release)
+     - 59%
+   * - 20
+     - dbc95d5
+     - ``make signoff`` in the work build, its flow kept from run 19 (see
+       below); ECO pass 1 at commit a64104e, passes 2 and 3, fill, views,
+       sign-off run and own checks at 085f162
+     - +0.237 after the second pass (its extraction); third pass forecast
+       +0.237; sign-off +0.235; +0.195 with the fill tied to ground
+     - 0 at sign-off
+     - third pass forecast +0.069; sign-off +0.070, every mode and corner;
+       +0.063 with the fill tied to ground
+     - 0 (the ECO's global routes)
+     - router 0 violations; sign-off drc had not ended at this record, every
+       other sign-off check but rebuilt passed
+     - 59%
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and
@@ -487,3 +515,13 @@ later stages at 4, m7 at 3, which give the same databases), routed globally
 at 4 and in detail at 8 (run 19) or 7 (m7). Their WNS and TNS are the flow's
 own figures after the tree and in ``5_global_route.rpt``, and run 19's routed
 figures are the ECO passes' readings of the extraction.
+
+Runs 19-eco3 to 19-eco6 ran their ECO passes at 6 threads. Run 20 is
+``make signoff`` from a second checkout whose ``build/`` is the work build.
+The flow's stamps of ``base`` from the floorplan to the route had been lost
+there, so they were written by hand from the current inputs, which equal
+those of commit c350ad4, under which run 19 rebuilt the routed database byte
+for byte as release 1.0's; the floorplan stage itself ran again. Its first
+ECO pass ran at commit a64104e, and the checkout was moved to 085f162 before
+the second pass, so no single commit made run 20. Its passes ran at 8
+threads.

@@ -33,30 +33,59 @@ run passed the same check again, but the count shown was read from run
 
 | Target (block implementation specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 (bench run workload, 1,200-cycle window) | run 18 | 1b6be9f |
-| Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run; run 18 | 1b6be9f |
-| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty, port paths included | 8.333 ns | func and bist: +0.099 ns slow, +1.300 ns typical, +2.022 ns fast (from a mailbox link input); shift: +1.468, +2.399, +2.943 ns (`tap_tdo`); run 13c before the ECO: -0.368 ns on 41 endpoints | run 18 | 1b6be9f (run 13c: 6a17ecc) |
-| Hold, every mode at every corner | met | +0.134 ns slow, +0.096 ns typical, +0.017 ns fast | run 18 | 1b6be9f |
-| Setup and hold on the filled database, fill tied to ground | met | setup +0.060 ns slow, +2.010 ns fast (func and bist), +1.295 / +2.887 ns (shift); hold +0.164 ns slow, +0.022 ns fast (`make check-fill-timing`) | run 18 | 1b6be9f |
-| Slew and capacitance (Liberty, SDC) | within limits | met at every corner (run 13c before the ECO: 37 slew and 5 capacitance pins over) | run 18 | 1b6be9f |
-| Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns | clock-pin slew 119.0 ps, port skew 0.392 ns; `clk` port registers -0.282/+0.392 ns at the slow corner (`scripts/check_clock`) | run 18 | 1b6be9f |
-| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.553 to 0.678 ns on all twelve macros (`scripts/check_clock`, slow corner) | run 18 | 1b6be9f |
+| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000,
+8.000, 4.000 (bench run workload, 1,200-cycle window) | run 18 | 1b6be9f |
+| Operand latency, request to registered return | at most 5 cycles | 5 cycles
+| bench, every run; run 18 | 1b6be9f |
+| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns
+uncertainty, port paths included | 8.333 ns | func and bist: +0.099 ns slow,
++1.300 ns typical, +2.022 ns fast (from a mailbox link input); shift: +1.468,
++2.399, +2.943 ns (`tap_tdo`); run 13c before the ECO: -0.368 ns on 41
+endpoints | run 18 | 1b6be9f (run 13c: 6a17ecc) |
+| Hold, every mode at every corner | met | +0.134 ns slow, +0.096 ns typical,
++0.017 ns fast | run 18 | 1b6be9f |
+| Setup and hold on the filled database, fill tied to ground | met | setup
++0.060 ns slow, +2.010 ns fast (func and bist), +1.295 / +2.887 ns (shift);
+hold +0.164 ns slow, +0.022 ns fast (`make check-fill-timing`) | run 18 |
+1b6be9f |
+| Slew and capacitance (Liberty, SDC) | within limits | met at every corner
+(run 13c before the ECO: 37 slew and 5 capacitance pins over) | run 18 |
+1b6be9f |
+| Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns |
+clock-pin slew 119.0 ps, port skew 0.392 ns; `clk` port registers
+-0.282/+0.392 ns at the slow corner (`scripts/check_clock`) | run 18 | 1b6be9f
+|
+| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75
+ns | 0.553 to 0.678 ns on all twelve macros (`scripts/check_clock`, slow
+corner) | run 18 | 1b6be9f |
 | Global routing overflow | none | 0 on the first route and after every repair | run 13c | 6a17ecc |
 | Router violations, antenna, LVS | clean | 0, 0, clean | run 18 | 1b6be9f |
-| DRC, filled GDS, no waiver | clean | 0 (862 KLayout rules and density, macros as black boxes) | run 18 | 1b6be9f |
-| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.733% VDD, 0.663% VSS at 122.0 mW; 0.917% at 1.25 times (`scripts/ir_scaled`) | run 18 | 1b6be9f |
+| DRC, filled GDS, no waiver | clean | 0 (862 KLayout rules and density,
+macros as black boxes) | run 18 | 1b6be9f |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) |
+0.733% VDD, 0.663% VSS at 122.0 mW; 0.917% at 1.25 times (`scripts/ir_scaled`)
+| run 18 | 1b6be9f |
 | Start utilization | 52% | 51.99% | run 10 | 4917fec |
-| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die 2,169.12 x 2,014.74 um (locked goal) | run 10; run 18 | 4917fec; 1b6be9f |
-| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | run 13c-eco4 | 52fa52b |
-| Cells | about 31,000 | 28,986 logic cells in the synthesized netlist (sign-off size check) | run 13c-eco4 | 52fa52b |
-| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed netlist (gatesim, 24 of 24) | run 18 | 1b6be9f |
+| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die
+2,169.12 x 2,014.74 um (locked goal) | run 10; run 18 | 4917fec; 1b6be9f |
+| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2
+| run 13c-eco4 | 52fa52b |
+| Cells | about 31,000 | 28,986 logic cells in the synthesized netlist
+(sign-off size check) | run 13c-eco4 | 52fa52b |
+| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed
+netlist (gatesim, 24 of 24) | run 18 | 1b6be9f |
 | Decap | 70% of free row space | 73.6% (`scripts/check_layout`) | run 18 | 1b6be9f |
-| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of the routed database's 47,387 logic instances, in 62 groups), farthest flop 173.5 um | run 18 | 1b6be9f |
-| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed netlist | run 18 | 1b6be9f |
-| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | run 13c-eco4 | 52fa52b |
+| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of the
+routed database's 47,387 logic instances, in 62 groups), farthest flop 173.5
+um | run 18 | 1b6be9f |
+| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed
+netlist | run 18 | 1b6be9f |
+| Clock-domain crossings and structure | listed and matching | crossings 9 of
+9, structure 7 of 7 | run 13c-eco4 | 52fa52b |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 13c-eco4 | 52fa52b |
 | Coverage of lines and branches | 90% | 100% of lines, 100% of branches | run 13c-eco4 | 52fa52b |
-| Hand-off views | rebuilt equal to the committed LEF and Liberty | rebuilt passed; `scripts/check_views` 43 passed, 0 failed | run 18 | 1b6be9f |
+| Hand-off views | rebuilt equal to the committed LEF and Liberty | rebuilt
+passed; `scripts/check_views` 43 passed, 0 failed | run 18 | 1b6be9f |
 
 ## Status
 
@@ -64,21 +93,29 @@ run passed the same check again, but the count shown was read from run
 work.** Release 1.1 must sign the same tile off with margin, at least
 +0.150 ns of setup and +0.050 ns of hold (the specification's Margins). The
 two bars are goals of the sign-off configuration from commit f3fa0ef on.
-Release 1.0's database does not meet them (+0.099 and +0.017 ns), so they
-stand in `signoff/pending` with the fill timing check, and `make signoff`
-of the current commit does not give SIGNOFF PASS under `--release`. Its ECO
-aims above the bars, and on release 1.0's routed database its two passes
-forecast -0.021 ns of setup and +0.032 ns of hold, and sign-off of the
-result reads -0.019 ns of setup and -0.192 ns of fast hold (run 19), worse
-than release 1.0's own ECO gave. `runs/margin.rst` records the causes and every attempt
-so far.
+Release 1.0's database does not meet them (+0.099 and +0.017 ns), and no
+commit has yet given SIGNOFF PASS under `--release` with them. The ECO of commit 085f162
+(delay cells on scan data inputs under 0.100 ns of hold, useful skew on
+every endpoint under its setup aim within the port skew limit, and no SRAM
+clock buffer hung on a repeater of the clock tree's trunk) took run 19's
+routed result to +0.207 ns of setup and +0.065 ns of hold in the sign-off
+run's timing group (run 19-eco6), but through passes of several commits.
+From commit bb1e144 on, `make signoff` runs three ECO passes. Run 20 (`make
+signoff` in the work build, its first ECO pass at a64104e and the rest at
+085f162) reads +0.235 ns of setup and +0.070 ns of hold at sign-off, and
++0.195 and +0.063 ns with its fill tied to ground; its sign-off run's drc and
+its SRAM lead check had not ended when this was written, and the margin goals'
+rows have left `signoff/pending`, since both goals are met.
+The ECO can leave an SRAM clock lead under its 0.5 ns window (open).
+`runs/margin.rst` records the causes and every attempt so far.
 
 Release 1.0: Run 18, `make signoff` on a clean clone in
 three invocations (commits ed9040f, 45f383d and a112cd9, the last 11:36 to
 13:17 UTC on a112cd9), gave SIGNOFF PASS under `--release`, and every step of
 `make signoff` passed (32 of 32: the flow, the ECO passes with their
 extractions, the fill, the views, the sign-off run, and 12 own checks of
-`scripts/` with 11 fault runs), with `signoff/pending` empty. With its timing-aware fill tied to ground, every
+`scripts/` with 11 fault runs), with `signoff/pending` empty. With its
+timing-aware fill tied to ground, every
 mode meets setup and hold at both corners (setup +0.060 ns slow, hold
 +0.022 ns fast, `make check-fill-timing`). The record of each invocation is
 in `runs/release.rst`.
@@ -126,7 +163,8 @@ routing 1 h 12 min, the two ECO passes 41 and 30 min, the fill 13 min, the
 views 4 min and the sign-off run 32 min). It is kept outside CI, and its
 misses go to `signoff/pending`. The hand-off results are written to
 `build/handoff/handoff_results.rst`, and `make handoff-results-commit` copies
-them into `doc/handoff_results.rst`, so a run leaves the checkout as it was. Run again in the same clone, it
+them into `doc/handoff_results.rst`, so a run leaves the checkout as it was.
+Run again in the same clone, it
 keeps the flow's stages, the extractions, the ECO passes and the fill when
 their inputs are unchanged, and runs the views, the sign-off run and the own
 checks again. Its thread counts and stage times, and
