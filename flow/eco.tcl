@@ -114,12 +114,11 @@ proc lmem_change {net} {
 
 # SRAM clock lead. The tree clocks each macro 0.65 ns ahead of the mean of its
 # own registers by the placement estimate, and routing moved up to 0.33 ns of
-# that (run 13c: 0.298 ns on u_fetch.g_lane[1]). A macro outside design review
-# R13's 0.5 to 0.75 ns at the slow corner moves its clock buffer's input to the
-# nearby tap whose extracted arrival corrects the lead. Late arrivals carry the
-# 5% derate, so the window is scaled by 1.05 to the nominal one that
-# check_clock judges. Until the estimate below, the new pin of a tap net has no
-# wire, since the resizer must not estimate the nets that it sizes.
+# that (run 13c: 0.298 ns on u_fetch.g_lane[1]). The ECO corrects the lead
+# after the repairs and the legalization, where the placement estimate of the
+# nets that it moves can be read against the extraction of the rest
+# (below). Late arrivals carry the 5% derate, so the window is scaled by
+# 1.05 to the nominal one that check_clock judges.
 proc lmem_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -132,27 +131,6 @@ proc lmem_input_count {net} {
     }
   }
   return $count
-}
-
-set taps {}
-set nets [list [$block findNet clk]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    if {[$output getNet] == "NULL"} {
-      continue
-    }
-    if {![string match sram_clock_buffer_* [$inst getName]]} {
-      lappend taps $output
-    }
-    lappend nets [$output getNet]
-  }
 }
 
 # A macro's clock pin, its registers' prefix and its late lead over them
@@ -173,7 +151,7 @@ proc lmem_sram_lead {net register_clocks} {
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  return [list $prefix [expr {$mean - [lmem_arrival $sram_pin]}]]
+  return [list $prefix [expr {$mean - [lmem_arrival $sram_pin]}] $sram_pin $mean]
 }
 
 proc lmem_register_clocks {} {
@@ -186,67 +164,7 @@ proc lmem_register_clocks {} {
   return $register_clocks
 }
 
-set register_clocks [lmem_register_clocks]
-set lead_low [expr {0.5 * 1.05}]
-set lead_high [expr {0.75 * 1.05}]
-set lead_target [expr {0.625 * 1.05}]
 set estimated_nets {}
-set lead_moved 0
-foreach net [$block getNets] {
-  if {![regexp {^sram_clock_\d+$} [$net getName]]} {
-    continue
-  }
-  set buffer [[$net getFirstOutput] getInst]
-  lassign [lmem_sram_lead $net $register_clocks] prefix lead
-  if {$lead >= $lead_low && $lead <= $lead_high} {
-    continue
-  }
-
-  # The tap net whose arrival is nearest the corrected one, at its nearest
-  # pin, at 0.05 ns for each 100 um to the buffer, since the new wire has only
-  # an estimate. An upper net of the tree qualifies where it passes the
-  # macro's buffer. The tap in use costs its measured error alone. A net
-  # driven by a repeater of the tree's trunk (wire*, max_length*) is no tap:
-  # it runs far, and it is routed again with the new pin. Run 19's second
-  # pass hung g_dbank[4]'s clock buffer on wire27774, whose routed net came
-  # to 0.335 pF and clocked g_dbank[6]'s forward gate 0.45 ns late, which
-  # took the scan link into forward2[0] to -0.192 ns of hold at sign-off.
-  set input [$buffer findITerm A]
-  set old_net [$input getNet]
-  set target [expr {[lmem_arrival [get_pins [$buffer getName]/A]] + $lead - $lead_target}]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set best ""
-  set best_cost [expr {abs($lead - $lead_target)}]
-  foreach tap $taps {
-    set tap_net [$tap getNet]
-    if {$tap_net == $old_net || [lmem_input_count $tap_net] >= 8
-        || [regexp {^(wire|max_length)\d+$} [[$tap getInst] getName]]} {
-      continue
-    }
-    foreach iterm [$tap_net getITerms] {
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
-      set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / 1000.0}]
-      set arrival [lmem_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
-      set cost [expr {abs($arrival - $target) + $distance / 2000.0}]
-      if {$cost < $best_cost} {
-        set best $tap
-        set best_cost $cost
-      }
-    }
-  }
-  if {$best == ""} {
-    utl::report [format "eco: %s lead %.3f ns, no better tap" $prefix [expr {$lead / 1.05}]]
-    continue
-  }
-  $input disconnect
-  $input connect [$best getNet]
-  lappend estimated_nets [$old_net getName] [[$best getNet] getName]
-  incr lead_moved
-  utl::report [format "eco: %s lead %.3f ns, clock buffer moved to %s" $prefix [expr {$lead / 1.05}] [[$best getInst] getName]]
-}
-utl::report "eco: $lead_moved SRAM clock buffers moved to another tap"
-lmem_report "SRAM lead"
 
 # Filler comes out, and goes back in after routing; decap stays
 set filler 0
@@ -671,6 +589,258 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# The forecast before routing: every new net, and the nets of each moved SRAM
+# clock buffer, take a placement estimate, the rest their extraction
+proc lmem_read_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+  foreach name $::estimated_nets {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+}
+lmem_read_parasitics
+lmem_report "legalised"
+
+# SRAM clock lead, on the legalised database. A macro outside 0.55 to 0.75 ns
+# (design review R13's 0.5 to 0.75 ns, less 0.05 ns at the low end for what
+# routing takes from a lead) takes its clock buffer to the clock-tree pin whose arrival
+# corrects the lead, with the buffer placed beside that pin: the tap's net
+# then gains a short stub alone, and the buffer drives the wire to the macro.
+# Run 19's second pass had left the buffer by the macro and hung it on the
+# trunk repeater net wire27774, whose routed net came to 0.335 pF and clocked
+# g_dbank[6]'s forward gate 0.45 ns late (hold -0.192 ns at sign-off on the
+# scan link into forward2[0]); without the trunk, run 20's passes left three
+# macros at 0.405 to 0.489 ns, since no other tap near the macros was early
+# enough. The pins are ranked by their arrival plus the buffer's delay and an
+# Elmore estimate of the new wire, and the best twelve, two at most on one
+# net, are tried with the nets' placement estimates; the one nearest the aim is kept whose macro clock pin
+# keeps its slew under the bound and whose macro keeps setup and hold at its
+# other pins at the aims (or where it was, if lower). The hold repair above
+# has padded the macro's inputs to its lead of then, so a later clock costs
+# their hold at once: on the tree's database a move of g_dbank[2]'s clock
+# from 0.700 to 0.617 ns took the hold at its B port inputs from +0.089 to
+# -0.045 ns at the fast corner. The window's upper end therefore stays at
+# 0.75 ns. Sign-off limits clock-pin slew to 150 ps at
+# the typical corner, where cell delays are about two thirds of the slow
+# corner's: 0.18 ns at the slow corner stays below it.
+set lead_low [expr {0.55 * 1.05}]
+set lead_high [expr {0.75 * 1.05}]
+set lead_target [expr {0.625 * 1.05}]
+set lead_slew_bound 0.18
+set lead_trials 12
+set lead_reach [ord::microns_to_dbu 400]
+# Clock wire at the slow corner (flow/rc.tcl), and a drive resistance for
+# sg13g2_buf_8 that only ranks the pins, kOhm and pF per um
+set lead_wire_r [lindex $::lmem_clock_rc 0]
+set lead_wire_c [expr {[lindex $::lmem_clock_rc 1] * 1.12}]
+set lead_drive_r 0.35
+proc lmem_wire_delay {dbu} {
+  set length [ord::dbu_to_microns $dbu]
+  expr {$::lead_drive_r * $::lead_wire_c * $length + 0.5 * $::lead_wire_r * $::lead_wire_c * $length * $length}
+}
+
+proc lmem_clock_taps {block} {
+  set taps {}
+  set nets [list [$block findNet clk]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]
+          || [regexp {^(sram_clock_buffer|eco_skew_buffer)_} [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {[$output getNet] == "NULL"} {
+        continue
+      }
+      lappend taps $output
+      lappend nets [$output getNet]
+    }
+  }
+  return $taps
+}
+
+proc lmem_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Worst setup and hold at a macro's pins other than its clocks
+proc lmem_macro_slacks {inst} {
+  set setup 1e9
+  set hold 1e9
+  foreach iterm [$inst getITerms] {
+    set mterm [[$iterm getMTerm] getName]
+    if {[$iterm getNet] == "NULL" || [$iterm getSigType] != "SIGNAL" || [string match *CLK $mterm]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/$mterm"]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    if {[$iterm isInputSignal]} {
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+  }
+  return [list $setup $hold]
+}
+
+# Hang the buffer on a net at a place and estimate what changed
+proc lmem_try_tap {buffer net location} {
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}$location
+  foreach changed [list $old_net $net [[$buffer findITerm X] getNet]] {
+    est::estimate_parasitic_net [sta::find_net [$changed getName]]
+  }
+}
+
+set lead_moved {}
+set lead_tried 0
+set register_clocks [lmem_register_clocks]
+foreach net [$block getNets] {
+  if {![regexp {^sram_clock_\d+$} [$net getName]]} {
+    continue
+  }
+  lassign [lmem_sram_lead $net $register_clocks] prefix lead sram_pin mean
+  if {$lead >= $lead_low && $lead <= $lead_high} {
+    continue
+  }
+  set buffer [[$net getFirstOutput] getInst]
+  set buffer_input [get_pins [$buffer getName]/A]
+  set home_net [[$buffer findITerm A] getNet]
+  set home_location [$buffer getLocation]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin_box [$iterm getBBox]
+    }
+  }
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign $home_location buffer_x buffer_y
+  set buffer_delay [expr {[lmem_arrival $sram_pin] - [lmem_arrival $buffer_input]
+    - [lmem_wire_delay [expr {abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y)}]]}]
+  set aim [expr {$mean - $lead_target}]
+  set sram_inst [sta::sta_to_db_inst [get_cells -of_objects $sram_pin]]
+  lassign [lmem_macro_slacks $sram_inst] setup_before hold_before
+  set setup_floor [expr {min($setup_aim, $setup_before)}]
+  set hold_floor [expr {min($hold_aim, $hold_before)}]
+
+  # Every pin of every tap net with room for one more load, ranked
+  set ranked {}
+  foreach tap [lmem_clock_taps $block] {
+    set tap_net [$tap getNet]
+    if {$tap_net == $home_net || [lmem_input_count $tap_net] >= 8} {
+      continue
+    }
+    foreach iterm [$tap_net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $lead_reach} {
+        continue
+      }
+      set forecast [expr {[lmem_arrival [get_pins [lmem_pin_name $iterm]]] + $buffer_delay + [lmem_wire_delay $distance]}]
+      lappend ranked [list [expr {abs($forecast - $aim)}] $tap_net [list $x $y]]
+    }
+  }
+  # The best pins, two at most from one net
+  set tried_nets [dict create]
+  set trials {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    set name [[lindex $entry 1] getName]
+    if {[dict exists $tried_nets $name] && [dict get $tried_nets $name] >= 2} {
+      continue
+    }
+    dict incr tried_nets $name
+    lappend trials $entry
+    if {[llength $trials] >= $lead_trials} {
+      break
+    }
+  }
+  set ranked $trials
+  incr lead_tried
+
+  # Try them with the placement estimate of the changed nets
+  set best ""
+  set best_error [expr {abs($lead - $lead_target)}]
+  foreach entry $ranked {
+    lassign $entry rank tap_net location
+    lmem_try_tap $buffer $tap_net $location
+    lassign [lmem_sram_lead $net [lmem_register_clocks]] prefix trial_lead
+    set slew [get_property $sram_pin slew_max]
+    lassign [lmem_macro_slacks $sram_inst] trial_setup trial_hold
+    utl::report [format "eco: %s lead %.3f ns from %s at (%.1f, %.1f) um, slew %.3f ns, setup %.3f ns, hold %.3f ns" \
+      $prefix [expr {$trial_lead / 1.05}] [$tap_net getName] [ord::dbu_to_microns [lindex $location 0]] \
+      [ord::dbu_to_microns [lindex $location 1]] $slew $trial_setup $trial_hold]
+    if {$slew <= $lead_slew_bound && $trial_setup >= $setup_floor && $trial_hold >= $hold_floor
+        && abs($trial_lead - $lead_target) < $best_error} {
+      set best [list $tap_net $location]
+      set best_error [expr {abs($trial_lead - $lead_target)}]
+    }
+  }
+  if {$best == ""} {
+    lmem_try_tap $buffer $home_net $home_location
+    utl::report [format "eco: %s lead %.3f ns, no better pin" $prefix [expr {$lead / 1.05}]]
+    continue
+  }
+  lmem_try_tap $buffer {*}$best
+  lappend estimated_nets [$home_net getName] [[lindex $best 0] getName]
+  lappend lead_moved $buffer
+  utl::report [format "eco: %s lead %.3f ns, clock buffer moved to %s" $prefix [expr {$lead / 1.05}] [[lindex $best 0] getName]]
+}
+utl::report "eco: [llength $lead_moved] SRAM clock buffers moved"
+
+# The moved buffers are legalised among held cells, with decap within 5 um
+# of their new places removed as for the repairs' cells above
+if {[llength $lead_moved]} {
+  set decap_removed 0
+  foreach buffer $lead_moved {
+    set box [$buffer getBBox]
+    set x0 [expr {[$box xMin] - $margin - [$box getDX]}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin + [$box getDX]}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set decap [$inst getBBox]
+      if {[$decap xMax] > $x0 && [$decap xMin] < $x1 && [$decap yMax] > $y0 && [$decap yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr decap_removed
+      }
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $lead_moved && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  utl::report "eco: $decap_removed decap cells removed beside the moved SRAM clock buffers"
+}
+# A tried net that went back keeps its extraction
+if {$lead_tried} {
+  lmem_read_parasitics
+}
+set register_clocks [lmem_register_clocks]
+foreach net [$block getNets] {
+  if {[regexp {^sram_clock_\d+$} [$net getName]]} {
+    lassign [lmem_sram_lead $net $register_clocks] prefix lead sram_pin
+    utl::report [format "eco: legalised, %s lead %.3f ns, slew %.3f ns" $prefix [expr {$lead / 1.05}] \
+      [get_property $sram_pin slew_max]]
+  }
+}
+lmem_report "SRAM lead"
 global_route -end_incremental
 
 set rewired_nets {}
@@ -682,23 +852,6 @@ foreach net [$block getNets] {
   switch [lmem_change $net] {
     2 {lappend rewired_nets $net}
     1 {lappend resized_nets $net}
-  }
-}
-
-# The forecast before routing: every new net, and both nets of each moved
-# SRAM clock buffer, take a placement estimate, the rest their extraction
-estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-foreach name $estimated_nets {
-  est::estimate_parasitic_net [sta::find_net $name]
-}
-lmem_report "legalised"
-set register_clocks [lmem_register_clocks]
-foreach net [$block getNets] {
-  if {[regexp {^sram_clock_\d+$} [$net getName]]} {
-    lassign [lmem_sram_lead $net $register_clocks] prefix lead
-    utl::report [format "eco: legalised, %s lead %.3f ns" $prefix [expr {$lead / 1.05}]]
   }
 }
 
