@@ -590,8 +590,8 @@ foreach inst $held {
 }
 check_placement
 
-# The forecast before routing: every new net, and the nets of each moved SRAM
-# clock buffer, take a placement estimate, the rest their extraction
+# The forecast before routing: every new net, and the output net of each moved
+# SRAM clock buffer, take a placement estimate, the rest their extraction
 proc lmem_read_parasitics {} {
   estimate_parasitics -placement
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
@@ -606,16 +606,17 @@ lmem_report "legalised"
 # SRAM clock lead, on the legalised database. A macro outside 0.55 to 0.75 ns
 # (design review R13's 0.5 to 0.75 ns, less 0.05 ns at the low end for what
 # routing takes from a lead) takes its clock buffer to the clock-tree pin whose arrival
-# corrects the lead, with the buffer placed beside that pin: the tap's net
-# then gains a short stub alone, and the buffer drives the wire to the macro.
+# corrects the lead, with the buffer placed beside that net's driver: the
+# tap's net then gains a pin at its driver alone, and the buffer drives the
+# wire to the macro.
 # Run 19's second pass had left the buffer by the macro and hung it on the
 # trunk repeater net wire27774, whose routed net came to 0.335 pF and clocked
 # g_dbank[6]'s forward gate 0.45 ns late (hold -0.192 ns at sign-off on the
 # scan link into forward2[0]); without the trunk, run 20's passes left three
 # macros at 0.405 to 0.489 ns, since no other tap near the macros was early
-# enough. The pins are ranked by their arrival plus the buffer's delay and an
-# Elmore estimate of the new wire, and the best twelve, two at most on one
-# net, are tried with the nets' placement estimates; the one nearest the aim is kept whose macro clock pin
+# enough. The tap nets are ranked by their drivers' arrival plus the
+# buffer's delay and an Elmore estimate of the new wire, and the best twelve
+# are tried with a placement estimate of the buffer's net; the one nearest the aim is kept whose macro clock pin
 # keeps its slew under the bound and whose macro keeps setup and hold at its
 # other pins at the aims (or where it was, if lower). The hold repair above
 # has padded the macro's inputs to its lead of then, so a later clock costs
@@ -686,19 +687,23 @@ proc lmem_macro_slacks {inst} {
   return [list $setup $hold]
 }
 
-# Hang the buffer on a net at a place and estimate what changed
+# Hang the buffer on a net, beside one of its pins, and estimate the
+# buffer's own net. The tap net keeps its extraction, in which the new pin
+# has no wire, so the lead counts the extracted arrival at the pin beside
+# which the buffer stands, not at the new pin; a placement estimate of a trunk net of a few millimetres is far slower
+# than its extraction (run 21's first pass: hung on the trunk net net27761,
+# g_dbank[6]'s buffer took g_dbank[4]'s and u_fetch.g_lane[1]'s macro clocks,
+# which hang on the same trunk, 0.26 and 0.45 ns later in the forecast).
 proc lmem_try_tap {buffer net location} {
   set input [$buffer findITerm A]
-  set old_net [$input getNet]
   $input disconnect
   $input connect $net
   $buffer setLocation {*}$location
-  foreach changed [list $old_net $net [[$buffer findITerm X] getNet]] {
-    est::estimate_parasitic_net [sta::find_net [$changed getName]]
-  }
+  est::estimate_parasitic_net [sta::find_net [[[$buffer findITerm X] getNet] getName]]
 }
 
 set lead_moved {}
+set lead_offsets [dict create]
 set lead_tried 0
 set register_clocks [lmem_register_clocks]
 foreach net [$block getNets] {
@@ -742,11 +747,12 @@ foreach net [$block getNets] {
       if {$distance > $lead_reach} {
         continue
       }
-      set forecast [expr {[lmem_arrival [get_pins [lmem_pin_name $iterm]]] + $buffer_delay + [lmem_wire_delay $distance]}]
-      lappend ranked [list [expr {abs($forecast - $aim)}] $tap_net [list $x $y]]
+      set pin [get_pins [lmem_pin_name $iterm]]
+      set forecast [expr {[lmem_arrival $pin] + $buffer_delay + [lmem_wire_delay $distance]}]
+      lappend ranked [list [expr {abs($forecast - $aim)}] $tap_net [list $x $y] $pin]
     }
   }
-  # The best pins, two at most from one net
+  # The best pins, two at most on one net
   set tried_nets [dict create]
   set trials {}
   foreach entry [lsort -real -index 0 $ranked] {
@@ -767,17 +773,23 @@ foreach net [$block getNets] {
   set best ""
   set best_error [expr {abs($lead - $lead_target)}]
   foreach entry $ranked {
-    lassign $entry rank tap_net location
+    lassign $entry rank tap_net location pin
     lmem_try_tap $buffer $tap_net $location
+    # The wire on the tap net from its driver to the pin beside the buffer
+    set offset [expr {max(0.0, [lmem_arrival $pin] - [lmem_arrival $buffer_input])}]
     lassign [lmem_sram_lead $net [lmem_register_clocks]] prefix trial_lead
+    set trial_lead [expr {$trial_lead - $offset}]
     set slew [get_property $sram_pin slew_max]
     lassign [lmem_macro_slacks $sram_inst] trial_setup trial_hold
+    set trial_setup [expr {$trial_setup - $offset}]
+    set trial_hold [expr {$trial_hold - $offset}]
     utl::report [format "eco: %s lead %.3f ns from %s at (%.1f, %.1f) um, slew %.3f ns, setup %.3f ns, hold %.3f ns" \
       $prefix [expr {$trial_lead / 1.05}] [$tap_net getName] [ord::dbu_to_microns [lindex $location 0]] \
       [ord::dbu_to_microns [lindex $location 1]] $slew $trial_setup $trial_hold]
     if {$slew <= $lead_slew_bound && $trial_setup >= $setup_floor && $trial_hold >= $hold_floor
         && abs($trial_lead - $lead_target) < $best_error} {
       set best [list $tap_net $location]
+      set best_offset $offset
       set best_error [expr {abs($trial_lead - $lead_target)}]
     }
   }
@@ -787,7 +799,8 @@ foreach net [$block getNets] {
     continue
   }
   lmem_try_tap $buffer {*}$best
-  lappend estimated_nets [$home_net getName] [[lindex $best 0] getName]
+  lappend estimated_nets [$net getName]
+  dict set lead_offsets [$net getName] $best_offset
   lappend lead_moved $buffer
   utl::report [format "eco: %s lead %.3f ns, clock buffer moved to %s" $prefix [expr {$lead / 1.05}] [[lindex $best 0] getName]]
 }
@@ -836,6 +849,9 @@ set register_clocks [lmem_register_clocks]
 foreach net [$block getNets] {
   if {[regexp {^sram_clock_\d+$} [$net getName]]} {
     lassign [lmem_sram_lead $net $register_clocks] prefix lead sram_pin
+    if {[dict exists $lead_offsets [$net getName]]} {
+      set lead [expr {$lead - [dict get $lead_offsets [$net getName]]}]
+    }
     utl::report [format "eco: legalised, %s lead %.3f ns, slew %.3f ns" $prefix [expr {$lead / 1.05}] \
       [get_property $sram_pin slew_max]]
   }
