@@ -582,6 +582,93 @@ the two margins, which the command asks to remove since both goals are met.
 So the two margin rows leave ``signoff/pending``, and the SRAM lead stands
 there instead.
 
+The SRAM clock lead at its cause
+-------------------------------
+
+Run 20's results could not be read to their end: the machine that held its
+build was replaced, and with it the work build. Its sign-off run's drc,
+goals and record, and its ``check_clock`` and ``check_ir``, are therefore not
+known, and run 20 stays as recorded above.
+
+Run 21 is ``make signoff`` of one commit in a new work build. Its flow ran
+from synthesis (``make finish`` at 8 threads, global route at 4) at commit
+ebdc294, and gave release 1.0's databases byte for byte: ``4_cts.odb``
+4bdc2cd980d6, ``5_2_route.odb`` f2da1d1ab05f and ``6_final.odb``
+a9aa547bf1a3 (SHA-1). Its detailed routing took 2 h 47 min beside the
+experiments below.
+
+The cause of the short leads was read from that routed database. The ECO
+up to commit ebdc294 moved a macro's clock buffer input to another tap net
+and left the buffer by the macro, so the tap net took a new wire to the
+macro, and the tap search counted that wire as a distance penalty, not as
+delay. A tap net driven by a leaf of the tree then slows its own registers
+and lands the lead below its forecast (run 16-eco1: 0.04 to 0.11 ns below,
+``runs/eco.rst``). A trunk net takes the whole wire onto the trunk (run 19).
+Without the trunk, no tap near ``g_dbank[4]``, ``g_dbank[6]`` and
+``u_fetch.g_lane[1]`` is early enough.
+
+From commit eb79d05 the ECO corrects the leads after its repairs and its
+legalization, and puts the moved buffer beside a pin of its new tap net, so
+that the tap net gains one pin and no wire, and the buffer (``sg13g2_buf_8``)
+drives the wire to the macro. Trunk nets serve again. The pins within 400 um
+of the macro's clock pin are ranked by their arrival plus the buffer's delay
+and an Elmore estimate of the new wire, and the best twelve (two at most on
+one net) are tried. A pin is taken only if the macro's clock pin stays under
+0.18 ns of slew at the slow corner, and the macro's setup and hold at its
+other pins stay at the ECO's aims or where they were. A macro moves when its
+lead is below 0.55 ns (0.05 ns under the window, for what routing takes) or
+above 0.75 ns. The upper end gets no margin, since the hold repair has padded
+the macro's inputs to the lead that it found: on the tree's database a move
+of ``g_dbank[2]``'s clock from 0.700 to 0.617 ns took the hold at its B port
+inputs from +0.089 to -0.045 ns at the fast corner.
+
+The first pass of run 21 at eb79d05 gave every tried net a placement
+estimate, the tap net included. The estimate of the trunk net ``net27761``,
+to which ``g_dbank[6]``'s buffer moved, is far slower than its extraction,
+and it took the macro clocks of ``g_dbank[4]`` and ``u_fetch.g_lane[1]``,
+which hang on the same trunk, 0.26 and 0.45 ns later in the forecast (0.496
+and 0.299 ns). That pass was stopped in its route. From commit 329e348 the
+tap net keeps its extraction, in which the new pin has no wire, and the
+trial counts the extracted arrival at the pin beside which the buffer
+stands. The step alone on run 21's routed database, with the repairs left
+out (``openroad`` on a copy of ``flow/eco.tcl`` cut to its SRAM step), reads:
+
+.. list-table:: SRAM clock lead step on release 1.0's routed database (ns, slow corner)
+   :header-rows: 1
+
+   * - Macro
+     - Lead on the extraction
+     - Forecast after the move
+     - New tap net
+   * - ``g_dbank[6]``
+     - 0.460
+     - 0.601
+     - ``net27758`` (trunk)
+   * - ``g_dbank[0]``
+     - 0.321
+     - 0.614
+     - ``clknet_3_5_0_clk_regs``
+   * - ``g_dbank[4]``
+     - 0.477
+     - 0.690
+     - ``clknet_leaf_114_clk``
+   * - ``u_fetch.g_lane[1]``
+     - 0.299
+     - 0.545
+     - ``net27778`` (trunk)
+
+The other eight stay where they were, at 0.605 to 0.748 ns
+(``g_dbank[2]`` at 0.748 ns). The moved macros' clock pins read 0.095 to
+0.157 ns of slew at the slow corner.
+
+The first pass of run 21 at 329e348 made the same four moves to the same
+leads after its repairs, so the repairs changed none of them. Its forecast
+before routing is +0.066 ns of setup at the slow corner (useful skew ended
+at +0.063 ns, under the 0.210 ns aim, with 59 clock pins delayed) and
++0.072 ns of hold at the fast corner, with 435 nets to route again. Whether
+the routed leads meet these forecasts is what the second pass reads on the
+first pass's extraction.
+
 Open
 ----
 
@@ -590,9 +677,10 @@ Open
   commits. Run 20 meets both at sign-off (+0.235 / +0.070 ns) and with its
   fill tied to ground (+0.195 / +0.063 ns), but its first pass ran at another
   commit than the rest, and its drc had not ended.
-- The ECO can leave an SRAM clock lead under 0.5 ns when no tap off the
-  tree's trunk serves; the window rule tried on run 20's first pass is not
-  committed.
+- The ECO's SRAM lead step of commit 329e348 brings every lead into the
+  window by its forecast on release 1.0's routed database; no routed result
+  of it has been read yet (run 21 was in its first pass when this was
+  written).
 - The first ECO pass loses most of its forecast to its route; the later
   passes win it back.
 - ``m7`` holds the north link to +0.09 ns before the ECO, but its global

@@ -485,6 +485,17 @@ area over the core.
      - router 0 violations; sign-off drc had not ended at this record, every
        other sign-off check but rebuilt passed
      - 59%
+   * - 21
+     - dbc95d5
+     - ``make signoff`` in a new work build: flow at ebdc294 (release 1.0's
+       routed and final databases byte for byte); ECO pass 1 at eb79d05
+       stopped in its route; passes from 329e348 running when recorded
+     - -0.368 on the routed database (the ECO's reading of the extraction)
+     - -4.254
+     - +0.051 on the routed database
+     - not read
+     - not read
+     - 59%
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and
@@ -525,3 +536,12 @@ for byte as release 1.0's; the floorplan stage itself ran again. Its first
 ECO pass ran at commit a64104e, and the checkout was moved to 085f162 before
 the second pass, so no single commit made run 20. Its passes ran at 8
 threads.
+
+Run 21 is ``make signoff`` from a second checkout whose ``build/`` is a new
+work build, the machine's earlier one having been replaced. Its flow ran
+from synthesis at commit ebdc294 with the pinned thread counts and repeated
+release 1.0's ``4_cts.odb``, ``5_2_route.odb`` and ``6_final.odb`` byte for
+byte. Its first ECO pass ran at eb79d05 and was stopped in its route when
+the SRAM lead step's forecast was found wrong (``margin.rst``, "The SRAM
+clock lead at its cause"); ``make signoff`` then started again at 329e348,
+keeping the flow and the extraction by their stamps.

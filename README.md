@@ -102,11 +102,18 @@ routed result to +0.207 ns of setup and +0.065 ns of hold in the sign-off
 run's timing group (run 19-eco6), but through passes of several commits.
 From commit bb1e144 on, `make signoff` runs three ECO passes. Run 20 (`make
 signoff` in the work build, its first ECO pass at a64104e and the rest at
-085f162) reads +0.235 ns of setup and +0.070 ns of hold at sign-off, and
-+0.195 and +0.063 ns with its fill tied to ground; its sign-off run's drc and
-its SRAM lead check had not ended when this was written, and the margin goals'
-rows have left `signoff/pending`, since both goals are met.
-The ECO can leave an SRAM clock lead under its 0.5 ns window (open).
+085f162) read +0.235 ns of setup and +0.070 ns of hold at sign-off, and
++0.195 and +0.063 ns with its fill tied to ground, but its SRAM lead check,
+drc, goals and record were never read: the machine that held its build was
+replaced. Its passes had left three SRAM clock leads at 0.405 to 0.489 ns,
+under the 0.5 ns window. From commit 329e348 the ECO corrects the leads
+after its repairs, with each moved clock buffer placed beside its new
+clock-tree pin, so that the trunk serves again without taking the wire to
+the macro; on release 1.0's routed database its forecast brings all twelve
+leads to 0.545 to 0.748 ns. Run 21, `make signoff` of 329e348 in a new work
+build, repeated release 1.0's routed database byte for byte and was in its
+first ECO pass when this was written; no routed result of the new step has
+been read, and the SRAM lead stays open in `signoff/pending`.
 `runs/margin.rst` records the causes and every attempt so far.
 
 Release 1.0: Run 18, `make signoff` on a clean clone in
