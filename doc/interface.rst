@@ -330,14 +330,15 @@ The rules for one request are these.
 Lanes compete for bank read ports and mailboxes. They are ordered by one
 rotating priority shared by all read resources: an operand wins its resource
 unless a lane ahead of it in the order still needs that resource in this cycle.
-The lane at the head of the order therefore wins every resource it needs. The
-head moves to the next lane when the head lane's request completes or is
-refused, or when the head lane has no request. The head lane completes within 2
+A lane whose request is refused in a cycle still needs, in that cycle, every
+resource that it has not yet been granted. The lane at the head of the order
+therefore wins every resource it needs. The head moves to the next lane when the
+head lane's request completes or is refused, or when the head lane has no
+request. After a core reset the head is lane 0. The head lane completes within 2
 cycles unless it waits for a writeback (see Read after write), so while no read
 waits for a writeback, a request with a conflict completes within 8 cycles of
-entering its register. Inter-thread registers are
-read only by their owner, which sits on one lane, so they never conflict between
-lanes.
+entering its register outside a BIST run. Inter-thread registers are read only
+by their owner, which sits on one lane, so they never conflict between lanes.
 
 Read after write
 ~~~~~~~~~~~~~~~~
@@ -391,9 +392,10 @@ t+2 for inter-thread registers and mailboxes and at edge t+3 in a data bank.
 Two writebacks in one cycle conflict when they need the same resource: the same
 bank, two entries (or one entry) of one thread, or the same link. They are
 ordered by a rotating priority of their own, kept as for reads. The loader takes
-turns with writebacks on a data bank (see Loader). The head lane is granted
-within 2 cycles, so a writeback with a conflict is granted within 8 cycles of
-entering its register. Any thread may write any thread's inter-thread
+turns with writebacks on a data bank (see Loader). A refused writeback also
+holds its resource in the cycle of its refusal. The head lane is granted within
+2 cycles, so a writeback with a conflict is granted within 8 cycles of entering
+its register outside a BIST run. Any thread may write any thread's inter-thread
 registers, its own included. Writes to one data word are carried out in the
 order in which they are granted. Two writebacks to one word in one cycle never
 both go ahead, because they conflict on the bank.
@@ -419,7 +421,8 @@ Each link has one outbound register. A granted mailbox writeback loads it at the
 next edge, ``mbx_d_out_valid`` rises, and the register empties at the first
 edge with ``mbx_d_out_ready`` high. A link runs at most one outbound word every
 two cycles. A link with its enable bit clear in CTRL refuses reads and
-writebacks, and its FIFO still takes inbound words.
+writebacks, its FIFO still takes inbound words, and a word already in its
+outbound register is still offered.
 
 Fetch
 ~~~~~
@@ -441,7 +444,8 @@ are high. An instruction write goes to bank ``ldr_addr[10:9]`` at row
 thread ``ldr_addr[11:9]``, word ``ldr_addr[8:0]``, as in the address map. The
 buffer's head writes when its bank is free. When it meets a fetch or writebacks
 on the same bank in the same cycle, the loader and the other side take turns:
-the loser of one such meeting wins the next.
+the loser of one such meeting wins the next. One turn serves every meeting, on
+every bank, and after a core reset the fetch or the writebacks win the first.
 
 Loader writes are not ordered against operand reads or fetches. A read or fetch
 presented after the LOADER status bit ``idle`` is seen high (buffer empty) sees
@@ -546,7 +550,8 @@ answers without an error.
        bits for entries at or above ``ITR_DEPTH`` read 0
 
 BIST pass bits are numbered by macro: 0 to 7 for data banks 0 to 7, 8 to 11 for
-instruction banks 0 to 3. A write to a read-only register answers with
+instruction banks 0 to 3. Bits that the table does not name read 0, and writes
+to them are ignored. A write to a read-only register answers with
 ``apb_pslverr`` 1 and changes nothing.
 
 TAP and memory BIST
@@ -578,21 +583,27 @@ rises, whatever TMS is. Test-Logic-Reset also clears the BIST start bit.
      - BYPASS
      - 1 bit, captures 0
 
-Shifting is least significant bit first. BIST_CTRL captures its current value
-in Capture-DR and loads at Update-DR. The start bit is a level. A BIST run
-begins when the core domain sees start rise after having seen it low since the
-core's own reset. The mask is loaded only while start is low and no run is
-acknowledged, so a reset of either side can't change the mask of a run. To run
-BIST: update BIST_CTRL with start 0 and the mask, then with start 1 and the same
-mask, poll BIST_STATUS until done is 1, then update with start 0 before the next
-run.
+Shifting is least significant bit first. BIST_CTRL captures its current value in
+Capture-DR and loads at Update-DR. The start bit is a level. A BIST run begins
+when the core domain sees start rise after having seen it low since the core's
+own reset. A new rise during a run abandons that run and begins another, with
+the mask loaded while start was low. The mask is loaded only while start is low
+and no run is acknowledged, so a reset of either side can't change the mask of a
+run. To run BIST: update BIST_CTRL with start 0 and the mask, then with start 1
+and the same mask, poll BIST_STATUS until done is 1, then update with start 0
+before the next run.
 
-When the run begins, every core port refuses transfers (stall high, ready
-low) and the in-flight requests drain. The controller then runs March C-
-(w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0 down, with all-zero and
-all-one words) on every masked macro in parallel, at 120 MHz through the macros'
-BIST pins, compares every read at the bank's capture register, and sets done
-and one pass bit per macro. A macro outside the mask is not touched and its pass
-bit reads 0. A run takes about 5,200 cycles. The ports then open again. The
+When the run begins, every core port closes at one edge and opens again at one
+edge after the run. While it is closed, every stall output is high with blocked
+0, and ``ldr_ready``, every ``mbx_d_in_ready`` and every ``mbx_d_out_valid`` are
+low. Requests already granted finish, so their returns can appear in the first
+cycles of the run. A request that waits in a PE input register stays there and
+is carried out after the run, so a read or fetch of a tested bank returns an
+undefined value and a writeback lands after the March. The controller runs March
+C- (w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0 down, with all-zero
+and all-one words) on every masked macro in parallel, at 120 MHz through the
+macros' BIST pins, compares every read at the bank's capture register, and sets
+done and one pass bit per macro. A macro outside the mask is not touched and its
+pass bit reads 0. A run takes about 5,200 cycles. The ports then open again. The
 contents of tested banks are undefined after a run. Inter-thread registers and
 mailboxes are not changed by BIST. ``rst_n`` stops a run and clears its result.

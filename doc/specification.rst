@@ -293,10 +293,10 @@ One rotating head lane
 
 The head completes within 2 cycles, because only its own operands can compete
 with each other (a before b on one bank). A request with a conflict then waits
-for at most the three lanes ahead of it, 2 cycles each, and completes within
-3 x 2 + 2 = 8 cycles of entering its register. The only exception is a read that
-waits for a writeback, below. Inter-thread registers never conflict between
-lanes because their owner sits on one lane.
+for at most the three lanes ahead of it, 2 cycles each, and completes within 3 x
+2 + 2 = 8 cycles of entering its register. The exceptions are a read that waits
+for a writeback, below, and a request held through a BIST run. Inter-thread
+registers never conflict between lanes because their owner sits on one lane.
 
 Read after write
 ----------------
@@ -343,9 +343,9 @@ when its lane's write is refused or the register empties, so the read then waits
 at most for the next writeback that the lane's register takes.
 
 Each lane's writebacks are granted in order, so counting grants on the lane is
-exact. Each counted write is granted within 8 cycles of entering its register,
-so a read waits at most about 17 cycles for the writes it counted.
-Whether a read sees a writeback presented after it is left free, as the
+exact. Outside a BIST run each counted write is granted within 8 cycles of
+entering its register, so a read waits at most about 17 cycles for the writes it
+counted. Whether a read sees a writeback presented after it is left free, as the
 interface says.
 
 Writebacks and the loader
@@ -468,18 +468,24 @@ Memory BIST
 
 BIST is started through the TAP by a start level and a 12-bit macro mask in the
 BIST_CTRL data register. The start crosses to ``clk`` as a four-phase level.
-When the core sees it rise, every core port refuses transfers, the requests in
-flight drain, and the controller runs March C- on every masked macro in parallel
-through the macros' BIST pins at 120 MHz. Each read is compared in the register
-that captures the macro's output, and the controller leaves a done bit and one
-pass bit for each macro, readable over the TAP (BIST_STATUS) and over APB
-(STATUS).
+When the core sees it rise, the controller runs March C- on every masked macro
+in parallel through the macros' BIST pins at 120 MHz. Each read is compared in
+the register that captures the macro's output, and the controller leaves a done
+bit and one pass bit for each macro, readable over the TAP (BIST_STATUS) and
+over APB (STATUS).
+
+When the run begins, every core port closes at one edge and opens again at one
+edge after the run. While it is closed, every stall output is high with blocked
+0, and ``ldr_ready``, every ``mbx_d_in_ready`` and every ``mbx_d_out_valid`` are
+low. Requests already granted finish, so their returns can appear in the first
+cycles of the run. A request that waits in a PE input register stays there and
+is carried out after the run, so a read or fetch of a tested bank returns an
+undefined value and a writeback lands after the March.
 
 March C- makes 10 accesses per word, so a 512-word data macro takes 5,120
 cycles and a 256-word instruction macro 2,560. All run in parallel, so a run
-takes about 5,200 cycles with the drain, or about 43 us. Bank contents are
-undefined afterwards, and the inter-thread registers and mailboxes are not
-touched.
+takes about 5,200 cycles, or about 43 us. Bank contents are undefined
+afterwards, and the inter-thread registers and mailboxes are not touched.
 
 Floorplan
 ---------
