@@ -464,7 +464,7 @@ Each clock domain has its own reset. A reset of one domain alone does this.
      - Clears
      - Ports while in reset
    * - ``rst_n``
-     - the whole core domain: requests, inter-thread registers, mailboxes,
+     - the core domain: requests, inter-thread registers, mailboxes,
        loader buffer, CTRL and ERROR, the BIST controller and its results
      - every PE stall high, blocked 0, every rvalid 0, ``ldr_ready`` 0,
        every ``mbx_d_in_ready`` 0 and ``mbx_d_out_valid`` 0. APB accesses to

@@ -432,12 +432,15 @@ fall. The receiver acts only on a rising edge of the synchronized request that
 it has seen low since its own reset. A reset on either side alone therefore can
 neither start BIST nor replay an abandoned APB write.
 
-The payload registers (APB address, data and direction, and the TAP's BIST
-mask) are not cleared by the source's reset and change only while request and
-acknowledge are both low. Otherwise an APB reset in mid-write could clear the
-data while the core samples it and put a wrong value into a core register, and
-a TAP reset could change the mask of a run. After its own reset the source
-waits for the acknowledge to be low before it raises a new request.
+No reset of their source domain clears the payload registers: the APB
+address, data and direction and the TAP's BIST mask, which change only while
+request and acknowledge are both low, and the read answer (data and error),
+which the core loads only at the edge that raises the acknowledge. Otherwise an
+APB reset in mid-write could clear the data while the core samples it and put
+a wrong value into a core register, a TAP reset could change the mask of a run,
+and a core reset that clears the acknowledge after the bridge has seen it high
+would answer a read with 0 and no error. After its own reset the source waits
+for the acknowledge to be low before it raises a new request.
 
 Modes
 ~~~~~

@@ -151,11 +151,10 @@ module lmem_apb_regs #(
   end
 
   // response
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      read_data <= '0;
-      read_error <= 1'b0;
-    end else if (access) begin
+  // No reset: a core reset that clears the acknowledge can meet a bridge that
+  // has already seen it high, and the bridge must then still read the answer.
+  always_ff @(posedge clk) begin
+    if (access) begin
       read_data <= (mapped && !write) ? register_value : 32'd0;
       read_error <= !mapped || (write && !writable);
     end

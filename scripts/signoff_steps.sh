@@ -75,7 +75,7 @@ if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
         spef_dir=build/flow/views/$source_variant
         run_step "spef_$source_variant" flow/stamped.sh "$stamps/$source_variant/views_spef.sha256" \
             "$source_results/6_final.odb" flow/views/sources.py flow/views/extract.tcl flow/views.mk \
-            flow/rc.tcl flow/rcx_rules.py flow/config.mk signoff/lmem_tile.toml constraints/*.sdc -- \
+            flow/rc.tcl flow/rcx_rules.py flow/config.mk signoff/lmem_tile.toml signoff/lmem_tile.design.toml constraints/*.sdc -- \
             make views-spef FLOW_VARIANT="$source_variant" VIEWS_GDS="$source_results/6_final.gds"
         run_step "eco_$pass" flow/stamped.sh "$stamps/$eco_variant/eco.sha256" \
             "$source_results/6_final.odb" "$source_results/1_2_yosys.v" \
@@ -88,7 +88,7 @@ if [[ "${CHECKS_ONLY:-0}" != 1 ]]; then
     run_step fill_gds flow/stamped.sh "$stamps/$final_variant/fill_gds.sha256" \
         "$results/6_final.odb" "$results/6_final.gds" flow/fill.py flow/fill_nets.tcl flow/flow.mk \
         flow/views/sources.py flow/views/extract.tcl flow/views.mk flow/rc.tcl flow/rcx_rules.py flow/config.mk \
-        signoff/lmem_tile.toml signoff/lmem_tile.margins.toml constraints/*.sdc -- \
+        signoff/lmem_tile.toml signoff/lmem_tile.design.toml signoff/lmem_tile.margins.toml constraints/*.sdc -- \
         make fill-gds FLOW_VARIANT="$final_variant"
     run_step views make views FLOW_VARIANT="$final_variant"
     names+=(signoff)

@@ -1,4 +1,4 @@
-include = ["signoff/lmem_tile.limits.toml", "signoff/lmem_tile.margins.toml"]
+include = ["signoff/lmem_tile.limits.toml", "signoff/lmem_tile.margins.toml", "signoff/lmem_tile.design.toml"]
 design = "design.json"
 
 # The final database of the base flow by default; -D final=3_place judges an
@@ -13,67 +13,6 @@ synth = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/$final.odb"
 gds = "build/flow/results/ihp-sg13g2/lmem_tile/$variant/6_filled.gds"
 
-# Outline fixed at RTL freeze (dbc95d5) from 52% start utilization
-[[goal]]
-figure = "die_width_um"
-min = 2169.11
-max = 2169.13
-
-[[goal]]
-figure = "die_height_um"
-min = 2014.73
-max = 2014.75
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# APB read data bits that no register drives, and write data and address bits
-# that no register takes
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]",
-         "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
-reason = "no register of the APB map has these bits, and ID's constant value has them 0"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
-         "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
-         "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
-         "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
-         "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are word-aligned, and the writable registers CTRL and ERROR have bits 4 to 0 only"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_presetn", "tap_trst_n"]
-reason = "each reset enters its own two-stage synchronizer; rst_n's is synchronous in assertion too"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.u_bridge.request", "u_apb_regs.acknowledge", "u_tap.bist_start", "u_mbist.ack",
-        "u_core_reset.port_open", "u_mbist.busy", "u_mbist.done", "u_mbist.pass"]
-reason = "four-phase request and acknowledge levels, the core's port-open level and the BIST status levels, each through a two-flop synchronizer of the receiving clock; the pass bits settle before done rises and hold until the next start"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.u_bridge.address", "u_apb_regs.u_bridge.write", "u_apb_regs.u_bridge.write_data"]
-reason = "APB payload held from before the request level rises until the acknowledge falls; the core takes it on the synchronized request's rising edge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.read_data", "u_apb_regs.read_error"]
-reason = "read answer held by the core while acknowledge is high; the bridge takes it on the synchronized acknowledge's rising edge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_tap.bist_mask"]
-reason = "BIST mask held while the start level is high; the BIST controller takes it on the synchronized start's rising edge"
-
 # Hand-off views: the committed LEF and Liberty equal the ones make views writes
 [[rebuilt]]
 committed = "views/lmem_tile.lef"
@@ -82,27 +21,3 @@ built = "build/flow/views/$variant/lmem_tile.lef"
 [[rebuilt]]
 committed = "views/lmem_tile_*.lib"
 built = "build/flow/views/$variant/lmem_tile_*.lib"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lmem_tile_func.sdc", "constraints/lmem_tile_io.sdc", "constraints/lmem_tile_scan.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lmem_tile_shift.sdc", "constraints/lmem_tile_io.sdc", "constraints/lmem_tile_scan.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/lmem_tile_bist.sdc", "constraints/lmem_tile_io.sdc", "constraints/lmem_tile_scan.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chain stitching are added by the flow after synthesis; scan_out passes a gate on scan_mode"
-
-[power]
-sources.VDD = [["TopMetal1", 354.355, 3.23], ["TopMetal1", 1077.455, 3.23], ["TopMetal1", 1800.555, 3.23],
-               ["TopMetal1", 354.355, 2011.51], ["TopMetal1", 1077.455, 2011.51], ["TopMetal1", 1800.555, 2011.51]]
-sources.VSS = [["TopMetal1", 368.685, 8.23], ["TopMetal1", 1091.785, 8.23], ["TopMetal1", 1814.885, 8.23],
-               ["TopMetal1", 368.685, 2006.51], ["TopMetal1", 1091.785, 2006.51], ["TopMetal1", 1814.885, 2006.51]]

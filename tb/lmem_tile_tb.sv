@@ -3540,6 +3540,91 @@ module lmem_tile_tb;
                    wb_refused, wb_conflicts));
   endtask
 
+  // 12. Core reset against APB reads
+
+  // Phase of clk, in fifths of a cycle, at the setup edge of a read started at
+  // this falling edge of apb_pclk
+  function automatic int setup_phase();
+    real lead;
+    lead = $realtime + 1.5 * APB_PERIOD_NS - last_rise;
+    lead -= period_ns * $floor(lead / period_ns);
+    return int'($floor(5.0 * lead / period_ns)) % 5;
+  endfunction
+
+  // rst_n falls 0 to 12 core cycles after the setup edge of an ID or CTRL read,
+  // in steps of a third of a cycle, with each of the five phases of clk that
+  // an edge of apb_pclk can have. A read that meets the reset must answer its
+  // value or pslverr, never a value cleared by the reset.
+  task automatic test_apb_reset();
+    logic [11:0] addresses[2] = '{REG_ID, REG_CTRL};
+    logic [2:0] ctrl_value;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    int waited;
+    real offset_ns;
+    bit fell;
+    bit met;
+    int reads = 0;
+    int early = 0;
+    int refused = 0;
+    int wrong = 0;
+
+    ctrl_value = 3'b111;
+    for (int phase = 0; phase < 5; phase++)
+      for (int step = 0; step <= 36; step++)
+        foreach (addresses[index]) begin
+          // CTRL away from its reset value before most reads
+          if (addresses[index] == REG_CTRL && step % 4 != 3) begin
+            ctrl_value = 3'(1 + (step + phase) % 6);
+            apb_write(REG_CTRL, 32'(ctrl_value));
+          end
+          expected = addresses[index] == REG_ID ? ID_VALUE : 32'(ctrl_value);
+
+          // The rated clocks give every phase within five edges of apb_pclk.
+          @(negedge apb_pclk);
+          for (int tries = 0; tries < 5 && setup_phase() != phase; tries++)
+            @(negedge apb_pclk);
+          offset_ns = step * period_ns / 3.0;
+          fell = 0;
+          fork
+            begin
+              apb_access(0, addresses[index], '0, rdata, slverr, completed, waited);
+              met = fell;
+            end
+            begin
+              wait (apb_psel === 1'b1);
+              @(posedge apb_pclk);
+              #(offset_ns);
+              rst_n = 0;
+              fell = 1;
+              #(8 * period_ns);
+              rst_n = 1;
+            end
+          join
+
+          reads++;
+          if (!met)
+            early++;
+          if (completed && slverr)
+            refused++;
+          else if (completed && rdata !== expected) begin
+            wrong++;
+            fail($sformatf("read of %03h gave %08h without pslverr, expected %08h (rst_n fell %0.3f ns after setup)",
+                           addresses[index], rdata, expected, offset_ns));
+          end
+
+          // core up again, CTRL back at 111
+          wait_open();
+          apb_poll_id();
+          ctrl_value = 3'b111;
+          apb_read(REG_CTRL, rdata);
+        end
+    note($sformatf("%0d reads, %0d of them done before rst_n fell: %0d answered pslverr, %0d their value, %0d another value",
+                   reads, early, refused, reads - refused - wrong, wrong));
+  endtask
+
   // Run selection, watchdog and verdict
 
   initial begin
@@ -3566,7 +3651,10 @@ module lmem_tile_tb;
       "refuse": test_refuse();
       "apb": test_apb();
       "bist": test_bist();
-      "resets": test_resets();
+      "resets": begin
+        test_apb_reset();
+        test_resets();
+      end
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

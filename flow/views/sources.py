@@ -60,7 +60,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--signoff", help="sign-off run folder of the same database, whose SPEF is taken")
     parser.add_argument("--settings", required=True, help="output of the ORFS print targets")
-    parser.add_argument("--config", default="signoff/lmem_tile.toml")
+    parser.add_argument("--config", default="signoff/lmem_tile.design.toml")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
