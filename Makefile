@@ -48,3 +48,4 @@ signoff:
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
