@@ -19,9 +19,8 @@ gds = "$release/results/ihp-sg13g2/lmem_tile/$variant/6_filled.gds"
 [frozen]
 start = "$release/results/ihp-sg13g2/lmem_tile/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2",
-          "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "the read answer ECO rewires 22 reset pins to three spare gates in metal, and the fill is drawn again"
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+reason = "the read answer ECO rewires 22 reset pins to three spare gates on Metal1 to Metal5, and the supply grid above them stays"
 
 [[goal]]
 figure = "cells_added"
