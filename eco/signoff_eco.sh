@@ -98,8 +98,11 @@ run_step check_clock in_tree make check-clock CLOCK_ODB="$final_odb" \
     CLOCK_SPEF_SLOW="$(ls "$out"/parasitics/slow_*.spef 2>/dev/null | head -1 | sed "s|^$tree/||")" \
     CLOCK_SPEF_FAST="$(ls "$out"/parasitics/fast_*.spef 2>/dev/null | head -1 | sed "s|^$tree/||")"
 run_step check_ir in_tree make check-ir
-run_step handoff_results in_tree make handoff-results RUN="${SIGNOFF_RUN:-make signoff-eco at $(git rev-parse --short HEAD)}"
-run_step handoff_results_fault in_tree make handoff-results-fault
+# The release's hand-off script takes one database, and the ECO's run reads
+# two, so this checkout's script writes the tables
+run_step handoff_results make handoff-results HANDOFF_SIGNOFF="$out" \
+    RUN="${SIGNOFF_RUN:-make signoff-eco at $(git rev-parse --short HEAD)}"
+run_step handoff_results_fault make handoff-results-fault HANDOFF_SIGNOFF="$out"
 
 passed=0
 failed=0

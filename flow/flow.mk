@@ -300,10 +300,11 @@ fill-gds-eco:
 # run leaves the checkout alone; handoff-results-commit copies them into
 # doc/handoff_results.rst. RUN names the run when the flow variant is not rNN.
 HANDOFF_RESULTS = build/handoff/handoff_results.rst
+HANDOFF_SIGNOFF ?= build/signoff/lmem_tile
 .PHONY: handoff-results handoff-results-commit handoff-results-fault
 handoff-results:
 	mkdir -p $(dir $(HANDOFF_RESULTS))
-	scripts/handoff_results $(if $(RUN),--run "$(RUN)") --output $(HANDOFF_RESULTS) build/signoff/lmem_tile
+	scripts/handoff_results $(if $(RUN),--run "$(RUN)") --output $(HANDOFF_RESULTS) $(HANDOFF_SIGNOFF)
 
 handoff-results-commit:
 	cp $(HANDOFF_RESULTS) doc/handoff_results.rst
@@ -311,4 +312,4 @@ handoff-results-commit:
 # The same on copies of the sign-off folder without the VSS branch currents and
 # without a BIST verdict, which must fail and leave their output alone
 handoff-results-fault:
-	scripts/handoff_results --fault
+	scripts/handoff_results --fault $(HANDOFF_SIGNOFF)
