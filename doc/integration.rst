@@ -8,10 +8,13 @@ edge. The ports and registers are specified in the Interface of the local
 memory tile and the design in the Specification of the local memory tile. This
 document gives what the chip needs to place, feed, clock and test the tile.
 
-The figures below come from release 1.0, whose final database run 18 built
+The delivered layout is release 1.0's database with the read answer ECO,
+which run 22 built and signed off (``make signoff-eco``). The ECO only moves
+the reset pins of 22 APB read answer flops to spare gates in metal, so the
+figures below still come from release 1.0, whose final database run 18 built
 and signed off (``make signoff`` on a clean clone), unless they name another
 run. That database is byte for byte the one of run 13c-eco4. The detailed
-tables are generated from run 18's sign-off output folder into the Hand-off
+tables are generated from run 22's sign-off output folder into the Hand-off
 results of the local memory tile (``scripts/handoff_results``).
 
 Hand-off views
@@ -20,7 +23,9 @@ Hand-off views
 ``make views`` writes the views of the final, filled database into
 ``build/flow/views/VARIANT/``, where VARIANT is the flow variant of the run.
 Release 1.0's final database is ``base_eco2``, the second ECO pass, for which
-its ``make signoff`` built them. From commit bb1e144 on, ``make signoff`` runs
+its ``make signoff`` built them. The committed views are those of the read
+answer ECO, ``base_eco2_apb``, which ``make signoff-eco`` builds in the
+release's own tree under ``build/frozen/6454895/``. From commit bb1e144 on, ``make signoff`` runs
 three ECO passes and builds the views of ``base_eco3``. ``make views`` alone
 takes ``base``, the database before the ECO, unless ``FLOW_VARIANT`` names
 another.

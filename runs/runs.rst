@@ -489,12 +489,25 @@ area over the core.
      - dbc95d5
      - ``make signoff`` in a new work build: flow at ebdc294 (release 1.0's
        routed and final databases byte for byte); ECO pass 1 at eb79d05
-       stopped in its route; passes from 329e348 running when recorded
+       stopped in its route; the passes from 329e348 ended with the machine,
+       which was replaced, and no routed result of them was read
      - -0.368 on the routed database (the ECO's reading of the extraction)
      - -4.254
      - +0.051 on the routed database
      - not read
      - not read
+     - 59%
+   * - 22
+     - 5aa4af0 (ECO)
+     - ``make signoff-eco``: release 1.0's flow and two ECO passes rebuilt
+       from 6454895 (final database byte for byte release 1.0's), then the
+       read answer ECO in metal, fill, views, sign-off run and the release's
+       own checks (``read_answer.rst``)
+     - +0.099 at sign-off, every mode and corner
+     - 0 at sign-off
+     - +0.017 at sign-off (fast corner)
+     - 0 (the ECO's global routes)
+     - router 0 violations; sign-off drc 0 and lvs clean
      - 59%
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D

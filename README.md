@@ -10,11 +10,12 @@ the PE's four lanes. Inter-thread registers with full and empty bits and three
 over APB, and memory BIST of all twelve macros is started through an IEEE
 1149.1 TAP.
 
-![Routed tile, run 18](runs/lmem_tile_routed.png)
+![Routed tile, run 22](runs/lmem_tile_routed.png)
 
-The picture shows run 18's final database (byte for byte run 13c-eco4's),
-routed on Metal2 to Metal5. `make routed-picture` on it draws this file byte
-for byte. The lane logic fills the west band, the eight data banks stand in
+The picture shows run 22's final database, release 1.0's with the read
+answer ECO, routed on Metal2 to Metal5. `make routed-picture
+FLOW_VARIANT=base_eco2_apb` in the release's tree (`build/frozen/6454895/`)
+drew this file. The lane logic fills the west band, the eight data banks stand in
 two columns and four rows against the east edge with their bank ports in the
 two channels, the instruction banks sit in the bands north and south of them,
 and the keep-out takes the north-east corner. The placement
@@ -22,99 +23,103 @@ picture of run 10 is `runs/lmem_tile_placed.png`.
 
 ## Targets and results
 
-Each figure names the run that gave it and the commit that records it. Bench
-and function runs go through the sign-off command, and flow runs are listed in
-`runs/runs.rst`. Run 18 is `make signoff` on a clean clone, whose last
-invocation ran at a112cd9; its final database is byte for byte run
-13c-eco4's (run 13c's routed database after two passes of the timing ECO, on
-the RTL frozen at dbc95d5). Where a row names run 13c-eco4, run 18's sign-off
-run passed the same check again, but the count shown was read from run
-13c-eco4's report.
+Each figure names the run that gave it and the commit at which that run ran.
+Bench and function runs go through the sign-off command, and flow runs are
+listed in `runs/runs.rst`. Run 22 is `make signoff-eco`, whose last
+invocation ran at b6b7757: release 1.0's database (run 18's, byte for byte
+run 13c-eco4's, the RTL frozen at dbc95d5 after two passes of the timing
+ECO) with the read answer ECO, judged against the RTL of 5aa4af0.
 
 | Target (block implementation specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000,
-8.000, 4.000 (bench run workload, 1,200-cycle window) | run 18 | 1b6be9f |
+8.000, 4.000 (bench run workload, 1,200-cycle window) | run 22 | b6b7757 |
 | Operand latency, request to registered return | at most 5 cycles | 5 cycles
-| bench, every run; run 18 | 1b6be9f |
+| bench, every run; run 22 | b6b7757 |
 | Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns
 uncertainty, port paths included | 8.333 ns | func and bist: +0.099 ns slow,
 +1.300 ns typical, +2.022 ns fast (from a mailbox link input); shift: +1.468,
 +2.399, +2.943 ns (`tap_tdo`); run 13c before the ECO: -0.368 ns on 41
-endpoints | run 18 | 1b6be9f (run 13c: 6a17ecc) |
+endpoints | run 22 | b6b7757 (run 13c: 6a17ecc) |
 | Hold, every mode at every corner | met | +0.134 ns slow, +0.096 ns typical,
-+0.017 ns fast | run 18 | 1b6be9f |
++0.017 ns fast | run 22 | b6b7757 |
 | Setup and hold on the filled database, fill tied to ground | met | setup
-+0.060 ns slow, +2.010 ns fast (func and bist), +1.295 / +2.887 ns (shift);
-hold +0.164 ns slow, +0.022 ns fast (`make check-fill-timing`) | run 18 |
-1b6be9f |
++0.060 ns slow, +2.010 ns fast (func and bist), +1.295 / +2.886 ns (shift);
+hold +0.164 ns slow, +0.022 ns fast (`make check-fill-timing`) | run 22 |
+b6b7757 |
 | Slew and capacitance (Liberty, SDC) | within limits | met at every corner
-(run 13c before the ECO: 37 slew and 5 capacitance pins over) | run 18 |
-1b6be9f |
+(run 13c before the ECO: 37 slew and 5 capacitance pins over) | run 22 |
+b6b7757 |
 | Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns |
 clock-pin slew 119.0 ps, port skew 0.392 ns; `clk` port registers
--0.282/+0.392 ns at the slow corner (`scripts/check_clock`) | run 18 | 1b6be9f
+-0.282/+0.392 ns at the slow corner (`scripts/check_clock`) | run 22 | b6b7757
 |
 | SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75
 ns | 0.553 to 0.678 ns on all twelve macros (`scripts/check_clock`, slow
-corner) | run 18 | 1b6be9f |
+corner) | run 22 | b6b7757 |
 | Global routing overflow | none | 0 on the first route and after every repair | run 13c | 6a17ecc |
-| Router violations, antenna, LVS | clean | 0, 0, clean | run 18 | 1b6be9f |
-| DRC, filled GDS, no waiver | clean | 0 (862 KLayout rules and density,
-macros as black boxes) | run 18 | 1b6be9f |
+| Router violations, antenna, LVS | clean | 0, 0, clean | run 22 | b6b7757 |
+| DRC, filled GDS, no waiver | clean | 0 (KLayout rules and density, macros as
+black boxes) | run 22 | b6b7757 |
 | Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) |
 0.733% VDD, 0.663% VSS at 122.0 mW; 0.917% at 1.25 times (`scripts/ir_scaled`)
-| run 18 | 1b6be9f |
+| run 22 | b6b7757 |
 | Start utilization | 52% | 51.99% | run 10 | 4917fec |
 | Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die
-2,169.12 x 2,014.74 um (locked goal) | run 10; run 18 | 4917fec; 1b6be9f |
+2,169.12 x 2,014.74 um (locked goal) | run 10; run 22 | 4917fec; b6b7757 |
 | Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2
-| run 13c-eco4 | 52fa52b |
-| Cells | about 31,000 | 28,986 logic cells in the synthesized netlist
-(sign-off size check) | run 13c-eco4 | 52fa52b |
+| run 22 | b6b7757 |
+| Cells | about 31,000 | 28,819 logic cells in the synthesized netlist of the
+changed RTL (sign-off size check) | run 22 | b6b7757 |
 | Memory BIST | passes on every macro | all 12 pass on RTL and on the routed
-netlist (gatesim, 24 of 24) | run 18 | 1b6be9f |
-| Decap | 70% of free row space | 73.6% (`scripts/check_layout`) | run 18 | 1b6be9f |
+netlist (gatesim, 24 of 24) | run 22 | b6b7757 |
+| Decap | 70% of free row space | 73.6% (`scripts/check_layout`) | run 22 | b6b7757 |
 | Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of the
-routed database's 47,387 logic instances, in 62 groups), farthest flop 173.5
-um | run 18 | 1b6be9f |
-| Equivalence and RTL match | proved | equiv 6 of 6, rtl 6 of 6 on the routed
-netlist | run 18 | 1b6be9f |
+routed database's 47,387 logic instances, in 62 groups, 3 of them now used
+by the ECO), farthest flop 173.5 um | run 22 | b6b7757 |
+| Equivalence and RTL match | proved | equiv 6 of 6 against the changed RTL's
+synthesis, rtl 6 of 6 on the routed netlist | run 22 | b6b7757 |
+| ECO against release 1.0's database | metal only | frozen 11 of 11: no
+cell added, removed, resized or moved; 10 nets routed again | run 22 | b6b7757 |
 | Clock-domain crossings and structure | listed and matching | crossings 9 of
-9, structure 7 of 7 | run 13c-eco4 | 52fa52b |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 13c-eco4 | 52fa52b |
-| Coverage of lines and branches | 90% | 100% of lines, 100% of branches | run 13c-eco4 | 52fa52b |
+9, structure 7 of 7 | run 22 | b6b7757 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | run 22 | b6b7757 |
+| Coverage of lines and branches | 90% | 100% of lines, 100% of branches | run 22 | b6b7757 |
 | Hand-off views | rebuilt equal to the committed LEF and Liberty | rebuilt
-passed; `scripts/check_views` 43 passed, 0 failed | run 18 | 1b6be9f |
+passed; `scripts/check_views` 43 passed, 0 failed | run 22 | b6b7757 |
 
 ## Status
 
-**Release 1.0 (commit 6454895) is the signed-off release. Release 1.1 is in
-work.** Release 1.1 must sign the same tile off with margin, at least
-+0.150 ns of setup and +0.050 ns of hold (the specification's Margins). The
-two bars are goals of the sign-off configuration from commit f3fa0ef on.
-Release 1.0's database does not meet them (+0.099 and +0.017 ns), and no
-commit has yet given SIGNOFF PASS under `--release` with them. The ECO of commit 085f162
-(delay cells on scan data inputs under 0.100 ns of hold, useful skew on
-every endpoint under its setup aim within the port skew limit, and no SRAM
-clock buffer hung on a repeater of the clock tree's trunk) took run 19's
-routed result to +0.207 ns of setup and +0.065 ns of hold in the sign-off
-run's timing group (run 19-eco6), but through passes of several commits.
-From commit bb1e144 on, `make signoff` runs three ECO passes. Run 20 (`make
-signoff` in the work build, its first ECO pass at a64104e and the rest at
-085f162) read +0.235 ns of setup and +0.070 ns of hold at sign-off, and
-+0.195 and +0.063 ns with its fill tied to ground, but its SRAM lead check,
-drc, goals and record were never read: the machine that held its build was
-replaced. Its passes had left three SRAM clock leads at 0.405 to 0.489 ns,
-under the 0.5 ns window. From commit 329e348 the ECO corrects the leads
-after its repairs, with each moved clock buffer placed beside its new
-clock-tree pin, so that the trunk serves again without taking the wire to
-the macro; on release 1.0's routed database its forecast brings all twelve
-leads to 0.545 to 0.748 ns. Run 21, `make signoff` of 329e348 in a new work
-build, repeated release 1.0's routed database byte for byte and was in its
-first ECO pass when this was written; no routed result of the new step has
-been read, and the SRAM lead stays open in `signoff/pending`.
-`runs/margin.rst` records the causes and every attempt so far.
+**The signed-off layout is release 1.0's database with the read answer ECO
+(run 22, `make signoff-eco` at commit b6b7757).** Release 1.0 (commit
+6454895) could answer an APB read that met the start of a core reset with
+0x0000_0000 and `apb_pslverr` 0, because the core reset cleared the read
+answer registers after the bridge had seen the acknowledge. From commit
+5aa4af0 those registers have no reset, and the testbench's `resets` run
+sweeps the case (release 1.0's RTL fails 111 of its 370 reads). The layout
+takes the change as a metal-only ECO on release 1.0's database: `make
+signoff-eco` rebuilds release 1.0's flow and its two timing ECO passes from
+commit 6454895 (run 22 repeated its final database byte for byte), moves
+the reset pins of the 22 read answer flops to three spare gates that drive
+1, and signs the result off against the changed RTL with
+`signoff/lmem_tile_eco.toml`, whose `[frozen]` table holds the ports, pins,
+outline, placement, base layers, clock tree and supply grid to the release
+database. `runs/read_answer.rst` records the fault, the test and run 22.
+
+Release 1.1, which must sign the tile off with at least +0.150 ns of setup
+and +0.050 ns of hold (the specification's Margins), is in work and not
+signed off. Its bars are goals of `signoff/lmem_tile.toml` from commit
+f3fa0ef on, which the ECO's configuration leaves out, and release 1.0's
+database meets neither (+0.099 and +0.017 ns). `make signoff` runs the
+release 1.1 flow: since commit 5aa4af0 it builds a new layout from the
+changed RTL, and none has been built. Run 20 (`make signoff` on release
+1.0's RTL, three ECO passes at a64104e and 085f162) read +0.235 ns of setup
+and +0.070 ns of hold at sign-off, but left three SRAM clock leads at 0.405
+to 0.489 ns, under the 0.5 ns window. The lead step of commit 329e348
+forecasts all twelve at 0.545 to 0.748 ns on release 1.0's routed database;
+run 21, which was to route it, ended with the machine, so no routed result
+of the step has been read and the SRAM lead stays open in
+`signoff/pending`. `runs/margin.rst` records the causes and every attempt.
 
 Release 1.0: Run 18, `make signoff` on a clean clone in
 three invocations (commits ed9040f, 45f383d and a112cd9, the last 11:36 to
@@ -146,9 +151,28 @@ runs. Beside them it runs the flow through global placement
 (`make check-floorplan`), the same check on a deliberately bad database
 (`make check-floorplan-fault`, which passes only when the check fails) and
 `signoff run --early` on the placed database. It ends with a line
-`N passed, N failed`. On a clean clone of commit c350ad4 with an empty HOME,
-on a machine of 15 cores beside two flow runs, `.ci/run` passed in 1008 s
-(9 passed, 0 failed). Later commits change only documents.
+`N passed, N failed`. On a clean clone of commit b6b7757 with an empty HOME,
+on a machine of 15 cores beside a sign-off run, `.ci/run` passed in 996 s (9
+passed, 0 failed). Later commits change only documents and generated
+results.
+
+`make signoff-eco` builds and signs off the delivered layout. It rebuilds
+release 1.0's flow and its two timing ECO passes from commit 6454895 in a
+tree of their own (`build/frozen/6454895/`, `eco/frozen_database.sh`),
+applies the ECO's RTL and testbench patch to another copy of the release and
+synthesizes it (`eco/patched_copy.sh`, which fails unless the patched copy
+equals this checkout, and `make eco-copy-fault`, which shows it failing),
+runs the ECO (`eco/apb_read_answer.tcl`) into the flow variant
+`base_eco2_apb`, and runs the release's fill and views on it. It then runs
+`signoff run signoff/lmem_tile_eco.toml --release` and, beside it, the
+release's own checks with their fault runs, and writes the hand-off results
+with this checkout's script. In run 22 the release's rebuild took 182
+minutes beside other work (`eco/frozen_database.sh` alone, which `make
+signoff-eco` then kept), the ECO 16 minutes, the fill 13, the views 4 and the
+sign-off run about 33. `make eco-views-commit` and `make
+handoff-results-commit` take its LEF, Liberty and hand-off results into the
+checkout. `make eco-patch` writes the patch from the changes since the
+release.
 
 `make signoff` rebuilds the flow from a clean checkout to the routed
 database, runs the timing ECO (`flow/eco.tcl`) on it three times (`make eco`,
