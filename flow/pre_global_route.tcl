@@ -3,6 +3,12 @@
 # alone
 source $::env(LMEM_FLOW)/global_route.tcl
 
+# The flow's repair after global routing is left to post_global_route.tcl,
+# which routes in full after each repair. Set here, with the route stage's
+# inputs, so that the stages before it keep their results.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+set ::env(POST_GLOBAL_ROUTE_TCL) $::env(LMEM_FLOW)/post_global_route.tcl
+
 # Clock nets route at the default width and spacing. With the tree's
 # double-spacing rule kept, global routing of run 10 ran round after round,
 # taking the rule off a few clock nets each time to relieve the overflow.

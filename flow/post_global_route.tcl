@@ -1,0 +1,26 @@
+# Repair after global routing, each step followed by a full route
+# The first route relieves the overflow at channel A's west mouth by sending
+# nets round the east edge of the data macros, and repair_design buffers those
+# detours where no row is. Legalization then moves the buffers up to 204 um
+# into the channels, and the flow's incremental route, which allows no
+# overflow and has no congestion rounds, stopped on GRT-0116. A full route
+# with the flow's congestion rounds takes the buffers where they stand.
+# Without -allow_congestion, a route that ends with overflow stops the stage
+# (GRT-0116).
+proc lmem_route_again {name} {
+  detailed_placement
+  set route_args [lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt {*}$route_args
+  estimate_parasitics -global_routing
+}
+
+# Slew, capacitance and fanout
+estimate_parasitics -global_routing
+repair_design_helper
+lmem_route_again repair_design
+
+# Setup and hold
+repair_timing_helper
+lmem_route_again repair_timing
+report_wns
+report_tns
