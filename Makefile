@@ -41,10 +41,19 @@ model:
 ci:
 	bash scripts/ci_steps.sh
 
-# The flow from a clean checkout to a filled GDS, the whole sign-off run and
-# the own checks, with a pass/fail count at the end. Hours; outside CI.
+# Both configurations from a clean checkout: the flow of this checkout to a
+# filled GDS with signoff/lmem_tile.toml, and the read answer ECO on release
+# 1.0 with signoff/lmem_tile_eco.toml, side by side, each with its sign-off
+# run, its own checks and a pass/fail count. Hours; outside CI.
 signoff:
-	bash scripts/signoff_steps.sh
+	mkdir -p build/eco
+	bash eco/signoff_eco.sh > build/eco/signoff_eco.log 2>&1 & eco=$$!; \
+	bash scripts/signoff_steps.sh; flow=$$?; \
+	wait $$eco; eco_status=$$?; \
+	echo "=== signoff/lmem_tile_eco.toml (make signoff-eco, build/eco/signoff_eco.log)"; \
+	grep -E '^(--- |[0-9]+ passed)' build/eco/signoff_eco.log; \
+	echo "signoff/lmem_tile.toml: exit $$flow, signoff/lmem_tile_eco.toml: exit $$eco_status"; \
+	[ $$flow -eq 0 ] && [ $$eco_status -eq 0 ]
 
 include flow/flow.mk
 include flow/views.mk

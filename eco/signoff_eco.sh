@@ -100,9 +100,9 @@ run_step check_clock in_tree make check-clock CLOCK_ODB="$final_odb" \
 run_step check_ir in_tree make check-ir
 # The release's hand-off script takes one database, and the ECO's run reads
 # two, so this checkout's script writes the tables
-run_step handoff_results make handoff-results HANDOFF_SIGNOFF="$out" \
+run_step handoff_results make handoff-results HANDOFF_SIGNOFF="$out" HANDOFF_WORK=build/handoff/eco \
     RUN="${SIGNOFF_RUN:-make signoff-eco at $(git rev-parse --short HEAD)}"
-run_step handoff_results_fault make handoff-results-fault HANDOFF_SIGNOFF="$out"
+run_step handoff_results_fault make handoff-results-fault HANDOFF_SIGNOFF="$out" HANDOFF_WORK=build/handoff/eco
 
 passed=0
 failed=0

@@ -39,7 +39,7 @@ SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) fl
 FLOORPLAN_INPUTS = $(addprefix flow/,size.tcl checks.tcl scan_replace.tcl floorplan.tcl mailbox_anchors.tcl rows.tcl pdn.tcl feed_pins.tcl tracks.tcl)
 PLACE_INPUTS = $(addprefix flow/,resize.tcl repair_place.tcl scan_stitch.tcl scan_domains.tcl check_place.tcl fastroute.tcl)
 CTS_INPUTS = $(addprefix flow/,cts_macros.tcl clock_gates.tcl cts.tcl port_clock.tcl rebuffer.tcl)
-ROUTE_INPUTS = $(addprefix flow/,pre_global_route.tcl global_route.tcl spares.tcl decap.tcl)
+ROUTE_INPUTS = $(addprefix flow/,pre_global_route.tcl post_global_route.tcl global_route.tcl spares.tcl decap.tcl)
 FINISH_INPUTS = flow/stage.sh
 
 .PHONY: synth floorplan global-place place cts route finish congestion check-floorplan check-floorplan-fault flow-early placed-picture routed-picture \
@@ -299,12 +299,13 @@ fill-gds-eco:
 # Hand-off result tables of the sign-off run, written under build/ so that a
 # run leaves the checkout alone; handoff-results-commit copies them into
 # doc/handoff_results.rst. RUN names the run when the flow variant is not rNN.
-HANDOFF_RESULTS = build/handoff/handoff_results.rst
+HANDOFF_WORK ?= build/handoff
+HANDOFF_RESULTS ?= $(HANDOFF_WORK)/handoff_results.rst
 HANDOFF_SIGNOFF ?= build/signoff/lmem_tile
 .PHONY: handoff-results handoff-results-commit handoff-results-fault
 handoff-results:
 	mkdir -p $(dir $(HANDOFF_RESULTS))
-	scripts/handoff_results $(if $(RUN),--run "$(RUN)") --output $(HANDOFF_RESULTS) $(HANDOFF_SIGNOFF)
+	scripts/handoff_results $(if $(RUN),--run "$(RUN)") --work $(HANDOFF_WORK) --output $(HANDOFF_RESULTS) $(HANDOFF_SIGNOFF)
 
 handoff-results-commit:
 	cp $(HANDOFF_RESULTS) doc/handoff_results.rst
@@ -312,4 +313,4 @@ handoff-results-commit:
 # The same on copies of the sign-off folder without the VSS branch currents and
 # without a BIST verdict, which must fail and leave their output alone
 handoff-results-fault:
-	scripts/handoff_results --fault $(HANDOFF_SIGNOFF)
+	scripts/handoff_results --fault --work $(HANDOFF_WORK) $(HANDOFF_SIGNOFF)

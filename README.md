@@ -156,6 +156,15 @@ on a machine of 15 cores beside a sign-off run, `.ci/run` passed in 996 s (9
 passed, 0 failed). Later commits change only documents and generated
 results.
 
+`make signoff` rebuilds and signs off both configurations from a clean
+checkout, side by side: the delivered layout with `eco/signoff_eco.sh`
+(`signoff/lmem_tile_eco.toml`, also `make signoff-eco` alone, its log in
+`build/eco/signoff_eco.log`) and this checkout's own flow with
+`scripts/signoff_steps.sh` (`signoff/lmem_tile.toml`). Each prints its
+steps and an `N passed, N failed` line, and `make signoff` fails when either
+fails. Both run their stages at 8 threads, so on a 15-core machine each
+takes longer than it does alone.
+
 `make signoff-eco` builds and signs off the delivered layout. It rebuilds
 release 1.0's flow and its two timing ECO passes from commit 6454895 in a
 tree of their own (`build/frozen/6454895/`, `eco/frozen_database.sh`),
@@ -174,7 +183,7 @@ handoff-results-commit` take its LEF, Liberty and hand-off results into the
 checkout. `make eco-patch` writes the patch from the changes since the
 release.
 
-`make signoff` rebuilds the flow from a clean checkout to the routed
+`scripts/signoff_steps.sh` rebuilds the flow from a clean checkout to the routed
 database, runs the timing ECO (`flow/eco.tcl`) on it three times (`make eco`,
 each pass reading the extraction of the database before it from `make
 views-spef`, and writing the flow variant `base_eco1`, `base_eco2` or
