@@ -882,6 +882,15 @@ compares every port against the model. A run is selected with ``+test=NAME``.
    * - random
      - constrained random traffic on every port against the model
 
+A second testbench (``tb/lmem_tile_bist_tb.sv``) holds every core input idle
+and checks the TAP and BIST alone. Its run ``bist_ctrl`` reads BIST_CTRL back
+after scans of the other data registers, after TAP resets and after updates
+that must not load the mask, and ``bist_length`` counts the cycles for which
+the core ports stay closed in a run. With a data macro in the mask that must
+be 5,120 to 5,250 cycles, and with instruction macros alone at least 2,560.
+The sign-off command runs this testbench for coverage and mutants, and not for
+a release.
+
 The handshake and the replay rules are model-checked in Murphi before their RTL
 is written (``make model``), at the smallest size at which requests collide (two
 lanes, two entries, FIFOs two deep). The message model covers owners that write

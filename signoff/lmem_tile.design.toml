@@ -85,3 +85,9 @@ sources.VDD = [["TopMetal1", 354.355, 3.23], ["TopMetal1", 1077.455, 3.23], ["To
                ["TopMetal1", 354.355, 2011.51], ["TopMetal1", 1077.455, 2011.51], ["TopMetal1", 1800.555, 2011.51]]
 sources.VSS = [["TopMetal1", 368.685, 8.23], ["TopMetal1", 1091.785, 8.23], ["TopMetal1", 1814.885, 8.23],
                ["TopMetal1", 368.685, 2006.51], ["TopMetal1", 1091.785, 2006.51], ["TopMetal1", 1814.885, 2006.51]]
+
+# BIST_CTRL over the TAP, and the length of a BIST run at the core ports
+[[extra_bench]]
+top = "lmem_tile_bist_tb"
+files = ["tb/lmem_tile_bist_tb.sv"]
+plusargs = ["+test=bist_ctrl", "+test=bist_length"]
