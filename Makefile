@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/lmem_tile.toml
 FOUR_STATE_NETLIST ?= build/flow/results/ihp-sg13g2/lmem_tile/base/6_final.v
 
 .PHONY: all ci bench function model signoff clean-ci \
-        neighbor-reset neighbor-reset-fault four-state four-state-fault four-state-netlist
+        bist-bench neighbor-reset neighbor-reset-fault four-state four-state-fault four-state-netlist
 
 all: bench
 
@@ -15,6 +15,10 @@ bench:
 # Testbench with coverage and mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# BIST testbench, every run
+bist-bench:
+	scripts/bist_bench
 
 # Two tiles on one link, one reset in mid-transfer (design review R9)
 neighbor-reset:

@@ -26,6 +26,7 @@ function_steps() {
     run_step four_state_fault make four-state-fault
     run_step neighbor_reset make neighbor-reset
     run_step neighbor_reset_fault make neighbor-reset-fault
+    run_step bist_bench make bist-bench
 }
 
 # Flow through global placement, then the checks on its database
@@ -42,10 +43,14 @@ flow_steps &
 flow_pid=$!
 wait "$function_pid" "$flow_pid"
 
+# Faults of the configuration. Each copies the project and its build, so
+# they run once the other steps have ended.
+run_step faults signoff run signoff/lmem_tile.toml --only faults -j 4 --out build/ci/faults
+
 passed=0
 failed=0
-for name in function four_state four_state_fault neighbor_reset neighbor_reset_fault \
-            global_place check_floorplan check_floorplan_fault early; do
+for name in function four_state four_state_fault neighbor_reset neighbor_reset_fault bist_bench \
+            global_place check_floorplan check_floorplan_fault early faults; do
     status=$(cat "build/ci/$name.status" 2>/dev/null || echo "fail")
     echo "--- $name: $status"
     tail -n 25 "build/ci/$name.log" 2>/dev/null | sed 's/^/    /'

@@ -91,3 +91,16 @@ sources.VSS = [["TopMetal1", 368.685, 8.23], ["TopMetal1", 1091.785, 8.23], ["To
 top = "lmem_tile_bist_tb"
 files = ["tb/lmem_tile_bist_tb.sv"]
 plusargs = ["+test=bist_ctrl", "+test=bist_length"]
+
+# Faults that only the BIST testbench catches. The bench check doesn't run an
+# extra bench, and coverage stops with an error where one of its runs fails,
+# so each fault is judged by make bist-bench.
+[[fault]]
+patch = "tests/cases/bist_mask_load_inverted.patch"
+command = "make bist-bench"
+says = "BENCH FAIL: BIST_CTRL reads mask"
+
+[[fault]]
+patch = "tests/cases/march_element_down.patch"
+command = "make bist-bench"
+says = "BENCH FAIL: core ports closed for"

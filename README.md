@@ -146,7 +146,10 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs `signoff run signoff/lmem_tile.toml --only lock,design,bench,coverage,mutants`,
 then the four-state and two-tile neighbor-reset simulations with their fault
-runs. Beside them it runs the flow through global placement
+runs and the BIST testbench (`make bist-bench`, `tb/lmem_tile_bist_tb.sv`),
+and after everything else `signoff run signoff/lmem_tile.toml --only faults`,
+which plants each fault that the configuration lists in a copy of the
+project and requires the check or test named with it to fail. Beside them it runs the flow through global placement
 (`make global-place`), the floorplan and scan target check on that database
 (`make check-floorplan`), the same check on a deliberately bad database
 (`make check-floorplan-fault`, which passes only when the check fails) and
