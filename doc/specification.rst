@@ -889,7 +889,8 @@ that must not load the mask, and ``bist_length`` counts the cycles for which
 the core ports stay closed in a run. With a data macro in the mask that must
 be 5,120 to 5,250 cycles, and with instruction macros alone at least 2,560.
 The sign-off command runs this testbench for coverage and mutants, and not for
-a release.
+a release. ``make bist-bench`` runs it alone, and the configuration's faults
+plant two BIST faults that only it catches.
 
 The handshake and the replay rules are model-checked in Murphi before their RTL
 is written (``make model``), at the smallest size at which requests collide (two
