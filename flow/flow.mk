@@ -39,7 +39,7 @@ SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) fl
 FLOORPLAN_INPUTS = $(addprefix flow/,size.tcl checks.tcl scan_replace.tcl floorplan.tcl mailbox_anchors.tcl rows.tcl pdn.tcl feed_pins.tcl tracks.tcl)
 PLACE_INPUTS = $(addprefix flow/,resize.tcl repair_place.tcl scan_stitch.tcl scan_domains.tcl check_place.tcl fastroute.tcl)
 CTS_INPUTS = $(addprefix flow/,cts_macros.tcl clock_gates.tcl cts.tcl port_clock.tcl rebuffer.tcl)
-ROUTE_INPUTS = $(addprefix flow/,pre_global_route.tcl post_global_route.tcl global_route.tcl spares.tcl decap.tcl)
+ROUTE_INPUTS = $(addprefix flow/,pre_global_route.tcl route_repair.tcl global_route.tcl spares.tcl decap.tcl)
 FINISH_INPUTS = flow/stage.sh
 
 .PHONY: synth floorplan global-place place cts route finish congestion check-floorplan check-floorplan-fault flow-early placed-picture routed-picture \

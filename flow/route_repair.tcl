@@ -1,4 +1,4 @@
-# Repair after global routing, each step followed by a full route
+# Global route and repair, each repair followed by a full route
 # The first route relieves the overflow at channel A's west mouth by sending
 # nets round the east edge of the data macros, and repair_design buffers those
 # detours where no row is. Legalization then moves the buffers up to 204 um
@@ -14,6 +14,17 @@ proc lmem_route_again {name} {
   estimate_parasitics -global_routing
 }
 
+# First route, as the flow's
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_first.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 # Slew, capacitance and fanout
 estimate_parasitics -global_routing
 repair_design_helper
@@ -24,3 +35,4 @@ repair_timing_helper
 lmem_route_again repair_timing
 report_wns
 report_tns
+
