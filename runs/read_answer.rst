@@ -153,3 +153,23 @@ gave them:
 
 ``scripts/check_layout`` still counts the three gates among the 682 spare
 cells, since they keep their names, so 679 remain free.
+
+Run 24
+------
+
+Run 24 is ``eco/signoff_eco.sh``, the ``signoff/lmem_tile_eco.toml`` half of
+``make signoff``, at commit 326dbff on a new machine of 15 cores, beside run
+23's flow. ``eco/frozen_database.sh`` had rebuilt release 1.0 there first,
+beside the same work: ``4_cts.odb`` 4bdc2cd980d6, ``5_2_route.odb``
+f2da1d1ab05f and the final databases a9aa547bf1a3, 1d4635cfe440 and
+4350fd7c2652 (SHA-1), byte for byte release 1.0's. The configuration now
+carries the BIST testbench and its two faults.
+
+All 31 steps passed: the patched copy in 71 s, the ECO in 970 s, the fill in
+960 s, the views in 373 s and the sign-off run in 2,370 s. ``signoff run
+signoff/lmem_tile_eco.toml --release`` gave SIGNOFF PASS with 33 checks
+passed (``levels`` not applicable), among them ``faults`` (2 of 2) and
+``record`` (21 of 21). Its figures, and the hand-off tables that
+``make handoff-results`` wrote from it, equal run 22's apart from the run's
+name: setup +0.099 ns and hold +0.017 ns, fill tied to ground +0.060 ns of
+setup (slow) and +0.022 ns of hold (fast), IR drop 0.733% and 0.663%.

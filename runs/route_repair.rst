@@ -121,3 +121,10 @@ Run 23 is ``scripts/signoff_steps.sh``, the ``signoff/lmem_tile.toml`` half of
 The global route's estimate after repair was WNS -0.63 ns and TNS -13.25 ns.
 Release 1.0's route stage, rebuilt in ``build/frozen/6454895`` on this
 machine, read 32.11% and 806 diodes.
+
+Detailed routing, at 8 threads, ended its first route with 0 violations,
+then its routes after the flow's antenna repair (22 diodes, then 1) with 0
+violations each. It was in a further antenna round, with one violation left,
+when this record was written at 06:41 UTC. The timing ECO passes, the fill,
+the views and the sign-off run of this layout have not run, so run 23 gives
+no sign-off figure.

@@ -509,6 +509,30 @@ area over the core.
      - 0 (the ECO's global routes)
      - router 0 violations; sign-off drc 0 and lvs clean
      - 59%
+   * - 23
+     - 5aa4af0
+     - ``scripts/signoff_steps.sh`` (the flow's half of ``make signoff``):
+       synthesis to the routed database with the route stage's repair between
+       full routes (``route_repair.rst``), then detailed routing into its
+       antenna rounds, where it stood when recorded; the earlier invocation
+       at 2ccca70 stopped on GRT-0116
+     - -0.63 at global route (estimate)
+     - -13.25 at global route (estimate)
+     - not judged
+     - 0 on all four routes
+     - router 0 violations
+     - 59%
+   * - 24
+     - 5aa4af0 (ECO)
+     - ``eco/signoff_eco.sh`` (the ECO's half of ``make signoff``) at 326dbff:
+       run 22 repeated on a new machine, with the BIST testbench and its
+       faults (``read_answer.rst``)
+     - +0.099 at sign-off, every mode and corner
+     - 0 at sign-off
+     - +0.017 at sign-off (fast corner)
+     - 0 (the ECO's global routes)
+     - sign-off drc 0 and lvs clean
+     - 59%
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and

@@ -105,14 +105,29 @@ the reset pins of the 22 read answer flops to three spare gates that drive
 `signoff/lmem_tile_eco.toml`, whose `[frozen]` table holds the ports, pins,
 outline, placement, base layers, clock tree and supply grid to the release
 database. `runs/read_answer.rst` records the fault, the test and run 22.
+Run 24, the ECO's half of `make signoff` at commit 326dbff on a new machine,
+rebuilt release 1.0 byte for byte again and repeated the sign-off with the
+BIST testbench and its two faults: SIGNOFF PASS under `--release` (33
+checks passed, `faults` 2 of 2), 31 of 31 steps, every figure equal to run
+22's.
 
 Release 1.1, which must sign the tile off with at least +0.150 ns of setup
 and +0.050 ns of hold (the specification's Margins), is in work and not
 signed off. Its bars are goals of `signoff/lmem_tile.toml` from commit
 f3fa0ef on, which the ECO's configuration leaves out, and release 1.0's
 database meets neither (+0.099 and +0.017 ns). `make signoff` runs the
-release 1.1 flow: since commit 5aa4af0 it builds a new layout from the
-changed RTL, and none has been built. Run 20 (`make signoff` on release
+release 1.1 flow beside the ECO: since commit 5aa4af0 it builds a new layout
+from the changed RTL, and none has been signed off. A clean `make signoff` of
+2ccca70 stopped in that flow's global route (GRT-0116), when repair buffers on
+detours round the east macro column were legalized up to 204 um into the
+channels. From commit 326dbff the route stage repairs between full routes
+(`runs/route_repair.rst`); run 23, the flow's half of `make signoff` on this
+machine, passed its global route with no overflow on all four routes and
+routed in detail, each route of its detailed routing ending with 0
+violations. It was still in the flow's antenna repair rounds after detailed
+routing (one antenna violation left) when this work ended at 06:41 UTC, so
+its timing ECO passes, fill, views and sign-off run have not run, and no
+figure of that layout's sign-off exists. Run 20 (`make signoff` on release
 1.0's RTL, three ECO passes at a64104e and 085f162) read +0.235 ns of setup
 and +0.070 ns of hold at sign-off, but left three SRAM clock leads at 0.405
 to 0.489 ns, under the 0.5 ns window. The lead step of commit 329e348
@@ -154,10 +169,10 @@ project and requires the check or test named with it to fail. Beside them it run
 (`make check-floorplan`), the same check on a deliberately bad database
 (`make check-floorplan-fault`, which passes only when the check fails) and
 `signoff run --early` on the placed database. It ends with a line
-`N passed, N failed`. On a clean clone of commit b6b7757 with an empty HOME,
-on a machine of 15 cores beside a sign-off run, `.ci/run` passed in 996 s (9
-passed, 0 failed). Later commits change only documents and generated
-results.
+`N passed, N failed`. On a clean clone of commit 4cf3fb6 with an empty HOME,
+on a machine of 15 cores beside two flow runs, `.ci/run` passed in 1,078 s
+(11 passed, 0 failed). Later commits change the route stage, which CI does not
+reach, and documents.
 
 `make signoff` rebuilds and signs off both configurations from a clean
 checkout, side by side: the delivered layout with `eco/signoff_eco.sh`
