@@ -40,7 +40,8 @@ proc input_pins {inst} {
   return $pins
 }
 
-# The input port behind a net, through buffers only
+# The input port behind a net, through buffers and delay cells. Hold repair
+# can put a delay cell on the scan_mode branch into a scan input gate.
 proc port_behind {net} {
   for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -49,7 +50,7 @@ proc port_behind {net} {
       }
     }
     set driver [$net getFirstOutput]
-    if {$driver == "NULL" || ![regexp {^sg13g2_buf_} [master_of [$driver getInst]]]} {
+    if {$driver == "NULL" || ![regexp {^sg13g2_(buf_|dlygate)} [master_of [$driver getInst]]]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
