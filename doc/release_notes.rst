@@ -29,6 +29,20 @@ are routed again. Run 22's sign-off timing, IR drop and power equal release
 ``views/`` and the tables in ``doc/handoff_results.rst`` are run 22's, and
 ``runs/read_answer.rst`` records the fault and the run.
 
+Release 1.1
+-----------
+
+Release 1.1 is to be the layout that the flow builds from the changed RTL,
+signed off with at least +0.150 ns of setup and +0.050 ns of hold
+(Specification of the local memory tile, Margins). It is not signed off and
+is not delivered. Run 25, ``make signoff`` on a clean clone of commit
+8872375, built it, and its sign-off run ended in SIGNOFF FAIL. Setup misses
+by 0.033 ns at the slow corner on the north link path into
+``u_read_arbiter.starved``, and three north mailbox port registers are
+clocked up to 0.730 ns after the mean, against 0.5 ns. Hold meets its goal
+at +0.067 ns. The misses stand in ``signoff/pending`` with their figures,
+and ``runs/new_layout.rst`` records the run.
+
 Clean run
 ---------
 

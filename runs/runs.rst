@@ -533,6 +533,28 @@ area over the core.
      - 0 (the ECO's global routes)
      - sign-off drc 0 and lvs clean
      - 59%
+   * - 25
+     - 5aa4af0
+     - ``make signoff`` on a clean clone of 8872375, the flow's half
+       (``new_layout.rst``): flow from synthesis, three ECO passes, fill,
+       views, whole sign-off run under ``--release``
+     - -1.55 routed (flow's report); -0.033 at sign-off (func and bist,
+       slow)
+     - -37.10 routed; -0.045 at sign-off (2 endpoints)
+     - +0.067 at sign-off (fast corner)
+     - 0 on all four routes
+     - router 0 violations; sign-off drc 0, lvs clean
+     - 59%
+   * - n7
+     - 5aa4af0
+     - m7's anchors, chain repair and transition limit with the repair
+       between full routes, to global route (``new_layout.rst``)
+     - -0.427 after repair_timing (global route estimate)
+     - -3.5 after repair_timing (run 25: -1.8)
+     - not judged
+     - 0 on the first two routes, then GRT-0232
+     - not run
+     - not read
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/lmem_tile.toml -D
 variant=r12a --record`` wrote it from run 12a's whole sign-off run, and

@@ -28,130 +28,74 @@ Bench and function runs go through the sign-off command, and flow runs are
 listed in `runs/runs.rst`. Run 22 is `make signoff-eco`, whose last
 invocation ran at b6b7757: release 1.0's database (run 18's, byte for byte
 run 13c-eco4's, the RTL frozen at dbc95d5 after two passes of the timing
-ECO) with the read answer ECO, judged against the RTL of 5aa4af0.
+ECO) with the read answer ECO, judged against the RTL of 5aa4af0. Run 25
+is `make signoff` on a clean clone of 8872375, whose layout (release 1.1)
+is not signed off and appears only in the margins row.
 
 | Target (block implementation specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000,
-8.000, 4.000 (bench run workload, 1,200-cycle window) | run 22 | b6b7757 |
-| Operand latency, request to registered return | at most 5 cycles | 5 cycles
-| bench, every run; run 22 | b6b7757 |
-| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns
-uncertainty, port paths included | 8.333 ns | func and bist: +0.099 ns slow,
-+1.300 ns typical, +2.022 ns fast (from a mailbox link input); shift: +1.468,
-+2.399, +2.943 ns (`tap_tdo`); run 13c before the ECO: -0.368 ns on 41
-endpoints | run 22 | b6b7757 (run 13c: 6a17ecc) |
-| Hold, every mode at every corner | met | +0.134 ns slow, +0.096 ns typical,
-+0.017 ns fast | run 22 | b6b7757 |
-| Setup and hold on the filled database, fill tied to ground | met | setup
-+0.060 ns slow, +2.010 ns fast (func and bist), +1.295 / +2.886 ns (shift);
-hold +0.164 ns slow, +0.022 ns fast (`make check-fill-timing`) | run 22 |
-b6b7757 |
-| Slew and capacitance (Liberty, SDC) | within limits | met at every corner
-(run 13c before the ECO: 37 slew and 5 capacitance pins over) | run 22 |
-b6b7757 |
-| Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns |
-clock-pin slew 119.0 ps, port skew 0.392 ns; `clk` port registers
--0.282/+0.392 ns at the slow corner (`scripts/check_clock`) | run 22 | b6b7757
-|
-| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75
-ns | 0.553 to 0.678 ns on all twelve macros (`scripts/check_clock`, slow
-corner) | run 22 | b6b7757 |
+| Fetches, operands, writebacks per cycle, no conflicts | 4, 8, 4 | 4.000, 8.000, 4.000 (bench run workload, 1,200-cycle window) | run 22 | b6b7757 |
+| Operand latency, request to registered return | at most 5 cycles | 5 cycles | bench, every run; run 22 | b6b7757 |
+| Core clock, setup, every mode at every corner, extracted, 5% OCV, 0.25 ns uncertainty, port paths included | 8.333 ns | func and bist: +0.099 ns slow, +1.300 ns typical, +2.022 ns fast (from a mailbox link input); shift: +1.468, +2.399, +2.943 ns (`tap_tdo`); run 13c before the ECO: -0.368 ns on 41 endpoints | run 22 | b6b7757 (run 13c: 6a17ecc) |
+| Hold, every mode at every corner | met | +0.134 ns slow, +0.096 ns typical, +0.017 ns fast | run 22 | b6b7757 |
+| Setup and hold margins of release 1.1 (Specification of the local memory tile, Margins) | +0.150 ns setup, +0.050 ns hold | not met: delivered layout +0.099 / +0.017 ns (run 24); release 1.1 layout -0.033 / +0.067 ns at sign-off, -0.084 / +0.068 ns with the fill tied to ground (`make check-fill-timing`) | run 24; run 25 | 326dbff; 8872375 |
+| Setup and hold on the filled database, fill tied to ground | met | setup +0.060 ns slow, +2.010 ns fast (func and bist), +1.295 / +2.886 ns (shift); hold +0.164 ns slow, +0.022 ns fast (`make check-fill-timing`) | run 22 | b6b7757 |
+| Slew and capacitance (Liberty, SDC) | within limits | met at every corner (run 13c before the ECO: 37 slew and 5 capacitance pins over) | run 22 | b6b7757 |
+| Clock-pin slew at typical, port registers about the mean | 150 ps; 0.5 ns | clock-pin slew 119.0 ps, port skew 0.392 ns; `clk` port registers -0.282/+0.392 ns at the slow corner (`scripts/check_clock`) | run 22 | b6b7757 |
+| SRAM clock ahead of its bank-port registers (macro input hold) | 0.5 to 0.75 ns | 0.553 to 0.678 ns on all twelve macros (`scripts/check_clock`, slow corner) | run 22 | b6b7757 |
 | Global routing overflow | none | 0 on the first route and after every repair | run 13c | 6a17ecc |
 | Router violations, antenna, LVS | clean | 0, 0, clean | run 22 | b6b7757 |
-| DRC, filled GDS, no waiver | clean | 0 (KLayout rules and density, macros as
-black boxes) | run 22 | b6b7757 |
-| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) |
-0.733% VDD, 0.663% VSS at 122.0 mW; 0.917% at 1.25 times (`scripts/ir_scaled`)
-| run 22 | b6b7757 |
+| DRC, filled GDS, no waiver | clean | 0 (KLayout rules and density, macros as black boxes) | run 22 | b6b7757 |
+| Static IR drop per rail | 1.6% at the workload's power (2% at 1.25 times) | 0.733% VDD, 0.663% VSS at 122.0 mW; 0.917% at 1.25 times (`scripts/ir_scaled`) | run 22 | b6b7757 |
 | Start utilization | 52% | 51.99% | run 10 | 4917fec |
-| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die
-2,169.12 x 2,014.74 um (locked goal) | run 10; run 22 | 4917fec; b6b7757 |
-| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2
-| run 22 | b6b7757 |
-| Cells | about 31,000 | 28,819 logic cells in the synthesized netlist of the
-changed RTL (sign-off size check) | run 22 | b6b7757 |
-| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed
-netlist (gatesim, 24 of 24) | run 22 | b6b7757 |
+| Outline aspect | within 1.2:1 | core 2,121.12 x 1,961.82 um, 1.081; die 2,169.12 x 2,014.74 um (locked goal) | run 10; run 22 | 4917fec; b6b7757 |
+| Macro area, all twelve at full size | at least 1,488,000 um2 | 1,488,601 um2 | run 22 | b6b7757 |
+| Cells | about 31,000 | 28,819 logic cells in the synthesized netlist of the changed RTL (sign-off size check) | run 22 | b6b7757 |
+| Memory BIST | passes on every macro | all 12 pass on RTL and on the routed netlist (gatesim, 24 of 24) | run 22 | b6b7757 |
 | Decap | 70% of free row space | 73.6% (`scripts/check_layout`) | run 22 | b6b7757 |
-| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of the
-routed database's 47,387 logic instances, in 62 groups, 3 of them now used
-by the ECO), farthest flop 173.5 um | run 22 | b6b7757 |
-| Equivalence and RTL match | proved | equiv 6 of 6 against the changed RTL's
-synthesis, rtl 6 of 6 on the routed netlist | run 22 | b6b7757 |
-| ECO against release 1.0's database | metal only | frozen 11 of 11: no
-cell added, removed, resized or moved; 10 nets routed again | run 22 | b6b7757 |
-| Clock-domain crossings and structure | listed and matching | crossings 9 of
-9, structure 7 of 7 | run 22 | b6b7757 |
+| Spare cells | about 1.5%, every flop within 200 um | 1.44% (682 of the routed database's 47,387 logic instances, in 62 groups, 3 of them now used by the ECO), farthest flop 173.5 um | run 22 | b6b7757 |
+| Equivalence and RTL match | proved | equiv 6 of 6 against the changed RTL's synthesis, rtl 6 of 6 on the routed netlist | run 22 | b6b7757 |
+| ECO against release 1.0's database | metal only | frozen 11 of 11: no cell added, removed, resized or moved; 10 nets routed again | run 22 | b6b7757 |
+| Clock-domain crossings and structure | listed and matching | crossings 9 of 9, structure 7 of 7 | run 22 | b6b7757 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | run 22 | b6b7757 |
 | Coverage of lines and branches | 90% | 100% of lines, 100% of branches | run 22 | b6b7757 |
-| Hand-off views | rebuilt equal to the committed LEF and Liberty | rebuilt
-passed; `scripts/check_views` 43 passed, 0 failed | run 22 | b6b7757 |
+| Hand-off views | rebuilt equal to the committed LEF and Liberty | rebuilt passed; `scripts/check_views` 43 passed, 0 failed | run 22 | b6b7757 |
 
 ## Status
 
-**The signed-off layout is release 1.0's database with the read answer ECO
-(run 22, `make signoff-eco` at commit b6b7757).** Release 1.0 (commit
-6454895) could answer an APB read that met the start of a core reset with
-0x0000_0000 and `apb_pslverr` 0, because the core reset cleared the read
-answer registers after the bridge had seen the acknowledge. From commit
-5aa4af0 those registers have no reset, and the testbench's `resets` run
-sweeps the case (release 1.0's RTL fails 111 of its 370 reads). The layout
-takes the change as a metal-only ECO on release 1.0's database: `make
-signoff-eco` rebuilds release 1.0's flow and its two timing ECO passes from
-commit 6454895 (run 22 repeated its final database byte for byte), moves
-the reset pins of the 22 read answer flops to three spare gates that drive
-1, and signs the result off against the changed RTL with
-`signoff/lmem_tile_eco.toml`, whose `[frozen]` table holds the ports, pins,
-outline, placement, base layers, clock tree and supply grid to the release
-database. `runs/read_answer.rst` records the fault, the test and run 22.
-Run 24, the ECO's half of `make signoff` at commit 326dbff on a new machine,
-rebuilt release 1.0 byte for byte again and repeated the sign-off with the
-BIST testbench and its two faults: SIGNOFF PASS under `--release` (33
-checks passed, `faults` 2 of 2), 31 of 31 steps, every figure equal to run
-22's.
+**The delivered layout is release 1.0's database with the read answer ECO,
+and it is signed off.** Run 24, the ECO half of `make signoff` at commit
+326dbff, gave SIGNOFF PASS under `--release` with
+`signoff/lmem_tile_eco.toml` (33 checks, `faults` 2 of 2) and passed 31 of
+31 steps. The ECO brings the change of commit 5aa4af0 into release 1.0's
+database in metal only: the 22 APB read answer flops lose their reset, so
+that a read which meets the start of a core reset no longer answers
+0x0000_0000 with `apb_pslverr` 0 (`runs/read_answer.rst`). The layout meets
+setup and hold (+0.099 and +0.017 ns) but not the margins of release 1.1.
 
-Release 1.1, which must sign the tile off with at least +0.150 ns of setup
-and +0.050 ns of hold (the specification's Margins), is in work and not
-signed off. Its bars are goals of `signoff/lmem_tile.toml` from commit
-f3fa0ef on, which the ECO's configuration leaves out, and release 1.0's
-database meets neither (+0.099 and +0.017 ns). `make signoff` runs the
-release 1.1 flow beside the ECO: since commit 5aa4af0 it builds a new layout
-from the changed RTL, and none has been signed off. A clean `make signoff` of
-2ccca70 stopped in that flow's global route (GRT-0116), when repair buffers on
-detours round the east macro column were legalized up to 204 um into the
-channels. From commit 326dbff the route stage repairs between full routes
-(`runs/route_repair.rst`); run 23, the flow's half of `make signoff` on this
-machine, passed its global route with no overflow on all four routes and
-routed in detail, each route of its detailed routing ending with 0
-violations. It was still in the flow's antenna repair rounds after detailed
-routing (one antenna violation left) when this work ended at 06:41 UTC, so
-its timing ECO passes, fill, views and sign-off run have not run, and no
-figure of that layout's sign-off exists. Run 20 (`make signoff` on release
-1.0's RTL, three ECO passes at a64104e and 085f162) read +0.235 ns of setup
-and +0.070 ns of hold at sign-off, but left three SRAM clock leads at 0.405
-to 0.489 ns, under the 0.5 ns window. The lead step of commit 329e348
-forecasts all twelve at 0.545 to 0.748 ns on release 1.0's routed database;
-run 21, which was to route it, ended with the machine, so no routed result
-of the step has been read and the SRAM lead stays open in
-`signoff/pending`. `runs/margin.rst` records the causes and every attempt.
+**Release 1.1, the layout that this checkout's flow builds from the changed
+RTL, is not signed off.** Run 25, `make signoff` on a clean clone of commit
+8872375, built it through three timing ECO passes, fill and views, and its
+sign-off run of `signoff/lmem_tile.toml` ended in SIGNOFF FAIL (27
+checks passed). Setup misses by 0.033 ns at the slow corner in func and bist
+(+0.150 ns is the goal), three port registers of the north mailbox are
+clocked up to 0.730 ns after the mean (0.5 ns is the limit), and the
+committed views and recorded figures are the delivered layout's, so
+`rebuilt` and `record` fail too. Hold meets its goal at +0.067 ns, and DRC,
+LVS, antenna, IR drop (0.693%), BIST and every SRAM clock lead pass. Each
+miss stands in `signoff/pending` with its figure. The worst path runs from the
+north mailbox link input `mbx_n_in_valid` to `u_read_arbiter.starved`,
+whose push term crosses the die to the read arbiter, and the ECO's useful
+skew no longer covers it as it did in release 1.0. `runs/new_layout.rst`
+records run 25 and `runs/margin.rst` the attempts at that path. `make
+signoff` therefore fails (exit 2 in run 25).
 
-Release 1.0: Run 18, `make signoff` on a clean clone in
-three invocations (commits ed9040f, 45f383d and a112cd9, the last 11:36 to
-13:17 UTC on a112cd9), gave SIGNOFF PASS under `--release`, and every step of
-`make signoff` passed (32 of 32: the flow, the ECO passes with their
-extractions, the fill, the views, the sign-off run, and 12 own checks of
-`scripts/` with 11 fault runs), with `signoff/pending` empty. With its
-timing-aware fill tied to ground, every
-mode meets setup and hold at both corners (setup +0.060 ns slow, hold
-+0.022 ns fast, `make check-fill-timing`). The record of each invocation is
-in `runs/release.rst`.
-
-The release notes (`doc/release_notes.rst`) give the release's figures, the
-hand-off views, the rebuild and the known limitations, among them the thin
-setup and hold margins. How run 12a's misses were traced and closed is told
-in `runs/history.rst`, and the design review findings with their covering
-runs are in `doc/design_review.rst`.
+Release 1.0 itself (commit 6454895) was signed off by run 18, `make signoff`
+on a clean clone (`runs/release.rst`). The release notes
+(`doc/release_notes.rst`) give its figures, the hand-off views, the rebuild
+and the known limitations, `runs/history.rst` tells how run 12a's misses
+were closed, and `doc/design_review.rst` lists the design review findings
+with their covering runs.
 
 ## Building and testing
 
@@ -214,11 +158,11 @@ the run that shows it failing on a bad input. The own checks run beside the
 sign-off run, and those that read its parasitics or reports (clock arrival,
 IR, hand-off results) follow it. Among them, `make check-fill-timing` times
 every mode at the slow and fast corners with the metal fill of the filled GDS
-tied to ground. Run 18 took about 9 hours beside other work on the same
-machine. A clean `make signoff` of commit 6454895 on a 15-core machine with
-nothing else running took 3 h 48 min (the flow 1 h 45 min, of it detailed
-routing 1 h 12 min, the two ECO passes 41 and 30 min, the fill 13 min, the
-views 4 min and the sign-off run 32 min). It is kept outside CI, and its
+tied to ground. In run 25 on a clean clone, on a 15-core machine with other runs beside it
+for part of the time, the
+flow took 2 h 20 min (detailed routing 1 h 38 min), the three ECO passes 49,
+44 and 25 min, the fill 15 min, the views 6 min and the sign-off run 39
+min, and 29 of its 34 steps passed. It is kept outside CI, and its
 misses go to `signoff/pending`. The hand-off results are written to
 `build/handoff/handoff_results.rst`, and `make handoff-results-commit` copies
 them into `doc/handoff_results.rst`, so a run leaves the checkout as it was.
