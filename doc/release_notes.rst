@@ -38,8 +38,9 @@ signed off with at least +0.150 ns of setup and +0.050 ns of hold
 is not delivered. Run 25, ``make signoff`` on a clean clone of commit
 8872375, built it, and its sign-off run ended in SIGNOFF FAIL. Setup misses
 by 0.033 ns at the slow corner on the north link path into
-``u_read_arbiter.starved``, and three north mailbox port registers are
-clocked up to 0.730 ns after the mean, against 0.5 ns. Hold meets its goal
+``u_read_arbiter.starved``, and three port registers are clocked up to
+0.730 ns after the mean, against 0.5 ns (the worst is the north mailbox's
+``popped``). Hold meets its goal
 at +0.067 ns. The misses stand in ``signoff/pending`` with their figures,
 and ``runs/new_layout.rst`` records the run.
 

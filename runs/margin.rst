@@ -678,9 +678,8 @@ Open
   fill tied to ground (+0.195 / +0.063 ns), but its first pass ran at another
   commit than the rest, and its drc had not ended.
 - The ECO's SRAM lead step of commit 329e348 brings every lead into the
-  window by its forecast on release 1.0's routed database; no routed result
-  of it has been read yet (run 21 was in its first pass when this was
-  written).
+  window: on run 25's final database, the changed RTL's own layout after
+  three passes, all twelve read 0.559 to 0.691 ns (``new_layout.rst``).
 - The first ECO pass loses most of its forecast to its route; the later
   passes win it back.
 - ``m7`` holds the north link to +0.09 ns before the ECO, but its global
@@ -690,5 +689,8 @@ Open
 - The return path from the bank ports has not been measured on its own; in
   run 19-eco6 its worst endpoint (``u_return_mux.g_operand[0].data[28]``,
   from ``g_dbank[3].u_bank_port.hit2``) reads +0.355 ns at sign-off.
-- No ``--record`` run and no clean ``make signoff`` has been made on a
-  release 1.1 candidate.
+- Run 25, a clean ``make signoff`` of the changed RTL's own layout, misses
+  setup by 0.033 ns on the north link into ``u_read_arbiter.starved`` with
+  the ECO's useful skew at its bound, and port skew by 0.230 ns on a clock
+  branch that the tree laid across data bank 4 (``new_layout.rst``). No
+  ``--record`` run has been made on a release 1.1 candidate.

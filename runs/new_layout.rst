@@ -231,10 +231,13 @@ Open
   The ECO cannot move it further, since its registers are clocked at the
   port skew bound. It needs a placement that brings the push logic and the
   ``starved`` registers together without the congestion of ``n7``.
-- The port skew of the north mailbox's ``popped`` register (0.730 ns) comes
-  after the ECO's useful skew on ``room`` and ``count``, which each pass
-  checks against a 0.45 ns bound. Why the bound did not hold across passes
-  has not been traced.
+- The north mailbox's ``popped`` register is clocked 0.730 ns after the
+  mean. Its leaf (``clkbuf_leaf_51_clk_regs``, at about (1053, 1346) um, in
+  the channel north of data bank 4) is fed from a tree node south of that
+  macro through three repair buffers placed across it (``max_length27635``
+  at y = 779 um, ``wire27634`` at 1232 um and ``wire27633`` at 1308 um). The
+  buffers are in ``4_cts.odb`` already, and no ECO pass touched that branch,
+  so the cause is the tree and its repair, not the ECO's useful skew.
 - Run 25's own checks after the fix of ``scripts/scan/trace.tcl`` were run
   by hand (``make scan-shift`` and ``make scan-shift-fault``), not by a
   second invocation of ``make signoff``.

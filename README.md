@@ -78,8 +78,9 @@ RTL, is not signed off.** Run 25, `make signoff` on a clean clone of commit
 8872375, built it through three timing ECO passes, fill and views, and its
 sign-off run of `signoff/lmem_tile.toml` ended in SIGNOFF FAIL (27
 checks passed). Setup misses by 0.033 ns at the slow corner in func and bist
-(+0.150 ns is the goal), three port registers of the north mailbox are
-clocked up to 0.730 ns after the mean (0.5 ns is the limit), and the
+(+0.150 ns is the goal), three port registers are clocked up to 0.730 ns
+after the mean (0.5 ns is the limit, the worst is the north mailbox's
+`popped`), and the
 committed views and recorded figures are the delivered layout's, so
 `rebuilt` and `record` fail too. Hold meets its goal at +0.067 ns, and DRC,
 LVS, antenna, IR drop (0.693%), BIST and every SRAM clock lead pass. Each
