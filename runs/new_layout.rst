@@ -19,8 +19,10 @@ The flow repeated run 23 up to global route. ``4_cts.odb`` is run 23's byte
 for byte (SHA-1 bdbb9ffdb275), and global route again ended each of its four
 routes with no overflow (31.22%, 30.99%, 30.99%, 31.09% of capacity), though
 its database is not repeatable byte for byte (run 25 455f94ad8fbc, a second
-route of the same tree 757e64f1deb2). Detailed routing took the same
-violation counts route by route as run 23 and ended at 0.
+route of the same tree 757e64f1deb2). Detailed routing read the same
+violation counts as run 23 in the first six iterations of its first route,
+and it ended at 0 after three antenna rounds (``5_2_route.odb``
+43e23f6f5304, ``base/6_final.odb`` 32908034f210).
 
 .. list-table:: Run 25, the flow (8 threads, global route 4)
    :header-rows: 1
