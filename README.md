@@ -114,10 +114,8 @@ project and requires the check or test named with it to fail. Beside them it run
 (`make check-floorplan`), the same check on a deliberately bad database
 (`make check-floorplan-fault`, which passes only when the check fails) and
 `signoff run --early` on the placed database. It ends with a line
-`N passed, N failed`. On a clean clone of commit 4cf3fb6 with an empty HOME,
-on a machine of 15 cores beside two flow runs, `.ci/run` passed in 1,078 s
-(11 passed, 0 failed). Later commits change the route stage, which CI does not
-reach, and documents.
+`N passed, N failed`. On a clean clone of commit 8d4f52d with an empty HOME,
+on a machine of 15 cores, `.ci/run` passed in 1,256 s (11 passed, 0 failed).
 
 `make signoff` rebuilds and signs off both configurations from a clean
 checkout, side by side: the delivered layout with `eco/signoff_eco.sh`
